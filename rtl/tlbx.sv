@@ -102,11 +102,12 @@ module tlbx
   logic                      check_wake;
   logic [NUM_LANES-1:0]      lane_wake;
   logic                      oat_wake;
+  logic                      agents_active;
   logic                      update_wake;
   logic                      scrub_wake;
   logic                      capture_wake;
 
-  assign check_wake = (|lane_wake) || oat_wake;
+  assign check_wake = (|lane_wake) || oat_wake || agents_active;
 
   tlbx_clocks u_clocks (
     .core_clk        (core_clk),
@@ -324,6 +325,11 @@ module tlbx
   logic [NUM_AGENTS-1:0][1:0]           agent_req_access;
   logic [NUM_AGENTS-1:0]                agent_req_grant;
   logic [NUM_AGENTS-1:0]                agent_older_nonzero;
+
+  // The agents' claim on a tag goes straight to the check gate's wake, not
+  // through the table's, because the agents sit far from the table. A request
+  // that is valid, or that a running agent may raise, needs the pool clocked.
+  assign agents_active = (agents_go && (|agent_enable)) || (|agent_req_valid);
 
   logic [NUM_LANES-1:0][TAG_BITS-1:0]   issued_tag;
   oat_entry_t [NUM_LANES-1:0]           issued_entry;
@@ -548,7 +554,7 @@ module tlbx
     .gclk                (check_gclk),
     .reset               (reset),
     .now                 (now),
-    .agents_active       ((agents_go && (|agent_enable)) || !(&agent_parked)),
+    .agents_active       (1'b0),
     .lane_rd_valid       (oat_rd_valid),
     .lane_rd_tag         (oat_rd_tag),
     .lane_rd_grant       (oat_rd_grant),
