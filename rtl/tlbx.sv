@@ -88,6 +88,9 @@ module tlbx
 
   logic                      clk;
   logic                      reset;
+  logic                      axi_port_reset;
+  logic                      mmu_port_reset;
+  logic                      inv_port_reset;
   logic                      lite_clk;
   logic                      lite_reset;
   logic [NUM_AGENTS-1:0]     agent_gclk;
@@ -127,6 +130,9 @@ module tlbx
     .lite_clk        (lite_clk),
     .lite_reset      (lite_reset),
     .core_lite_phase (core_lite_phase),
+    .axi_port_reset  (axi_port_reset),
+    .mmu_port_reset  (mmu_port_reset),
+    .inv_port_reset  (inv_port_reset),
     .agent_gclk      (agent_gclk),
     .generator_gclk  (generator_gclk),
     .check_gclk      (check_gclk),
@@ -418,8 +424,8 @@ module tlbx
     .issued_entry     (issued_entry)
   );
 
-  assign mmu_req0_valid = mmu_req0_valid_q && !reset;
-  assign mmu_req1_valid = mmu_req1_valid_q && !reset;
+  assign mmu_req0_valid = mmu_req0_valid_q && !mmu_port_reset;
+  assign mmu_req1_valid = mmu_req1_valid_q && !mmu_port_reset;
 
   // ---- Check group --------------------------------------------------------
 
@@ -546,8 +552,8 @@ module tlbx
     .wake                        (lane_wake[1])
   );
 
-  assign mmu_rsp0_ready = lane_rsp_ready[0] && !reset;
-  assign mmu_rsp1_ready = lane_rsp_ready[1] && !reset;
+  assign mmu_rsp0_ready = lane_rsp_ready[0] && !mmu_port_reset;
+  assign mmu_rsp1_ready = lane_rsp_ready[1] && !mmu_port_reset;
 
   tlbx_oat u_oat (
     .clk                 (clk),
@@ -792,9 +798,9 @@ module tlbx
     .ev_stray    (ev_stray_response)
   );
 
-  assign axi_awvalid = axi_awvalid_q && !reset;
-  assign axi_wvalid  = axi_wvalid_q && !reset;
-  assign axi_bready  = axi_bready_q && !reset;
+  assign axi_awvalid = axi_awvalid_q && !axi_port_reset;
+  assign axi_wvalid  = axi_wvalid_q && !axi_port_reset;
+  assign axi_bready  = axi_bready_q && !axi_port_reset;
   assign axi_awlen   = 8'd0;
   assign axi_awsize  = 3'd3;
   assign axi_awburst = 2'b01;
@@ -824,8 +830,8 @@ module tlbx
     .ev_stray           (ev_stray_completion)
   );
 
-  assign mmu_inv_valid      = mmu_inv_valid_q && !reset;
-  assign mmu_inv_done_ready = mmu_inv_done_ready_q && !reset;
+  assign mmu_inv_valid      = mmu_inv_valid_q && !inv_port_reset;
+  assign mmu_inv_done_ready = mmu_inv_done_ready_q && !inv_port_reset;
 
   // ---- Capture ------------------------------------------------------------
 

@@ -27,6 +27,11 @@ module tlbx_clocks
   output logic                      lite_reset,
   output logic                      core_lite_phase,
 
+  // Port reset copies
+  output logic                      axi_port_reset,
+  output logic                      mmu_port_reset,
+  output logic                      inv_port_reset,
+
   // Gated clocks
   output logic [NUM_AGENTS-1:0]     agent_gclk,
   output logic [NUM_GENERATORS-1:0] generator_gclk,
@@ -52,7 +57,40 @@ module tlbx_clocks
   ) u_core_sync (
     .clk        (clk),
     .reset_in_n (rst_n),
+    .hold       (1'b0),
     .reset      (reset)
+  );
+
+  // ---- Port reset copies --------------------------------------------------
+
+  // One stage per port group, placed beside its pins, gates the ready and
+  // valid outputs there. It asserts with rst_n and releases one edge after
+  // the core domain, on the edge at which the port flops may first rise.
+  tlbx_reset_sync #(
+    .STAGES (1)
+  ) u_axi_port_sync (
+    .clk        (clk),
+    .reset_in_n (rst_n),
+    .hold       (reset),
+    .reset      (axi_port_reset)
+  );
+
+  tlbx_reset_sync #(
+    .STAGES (1)
+  ) u_mmu_port_sync (
+    .clk        (clk),
+    .reset_in_n (rst_n),
+    .hold       (reset),
+    .reset      (mmu_port_reset)
+  );
+
+  tlbx_reset_sync #(
+    .STAGES (1)
+  ) u_inv_port_sync (
+    .clk        (clk),
+    .reset_in_n (rst_n),
+    .hold       (reset),
+    .reset      (inv_port_reset)
   );
 
   // ---- Divider ------------------------------------------------------------
@@ -104,6 +142,7 @@ module tlbx_clocks
   ) u_lite_sync (
     .clk        (lite_clk),
     .reset_in_n (lite_reset_in_n),
+    .hold       (1'b0),
     .reset      (lite_reset)
   );
 
