@@ -45,8 +45,10 @@ module tlbx_axi_writer
   logic [1:0]                grant;
   logic                      grant_valid;
   logic [NUM_GENERATORS-1:0] grant_onehot;
+  logic                      aw_busy;
+  logic                      w_busy;
 
-  assign channel_free = !axi_awvalid && !axi_wvalid;
+  assign channel_free = !aw_busy && !w_busy;
 
   // Round robin, starting after the last generator served
   always_comb begin
@@ -76,14 +78,22 @@ module tlbx_axi_writer
 
   assign load = grant_valid && channel_free;
 
+  // The valid and ID pins are driven by flops that feed nothing else, so they
+  // can sit beside the pins at the far end of the north edge. Twins with the
+  // same next state serve the writer's own logic, and last_grant stands in
+  // for the ID.
   always_ff @(posedge clk) begin
     if (reset) begin
       axi_awvalid <= 1'b0;
       axi_wvalid  <= 1'b0;
+      aw_busy     <= 1'b0;
+      w_busy      <= 1'b0;
       last_grant  <= '0;
     end else begin
       axi_awvalid <= load || (axi_awvalid && !axi_awready);
       axi_wvalid  <= load || (axi_wvalid && !axi_wready);
+      aw_busy     <= load || (aw_busy && !axi_awready);
+      w_busy      <= load || (w_busy && !axi_wready);
       if (load) begin
         last_grant <= grant;
       end
@@ -111,7 +121,7 @@ module tlbx_axi_writer
   logic [NUM_GENERATORS-1:0] outstanding;
   logic                      aw_taken;
 
-  assign aw_taken = axi_awvalid && axi_awready;
+  assign aw_taken = aw_busy && axi_awready;
 
   // ---- B channel ----------------------------------------------------------
 
@@ -150,7 +160,7 @@ module tlbx_axi_writer
       ev_stray    <= 1'b0;
     end else begin
       for (int g = 0; g < NUM_GENERATORS; g++) begin
-        if (aw_taken && (axi_awid == 2'(g))) begin
+        if (aw_taken && (last_grant == 2'(g))) begin
           outstanding[g] <= 1'b1;
         end else if (b_arrived && (b_pin_id == 2'(g))) begin
           outstanding[g] <= 1'b0;

@@ -120,9 +120,12 @@ module tlbx_generator
   assign record_write_error = (state == WRITE_WAIT) && b_valid && write_error;
   assign record_timeout     = (state == SHOOT_WAIT) && shoot_started && !shoot_late && (&shoot_timer) && !done_valid;
 
+  // inv_valid is a flop of its own that follows state SHOOT, so that it can
+  // be placed towards the shootdown port and away from the state register.
   always_ff @(posedge clk) begin
     if (reset) begin
       state        <= IDLE;
+      inv_valid    <= 1'b0;
       initializing <= 1'b0;
       init_busy    <= 1'b0;
       init_done    <= 1'b0;
@@ -196,13 +199,15 @@ module tlbx_generator
             op    <= UPDATE_WITHDRAW;
             state <= UPDATE;
           end else if (b_valid) begin
-            state <= SHOOT;
+            state     <= SHOOT;
+            inv_valid <= 1'b1;
           end
         end
 
         SHOOT: begin
           if (inv_ready) begin
-            state <= SHOOT_WAIT;
+            state     <= SHOOT_WAIT;
+            inv_valid <= 1'b0;
           end
         end
 
@@ -234,7 +239,8 @@ module tlbx_generator
         end
 
         default: begin
-          state <= IDLE;
+          state     <= IDLE;
+          inv_valid <= 1'b0;
         end
       endcase
     end
@@ -302,7 +308,6 @@ module tlbx_generator
   assign wr_valid = (state == WRITE);
   assign wr_pte   = {{(64 - ENTRY_BITS){1'b0}}, entry};
 
-  assign inv_valid     = (state == SHOOT);
   assign inv_data.zero = '0;
   assign inv_data.asid = asid;
   assign inv_data.vpn  = {vpn_hi, page};
