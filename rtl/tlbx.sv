@@ -88,6 +88,9 @@ module tlbx
 
   logic                      clk;
   logic                      reset;
+  logic                      axi_port_reset;
+  logic                      mmu_port_reset;
+  logic                      inv_port_reset;
   logic                      lite_clk;
   logic                      lite_reset;
   logic [NUM_AGENTS-1:0]     agent_gclk;
@@ -102,11 +105,12 @@ module tlbx
   logic                      check_wake;
   logic [NUM_LANES-1:0]      lane_wake;
   logic                      oat_wake;
+  logic                      agents_active;
   logic                      update_wake;
   logic                      scrub_wake;
   logic                      capture_wake;
 
-  assign check_wake = (|lane_wake) || oat_wake;
+  assign check_wake = (|lane_wake) || oat_wake || agents_active;
 
   tlbx_clocks u_clocks (
     .core_clk        (core_clk),
@@ -126,6 +130,9 @@ module tlbx
     .lite_clk        (lite_clk),
     .lite_reset      (lite_reset),
     .core_lite_phase (core_lite_phase),
+    .axi_port_reset  (axi_port_reset),
+    .mmu_port_reset  (mmu_port_reset),
+    .inv_port_reset  (inv_port_reset),
     .agent_gclk      (agent_gclk),
     .generator_gclk  (generator_gclk),
     .check_gclk      (check_gclk),
@@ -325,6 +332,11 @@ module tlbx
   logic [NUM_AGENTS-1:0]                agent_req_grant;
   logic [NUM_AGENTS-1:0]                agent_older_nonzero;
 
+  // The agents' claim on a tag goes straight to the check gate's wake, not
+  // through the table's, because the agents sit far from the table. A request
+  // that is valid, or that a running agent may raise, needs the pool clocked.
+  assign agents_active = (agents_go && (|agent_enable)) || (|agent_req_valid);
+
   logic [NUM_LANES-1:0][TAG_BITS-1:0]   issued_tag;
   oat_entry_t [NUM_LANES-1:0]           issued_entry;
 
@@ -412,8 +424,8 @@ module tlbx
     .issued_entry     (issued_entry)
   );
 
-  assign mmu_req0_valid = mmu_req0_valid_q && !reset;
-  assign mmu_req1_valid = mmu_req1_valid_q && !reset;
+  assign mmu_req0_valid = mmu_req0_valid_q && !mmu_port_reset;
+  assign mmu_req1_valid = mmu_req1_valid_q && !mmu_port_reset;
 
   // ---- Check group --------------------------------------------------------
 
@@ -540,15 +552,15 @@ module tlbx
     .wake                        (lane_wake[1])
   );
 
-  assign mmu_rsp0_ready = lane_rsp_ready[0] && !reset;
-  assign mmu_rsp1_ready = lane_rsp_ready[1] && !reset;
+  assign mmu_rsp0_ready = lane_rsp_ready[0] && !mmu_port_reset;
+  assign mmu_rsp1_ready = lane_rsp_ready[1] && !mmu_port_reset;
 
   tlbx_oat u_oat (
     .clk                 (clk),
     .gclk                (check_gclk),
     .reset               (reset),
     .now                 (now),
-    .agents_active       ((agents_go && (|agent_enable)) || !(&agent_parked)),
+    .agents_active       (1'b0),
     .lane_rd_valid       (oat_rd_valid),
     .lane_rd_tag         (oat_rd_tag),
     .lane_rd_grant       (oat_rd_grant),
@@ -786,9 +798,9 @@ module tlbx
     .ev_stray    (ev_stray_response)
   );
 
-  assign axi_awvalid = axi_awvalid_q && !reset;
-  assign axi_wvalid  = axi_wvalid_q && !reset;
-  assign axi_bready  = axi_bready_q && !reset;
+  assign axi_awvalid = axi_awvalid_q && !axi_port_reset;
+  assign axi_wvalid  = axi_wvalid_q && !axi_port_reset;
+  assign axi_bready  = axi_bready_q && !axi_port_reset;
   assign axi_awlen   = 8'd0;
   assign axi_awsize  = 3'd3;
   assign axi_awburst = 2'b01;
@@ -818,8 +830,8 @@ module tlbx
     .ev_stray           (ev_stray_completion)
   );
 
-  assign mmu_inv_valid      = mmu_inv_valid_q && !reset;
-  assign mmu_inv_done_ready = mmu_inv_done_ready_q && !reset;
+  assign mmu_inv_valid      = mmu_inv_valid_q && !inv_port_reset;
+  assign mmu_inv_done_ready = mmu_inv_done_ready_q && !inv_port_reset;
 
   // ---- Capture ------------------------------------------------------------
 
