@@ -382,6 +382,7 @@ module tlbx
   logic [NUM_LANES-1:0][TAG_BITS-1:0] alloc_tag;
   logic [3:0]                         bank_room;
   logic [3:0]                         bank_empty;
+  logic                               requests_pending;
   logic                               mmu_req0_valid_q;
   logic                               mmu_req1_valid_q;
 
@@ -401,6 +402,7 @@ module tlbx
     .alloc_tag        (alloc_tag),
     .bank_room        (bank_room),
     .bank_empty       (bank_empty),
+    .requests_pending (requests_pending),
     .mmu_req0_valid   (mmu_req0_valid_q),
     .mmu_req0_data    (mmu_req0_data),
     .mmu_req0_ready   (mmu_req0_ready),
@@ -548,7 +550,7 @@ module tlbx
     .gclk                (check_gclk),
     .reset               (reset),
     .now                 (now),
-    .agents_active       ((agents_go && (|agent_enable)) || !(&agent_parked)),
+    .agents_active       ((agents_go && (|agent_enable)) || !(&agent_parked) || requests_pending),
     .lane_rd_valid       (oat_rd_valid),
     .lane_rd_tag         (oat_rd_tag),
     .lane_rd_grant       (oat_rd_grant),

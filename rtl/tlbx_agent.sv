@@ -87,7 +87,7 @@ module tlbx_agent
     end
   end
 
-  // ---- Return accounting -----------------------------------------------------
+  // ---- Accounting events -----------------------------------------------------
 
   // A request reported as timed out is accounted like a return, because its
   // late return, if any, is a stray and never reaches the lanes' step.
@@ -96,13 +96,8 @@ module tlbx_agent
   logic [2:0][STAMP_BITS-1:0]  stamp;
   logic [2:0]                  mine_translation;
   logic [2:0]                  before_barrier;
-  logic [1:0]                  return_count;
-  logic [1:0]                  translation_count;
-  logic [1:0]                  older_count;
-  logic                        barrier_returned;
-
-  logic [STAMP_BITS-1:0]       barrier_stamp;
   logic [2:0][STAMP_BITS-1:0]  stamp_difference;
+  logic [STAMP_BITS-1:0]       barrier_stamp;
 
   assign mine[0]  = acct_valid[0] & (acct_agent[0] == AGENT_BITS'(AGENT));
   assign mine[1]  = acct_valid[1] & (acct_agent[1] == AGENT_BITS'(AGENT));
@@ -118,38 +113,74 @@ module tlbx_agent
     end
   end
 
-  assign return_count      = 2'(mine[0]) + 2'(mine[1]) + 2'(mine[2]);
-  assign translation_count = 2'(mine_translation[0]) + 2'(mine_translation[1]) + 2'(mine_translation[2]);
-  assign older_count       = 2'(before_barrier[0]) + 2'(before_barrier[1]) + 2'(before_barrier[2]);
-  assign barrier_returned  = |(mine & kind);
+  // Events from the lanes, the OAT and the port registers cross the die, so
+  // they are counted into registers here and reach the counters a cycle
+  // later. The barrier stamp is still loaded at once, because the events of
+  // the next cycle are compared with it before they are registered.
+  logic [1:0] return_count;
+  logic [1:0] translation_count;
+  logic [1:0] older_count;
+  logic       barrier_returned;
+  logic       issued_translation;
+  logic       issued_barrier;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      return_count       <= '0;
+      translation_count  <= '0;
+      older_count        <= '0;
+      barrier_returned   <= 1'b0;
+      issued_translation <= 1'b0;
+      issued_barrier     <= 1'b0;
+    end else begin
+      return_count       <= 2'(mine[0]) + 2'(mine[1]) + 2'(mine[2]);
+      translation_count  <= 2'(mine_translation[0]) + 2'(mine_translation[1]) + 2'(mine_translation[2]);
+      older_count        <= 2'(before_barrier[0]) + 2'(before_barrier[1]) + 2'(before_barrier[2]);
+      barrier_returned   <= |(mine & kind);
+      issued_translation <= issued_valid & (issued_kind == KIND_TRANSLATION);
+      issued_barrier     <= issued_valid & (issued_kind == KIND_BARRIER);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issued_valid & (issued_kind == KIND_BARRIER)) begin
+      barrier_stamp <= issued_stamp;
+    end
+  end
 
   // ---- Request register ------------------------------------------------------
 
+  // The grant is registered in the arbiter and says that the request was
+  // taken at the last edge. The arbiter skips this agent in that cycle.
   logic [7:0] outstanding;
   logic       slot_free;
+  logic       below_limit;
+  logic       below_limit_granted;
   logic       under_limit;
   logic       wants_issue;
   logic       barrier_open;
   logic       barrier_busy;
   logic       make_barrier;
   logic       make_request;
-  logic       granted;
 
-  assign granted      = req_valid & req_grant;
-  assign slot_free    = ~req_valid | req_grant;
-  assign under_limit  = (outstanding + 8'(granted)) < outstanding_limit;
-  assign wants_issue  = (issue_threshold == 8'hFF) | (lfsr[7:0] < issue_threshold);
-  assign barrier_open = barrier_busy | (req_valid & req_kind);
-  assign make_barrier = ~barrier_open & (lfsr[15:8] < barrier_threshold);
-  assign make_request = running & slot_free & under_limit & wants_issue;
+  assign slot_free           = ~req_valid | req_grant;
+  assign below_limit         = outstanding < outstanding_limit;
+  assign below_limit_granted = (outstanding + 8'd1) < outstanding_limit;
+  assign under_limit         = req_grant ? below_limit_granted : below_limit;
+  assign wants_issue         = (issue_threshold == 8'hFF) | (lfsr[7:0] < issue_threshold);
+  assign barrier_open        = barrier_busy | (req_kind & (req_valid | req_grant));
+  assign make_barrier        = ~barrier_open & (lfsr[15:8] < barrier_threshold);
+  assign make_request        = running & slot_free & under_limit & wants_issue;
 
-  // A stopped agent withdraws its waiting request, so nothing waits while parked.
+  // A stopped agent withdraws its waiting request, so nothing waits while
+  // parked. A request taken at that same edge still arrives as a grant and
+  // is counted.
   always_ff @(posedge clk) begin
     if (reset) begin
       req_valid <= 1'b0;
     end else if (make_request) begin
       req_valid <= 1'b1;
-    end else if (granted | ~running) begin
+    end else if (req_grant | ~running) begin
       req_valid <= 1'b0;
     end
   end
@@ -170,7 +201,7 @@ module tlbx_agent
     if (reset) begin
       outstanding <= '0;
     end else begin
-      outstanding <= outstanding + 8'(granted) - 8'(return_count);
+      outstanding <= outstanding + 8'(req_grant) - 8'(return_count);
     end
   end
 
@@ -178,48 +209,61 @@ module tlbx_agent
     if (reset) begin
       translations_out <= '0;
     end else begin
-      translations_out <= translations_out + 8'(issued_valid & (issued_kind == KIND_TRANSLATION)) - 8'(translation_count);
+      translations_out <= translations_out + 8'(issued_translation) - 8'(translation_count);
     end
   end
 
   // ---- Barrier bookkeeping ---------------------------------------------------
 
   logic [7:0] older;
+  logic [7:0] older_next;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       barrier_busy <= 1'b0;
-    end else if (granted & req_kind) begin
+    end else if (req_grant & req_kind) begin
       barrier_busy <= 1'b1;
     end else if (barrier_returned) begin
       barrier_busy <= 1'b0;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issued_valid & issued_kind) begin
-      barrier_stamp <= issued_stamp;
+  // Translations accounted in the cycle of the barrier's issue record were
+  // issued before it, so they are taken off the snapshot at once.
+  always_comb begin
+    if (issued_barrier) begin
+      older_next = translations_out - 8'(translation_count);
+    end else if (barrier_returned) begin
+      older_next = '0;
+    end else if (older > 8'(older_count)) begin
+      older_next = older - 8'(older_count);
+    end else begin
+      older_next = '0;
     end
   end
 
-  // Translations accounted in the cycle of the barrier's issue record were
-  // issued before it, so they are taken off the snapshot at once.
   always_ff @(posedge clk) begin
     if (reset) begin
       older <= '0;
-    end else if (issued_valid & issued_kind) begin
-      older <= translations_out - 8'(translation_count);
-    end else if (barrier_returned) begin
-      older <= '0;
-    end else if (older > 8'(older_count)) begin
-      older <= older - 8'(older_count);
     end else begin
-      older <= '0;
+      older <= older_next;
     end
   end
 
-  assign older_nonzero = (older != 8'd0);
-  assign older_one     = (older == 8'd1);
+  // The count runs a cycle behind its events, so the lanes see the value
+  // it takes at the next edge. The compares below give its zero test
+  // without the subtraction.
+  always_comb begin
+    if (issued_barrier) begin
+      older_nonzero = (translations_out[7:2] != '0) | (translations_out[1:0] != translation_count);
+    end else if (barrier_returned) begin
+      older_nonzero = 1'b0;
+    end else begin
+      older_nonzero = (older[7:2] != '0) | (older[1:0] > older_count);
+    end
+  end
+
+  assign older_one = (older_next == 8'd1);
 
   // ---- Status ----------------------------------------------------------------
 

@@ -22,6 +22,7 @@ module tlbx_req_arb
   input  logic [1:0][TAG_BITS-1:0]             alloc_tag,
   input  logic [3:0]                           bank_room,
   input  logic [3:0]                           bank_empty,
+  output logic                                 requests_pending,
 
   output logic                                 mmu_req0_valid,
   output logic [REQ_BITS-1:0]                  mmu_req0_data,
@@ -37,24 +38,28 @@ module tlbx_req_arb
 
   // ---- Lane sizes ------------------------------------------------------------
 
-  // Agent a sits on lane a[0], as lane member a/2.
+  // Agent a sits on lane a[0], as lane member a/2. The credits cover the
+  // slice, the relay and the queue. A credit is away for five cycles from
+  // its grant, so five keep a lane granting in every cycle.
   localparam int LANE_AGENTS  = (NUM_AGENTS + 1) / 2;
   localparam int MEMBER_BITS  = $clog2(LANE_AGENTS);
-  localparam int CREDITS      = 3;
-  localparam int QUEUE_DEPTH  = 3;
+  localparam int CREDITS      = 5;
+  localparam int CREDIT_BITS  = $clog2(CREDITS + 1);
+  localparam int QUEUE_DEPTH  = CREDITS;
+  localparam int COUNT_BITS   = $clog2(QUEUE_DEPTH + 1);
 
   typedef struct packed {
-    logic [TAG_BITS-1:0]   tag;
     logic                  kind;
     logic [AGENT_BITS-1:0] agent;
     logic [1:0]            access;
     logic [PAGE_BITS-1:0]  page;
   } slice_t;
 
-  logic [1:0]                mmu_ready;
-  logic [1:0]                port_valid;
-  request_t [1:0]            port_data;
+  logic [1:0]                 mmu_ready;
+  logic [1:0]                 port_valid;
+  request_t [1:0]             port_data;
   logic [1:0][NUM_AGENTS-1:0] lane_grant;
+  logic [1:0]                 lane_pending;
 
   assign mmu_ready = {mmu_req1_ready, mmu_req0_ready};
 
@@ -63,7 +68,8 @@ module tlbx_req_arb
   assign mmu_req1_valid = port_valid[1];
   assign mmu_req1_data  = port_data[1];
 
-  assign agent_req_grant = lane_grant[0] | lane_grant[1];
+  assign agent_req_grant  = lane_grant[0] | lane_grant[1];
+  assign requests_pending = |lane_pending;
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
 
@@ -71,18 +77,21 @@ module tlbx_req_arb
 
     // ---- Round-robin grant ---------------------------------------------------
 
-    logic [LANE_AGENTS-1:0] member_valid;
-    logic [MEMBER_BITS-1:0] last_member;
-    logic [MEMBER_BITS-1:0] pick;
-    logic                   any_valid;
-    logic [1:0]             credits;
-    logic                   credit_return;
-    logic                   go;
+    // The grant reaches the agent a cycle late, so its request is still up
+    // in that cycle and is masked here to avoid a second grant.
+    logic [LANE_AGENTS-1:0]   member_valid;
+    logic [LANE_AGENTS-1:0]   member_granted;
+    logic [MEMBER_BITS-1:0]   last_member;
+    logic [MEMBER_BITS-1:0]   pick;
+    logic                     any_valid;
+    logic [CREDIT_BITS-1:0]   credits;
+    logic                     credit_return;
+    logic                     go;
 
     always_comb begin
       member_valid = '0;
       for (int m = 0; m < MEMBERS; m++) begin
-        member_valid[m] = agent_req_valid[2 * m + lane];
+        member_valid[m] = agent_req_valid[2 * m + lane] & ~member_granted[m];
       end
     end
 
@@ -102,13 +111,22 @@ module tlbx_req_arb
       end
     end
 
-    assign alloc_req[lane] = any_valid & (credits != 2'd0);
-    assign go              = alloc_req[lane] & alloc_grant[lane];
+    assign go = any_valid & (credits != '0);
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        member_granted <= '0;
+      end else begin
+        for (int m = 0; m < LANE_AGENTS; m++) begin
+          member_granted[m] <= go & (pick == MEMBER_BITS'(m));
+        end
+      end
+    end
 
     always_comb begin
       lane_grant[lane] = '0;
       for (int m = 0; m < MEMBERS; m++) begin
-        lane_grant[lane][2 * m + lane] = go & (pick == MEMBER_BITS'(m));
+        lane_grant[lane][2 * m + lane] = member_granted[m];
       end
     end
 
@@ -120,32 +138,35 @@ module tlbx_req_arb
       end
     end
 
-    // Credits cover the slice and the queue. One returns a cycle after an
-    // entry moves into the port register, which sits 250 um to the west.
     always_ff @(posedge clk) begin
       if (reset) begin
-        credits <= 2'(CREDITS);
+        credits <= CREDIT_BITS'(CREDITS);
       end else begin
-        credits <= credits - 2'(go) + 2'(credit_return);
+        credits <= credits - CREDIT_BITS'(go) + CREDIT_BITS'(credit_return);
       end
     end
 
-    // ---- Slice stage ---------------------------------------------------------
+    // ---- Slice and relay -------------------------------------------------------
 
+    // The slice sits with the agents at the east end and the relay with the
+    // port registers, so the wire between them carries no logic.
     logic   slice_valid;
     slice_t slice;
+    logic   relay_valid;
+    slice_t relay;
 
     always_ff @(posedge clk) begin
       if (reset) begin
         slice_valid <= 1'b0;
+        relay_valid <= 1'b0;
       end else begin
         slice_valid <= go;
+        relay_valid <= slice_valid;
       end
     end
 
     always_ff @(posedge clk) begin
       if (go) begin
-        slice.tag    <= alloc_tag[lane];
         slice.kind   <= agent_req_kind[2 * pick + lane];
         slice.agent  <= AGENT_BITS'(2 * pick + lane);
         slice.access <= agent_req_access[2 * pick + lane];
@@ -153,10 +174,17 @@ module tlbx_req_arb
       end
     end
 
+    always_ff @(posedge clk) begin
+      if (slice_valid) begin
+        relay <= slice;
+      end
+    end
+
     // ---- Port queue ----------------------------------------------------------
 
     slice_t [QUEUE_DEPTH-1:0] queue;
-    logic   [1:0]             queue_count;
+    logic   [COUNT_BITS-1:0]  queue_count;
+    logic                     queue_any;
     logic                     port_full;
     logic                     handshake;
     logic                     port_free;
@@ -164,32 +192,34 @@ module tlbx_req_arb
     slice_t                   incoming;
     logic                     push;
     logic                     pop;
+    logic   [1:0]             tag_count;
 
+    assign queue_any = (queue_count != '0);
     assign handshake = port_valid[lane] & mmu_ready[lane];
     assign port_free = ~port_full | handshake;
-    assign load      = port_free & ((queue_count != 2'd0) | slice_valid);
-    assign incoming  = (queue_count != 2'd0) ? queue[0] : slice;
-    assign pop       = load & (queue_count != 2'd0);
-    assign push      = slice_valid & ~(load & (queue_count == 2'd0));
+    assign load      = port_free & (tag_count != 2'd0) & (queue_any | relay_valid);
+    assign incoming  = queue_any ? queue[0] : relay;
+    assign pop       = load & queue_any;
+    assign push      = relay_valid & ~(load & ~queue_any);
 
     always_ff @(posedge clk) begin
       if (reset) begin
         queue_count <= '0;
       end else begin
-        queue_count <= queue_count + 2'(push) - 2'(pop);
+        queue_count <= queue_count + COUNT_BITS'(push) - COUNT_BITS'(pop);
       end
     end
 
     always_ff @(posedge clk) begin
       for (int i = 0; i < QUEUE_DEPTH; i++) begin
         if (pop) begin
-          if (push & (2'(i) == queue_count - 2'd1)) begin
-            queue[i] <= slice;
+          if (push & (COUNT_BITS'(i) == queue_count - COUNT_BITS'(1))) begin
+            queue[i] <= relay;
           end else if (i < QUEUE_DEPTH - 1) begin
             queue[i] <= queue[i + 1];
           end
-        end else if (push & (2'(i) == queue_count)) begin
-          queue[i] <= slice;
+        end else if (push & (COUNT_BITS'(i) == queue_count)) begin
+          queue[i] <= relay;
         end
       end
     end
@@ -202,29 +232,70 @@ module tlbx_req_arb
       end
     end
 
+    assign lane_pending[lane] = slice_valid | relay_valid | queue_any;
+
+    // ---- Tag allocation ------------------------------------------------------
+
+    // Tags are taken from the OAT here, beside its pools, and only for
+    // requests already waiting, so no tag is held while the lane is idle.
+    // The request is decided from registers alone, to keep the ready input
+    // out of the allocator.
+    logic [1:0][TAG_BITS-1:0] tags;
+    logic                     take;
+    logic                     waiting_one;
+    logic                     waiting_two;
+
+    assign waiting_one     = queue_any | relay_valid;
+    assign waiting_two     = (queue_count > COUNT_BITS'(1)) | (queue_any & relay_valid);
+    assign alloc_req[lane] = ((tag_count == 2'd0) & waiting_one) | ((tag_count == 2'd1) & waiting_two);
+    assign take            = alloc_req[lane] & alloc_grant[lane];
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        tag_count <= '0;
+      end else begin
+        tag_count <= tag_count + 2'(take) - 2'(load);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (load) begin
+        tags[0] <= (take & (tag_count == 2'd1)) ? alloc_tag[lane] : tags[1];
+        if (take) begin
+          tags[1] <= alloc_tag[lane];
+        end
+      end else if (take & (tag_count == 2'd0)) begin
+        tags[0] <= alloc_tag[lane];
+      end else if (take) begin
+        tags[1] <= alloc_tag[lane];
+      end
+    end
+
     // ---- Port register -------------------------------------------------------
 
-    logic       port_next_full;
+    // The issue record of a handshake lands in the bank buffer one cycle
+    // later, so a request to the same bank then needs the buffer empty. A
+    // raised valid is held to its handshake, because no record of this lane
+    // can reach the bank in the meantime.
     logic [1:0] port_bank;
     logic [1:0] next_bank;
-    logic       record_pending;
+    logic       keep;
+    logic       same_bank;
     logic       room;
 
-    // The issue record of a handshake lands in the bank buffer one cycle
-    // later, so a request to the same bank then needs the buffer empty.
-    assign port_bank      = port_data[lane].tag[1:0];
-    assign next_bank      = load ? incoming.tag[1:0] : port_bank;
-    assign port_next_full = load | (port_full & ~handshake);
-    assign record_pending = handshake & (next_bank == port_bank);
-    assign room           = record_pending ? bank_empty[next_bank] : bank_room[next_bank];
+    assign port_bank = port_data[lane].tag[1:0];
+    assign next_bank = load ? tags[0][1:0] : port_bank;
+    assign keep      = port_full & ~handshake;
+    assign same_bank = handshake & (next_bank == port_bank);
+    assign room      = same_bank ? bank_empty[next_bank] : bank_room[next_bank];
 
     always_ff @(posedge clk) begin
       if (reset) begin
         port_full        <= 1'b0;
         port_valid[lane] <= 1'b0;
       end else begin
-        port_full        <= port_next_full;
-        port_valid[lane] <= port_next_full & room;
+        port_full        <= load | keep;
+        port_valid[lane] <= load ? room : (keep & (port_valid[lane] | room));
       end
     end
 
@@ -236,7 +307,7 @@ module tlbx_req_arb
         port_data[lane].access <= incoming.access;
         port_data[lane].agent  <= incoming.agent;
         port_data[lane].kind   <= incoming.kind;
-        port_data[lane].tag    <= incoming.tag;
+        port_data[lane].tag    <= tags[0];
       end
     end
 
