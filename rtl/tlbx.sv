@@ -106,6 +106,7 @@ module tlbx
   logic [NUM_LANES-1:0]      lane_wake;
   logic                      oat_wake;
   logic                      agents_active;
+  logic                      requests_pending;
   logic                      update_wake;
   logic                      scrub_wake;
   logic                      capture_wake;
@@ -334,8 +335,9 @@ module tlbx
 
   // The agents' claim on a tag goes straight to the check gate's wake, not
   // through the table's, because the agents sit far from the table. A request
-  // that is valid, or that a running agent may raise, needs the pool clocked.
-  assign agents_active = (agents_go && (|agent_enable)) || (|agent_req_valid);
+  // that is valid, waiting in the arbiter untagged, or that a running agent
+  // may raise, needs the pool clocked.
+  assign agents_active = (agents_go && (|agent_enable)) || (|agent_req_valid) || requests_pending;
 
   logic [NUM_LANES-1:0][TAG_BITS-1:0]   issued_tag;
   oat_entry_t [NUM_LANES-1:0]           issued_entry;
@@ -413,6 +415,7 @@ module tlbx
     .alloc_tag        (alloc_tag),
     .bank_room        (bank_room),
     .bank_empty       (bank_empty),
+    .requests_pending (requests_pending),
     .mmu_req0_valid   (mmu_req0_valid_q),
     .mmu_req0_data    (mmu_req0_data),
     .mmu_req0_ready   (mmu_req0_ready),
