@@ -14,7 +14,7 @@ SIGNOFF_OUT ?= $(BUILD)/signoff/tlbx
 CHECKS_DIR  ?= $(BUILD)/checks
 
 # Every stage database that the flow saves
-PNR_STAGES  ?= 2_floorplan 3_pdn 4_place
+PNR_STAGES  ?= 2_floorplan 3_pdn 4_place 5_cts 6_1_grt
 
 CLOCK_CORNERS := SS FF
 CLOCK_CHECKS  := $(addprefix clock_check_,$(CLOCK_CORNERS))

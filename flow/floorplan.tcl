@@ -69,6 +69,7 @@ source $platform/openRoad/make_tracks.tcl
 
 set channel       12.0
 set pair_gap      4.32
+set clock_gap     10.8
 set port_band     10.8
 set oat_gap       16.2
 set capture_gap   10.8
@@ -140,11 +141,22 @@ set oat_x   $port_band
 set bank_x  [expr {$oat_x + $pair_width + $oat_gap}]
 set north_y [expr {$core_height - $tall_height}]
 
+# The gap between the second and third columns is wider, so the clock root
+# has rows next to the clock pin at the middle of the south edge.
+proc column_x {column} {
+  global bank_x pair_width pair_gap clock_gap
+  set x [expr {$bank_x + $column * ($pair_width + $pair_gap)}]
+  if {$column >= 2} {
+    set x [expr {$x + $clock_gap - $pair_gap}]
+  }
+  return $x
+}
+
 foreach entry $history {
   lassign $entry inst bank half
   set side   [expr {$bank < 4 ? "north" : "south"}]
   set column [expr {$bank % 4}]
-  set x [expr {$bank_x + $column * ($pair_width + $pair_gap) + $half * ($tall_width + $channel)}]
+  set x [expr {[column_x $column] + $half * ($tall_width + $channel)}]
   if {$side eq "north"} {
     place_on_grid $inst $x $north_y [lindex [pair_orients north] $half] -1
   } else {
@@ -165,7 +177,7 @@ foreach entry $oat {
   }
 }
 
-set row_width [expr {4 * $pair_width + 3 * $pair_gap}]
+set row_width [expr {4 * $pair_width + 2 * $pair_gap + $clock_gap}]
 set capture_x [expr {min($bank_x + $row_width + $capture_gap, $core_width - $pair_width - $halo_x)}]
 foreach entry $capture {
   lassign $entry inst half
@@ -227,7 +239,9 @@ spread_pins [ports_like {mmu_inv_* mmu_req0_* mmu_rsp0_* mmu_rsp1_* mmu_req1_* x
 
 spread_pins [ports_like {axi_*}] north $corner [expr {$die_width - $corner}]
 
-set middle [expr {$die_width / 2}]
+# Clock and resets enter through the clock gap, which is 3 um east of the
+# die's middle.
+set middle [expr {$margin_x + [column_x 2] - $clock_gap / 2}]
 spread_pins [ports_like {scan_*}] south $corner [expr {$middle - 4.0}]
 spread_pins [ports_like {rst_lite_n core_clk rst_n}] south [expr {$middle - 1.5}] [expr {$middle + 1.5}]
 spread_pins [ports_like {core_lite_phase lite_*}] south [expr {$middle + 4.0}] [expr {$die_width - $corner}]
@@ -251,7 +265,7 @@ tapcell \
 set read_span 37.0
 foreach side {north south} {
   for {set column 0} {$column < 4} {incr column} {
-    set x0 [expr {$margin_x + $bank_x + $column * ($pair_width + $pair_gap) + $tall_width}]
+    set x0 [expr {$margin_x + [column_x $column] + $tall_width}]
     set x1 [expr {$x0 + $channel}]
     if {$side eq "north"} {
       set y0 [expr {$margin_y + $north_y}]

@@ -88,6 +88,101 @@ set_dont_touch [get_nets scan_en]
 # its reset gate in the spine across the north bank row, with a 1.3 ns slew.
 buffer_ports -inputs -outputs
 
+# ---- Clock root -------------------------------------------------------------
+
+# The root multiplexer is put at the clock pin, in the gap between the middle
+# bank pairs of the south row. The root gates, their enable flops, the
+# divider and the synchronizers go where that gap opens into the spine, so
+# every gated branch starts from one point on the trunk. The reset copies
+# for the port groups are left to the placer. The cells are packed
+# into rows here and held through global placement, then legalized.
+proc overlaps {box x0 y0 x1 y1} {
+  expr {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]}
+}
+
+proc pack_cells {cells x0 y0 x1 y1} {
+  global block
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set blockers [list]
+  foreach inst [$block getInsts] {
+    if {[$inst isPlaced] && [overlaps [$inst getBBox] $x0 $y0 $x1 $y1]} {
+      lappend blockers [$inst getBBox]
+    }
+  }
+  set rows [list]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $y0 && [$box yMax] <= $y1 && [$box xMin] <= $x0 && [$box xMax] >= $x1} {
+      lappend rows $row
+    }
+  }
+  set rows [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} $rows]
+  set queue $cells
+  foreach row $rows {
+    set origin [[$row getBBox] xMin]
+    set x [expr {$origin + int(ceil(double($x0 - $origin) / $site_width)) * $site_width}]
+    set y [[$row getBBox] yMin]
+    set height [[$row getBBox] dy]
+    while {[llength $queue] > 0} {
+      set inst [lindex $queue 0]
+      set width [[$inst getMaster] getWidth]
+      if {$x + $width > $x1} {
+        break
+      }
+      set blocked 0
+      foreach box $blockers {
+        if {[overlaps $box $x $y [expr {$x + $width}] [expr {$y + $height}]]} {
+          set x [expr {$origin + int(ceil(double([$box xMax] - $origin) / $site_width)) * $site_width}]
+          set blocked 1
+          break
+        }
+      }
+      if {$blocked} {
+        continue
+      }
+      $inst setOrient [$row getOrient]
+      $inst setLocation $x $y
+      $inst setPlacementStatus FIRM
+      set x [expr {$x + $width}]
+      set queue [lrange $queue 1 end]
+    }
+  }
+  if {[llength $queue] > 0} {
+    error "[llength $queue] clock root cells found no room"
+  }
+  return [llength $cells]
+}
+
+set clock_box [[$block findBTerm core_clk] getBBox]
+set clock_x   [expr {([$clock_box xMin] + [$clock_box xMax]) / 2}]
+set core      [$block getCoreArea]
+
+set south_top [$core yMin]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [[$inst getBBox] yMin] < [$core yMin] + 5 * $dbu} {
+    set south_top [expr {max($south_top, [[$inst getBBox] yMax])}]
+  }
+}
+
+set mux_cells  [list]
+set root_cells [list]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match u_clocks.u_core_mux.* $name]} {
+    lappend mux_cells $inst
+  } elseif {[string match u_clocks.* $name] && ![string match u_clocks.u_*_port_sync.* $name]} {
+    lappend root_cells $inst
+  }
+}
+
+set gap_half  [expr {round(2.7 * $dbu)}]
+set root_half [expr {round(8.0 * $dbu)}]
+set root_y    [expr {$south_top + round(2.16 * $dbu)}]
+set packed [pack_cells $mux_cells [expr {$clock_x - $gap_half}] [$core yMin] \
+  [expr {$clock_x + $gap_half}] [expr {[$core yMin] + round(4.32 * $dbu)}]]
+incr packed [pack_cells $root_cells [expr {$clock_x - $root_half}] $root_y \
+  [expr {$clock_x + $root_half}] [expr {$root_y + round(6.48 * $dbu)}]]
+
 # ---- Global placement -------------------------------------------------------
 
 # Free area is about three times the cell area, so routability mode is not
@@ -100,6 +195,10 @@ global_placement \
   -pad_right 1
 
 write_db $build/4_1_global_place.odb
+
+foreach inst [concat $mux_cells $root_cells] {
+  $inst setPlacementStatus PLACED
+}
 
 # ---- Repair -----------------------------------------------------------------
 
@@ -179,6 +278,7 @@ foreach inst [$block getInsts] {
 set report [open $build/4_place.rpt w]
 puts $report [format "%-28s %12d" "scan flops swapped" $swapped]
 puts $report [format "%-28s %12d" "clock gates on scan_en" $gates]
+puts $report [format "%-28s %12d" "clock root cells packed" $packed]
 puts $report [format "%-28s %12d" "standard cells" $cells]
 puts $report [format "%-28s %12.1f um2" "standard cell area" $cell_area]
 puts $report [format "%-28s %12.2f %%" "utilization" [expr {100 * ($cell_area + $macro_area) / $core_area}]]

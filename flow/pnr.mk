@@ -33,9 +33,18 @@ $(PNR_DIR)/place.stamp: flow/place.tcl $(PNR_COMMON) $(PNR_SDC) $(wildcard sdc/*
                         $(PNR_DIR)/3_pdn.odb content_always
 	$(content_stamp)
 
+$(PNR_DIR)/cts.stamp: flow/cts.tcl flow/corners.tcl $(PNR_COMMON) $(PNR_SDC) $(PNR_DIR)/4_place.odb content_always
+	$(content_stamp)
+
+$(PNR_DIR)/groute.stamp: flow/groute.tcl flow/corners.tcl $(PNR_COMMON) $(PNR_SDC) $(PNR_DIR)/5_cts.odb content_always
+	$(content_stamp)
+
+$(PNR_DIR)/droute.stamp: flow/droute.tcl flow/corners.tcl $(PNR_COMMON) $(PNR_DIR)/6_1_grt.odb content_always
+	$(content_stamp)
+
 # ---- Stages -----------------------------------------------------------------
 
-.PHONY: floorplan pdn place picture
+.PHONY: floorplan pdn place picture cts groute route gds
 
 floorplan: $(PNR_DIR)/2_floorplan.odb
 pdn:       $(PNR_DIR)/3_pdn.odb
@@ -55,6 +64,38 @@ $(PNR_DIR)/4_place.odb: $(PNR_DIR)/place.stamp
 
 $(PNR_DIR)/4_place.png: $(PNR_DIR)/4_place.odb scripts/layout_picture.py
 	$(call picture,$(PNR_DIR)/4_place)
+
+cts:    $(PNR_DIR)/5_cts.odb
+groute: $(PNR_DIR)/6_1_grt.odb
+route:  $(PNR_DIR)/6_final.odb
+gds:    $(PNR_DIR)/6_final.gds
+
+$(PNR_DIR)/5_cts.odb: $(PNR_DIR)/cts.stamp
+	$(OPENROAD) -no_init -exit -log $(PNR_DIR)/5_cts.log flow/cts.tcl > /dev/null
+
+$(PNR_DIR)/6_1_grt.odb: $(PNR_DIR)/groute.stamp
+	$(OPENROAD) -no_init -exit -log $(PNR_DIR)/6_1_grt.log flow/groute.tcl > /dev/null
+
+$(PNR_DIR)/6_final.odb: $(PNR_DIR)/droute.stamp
+	$(OPENROAD) -no_init -exit -log $(PNR_DIR)/6_2_route.log flow/droute.tcl > /dev/null
+	$(call picture,$(PNR_DIR)/6_final)
+
+# ---- GDS --------------------------------------------------------------------
+
+# The layer map and LEF paths come from the platform's KLayout technology,
+# rewritten for this build folder. The SRAMs are abstracts with no layout.
+PNR_GDS = $(foreach tag,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+
+$(PNR_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $< --output $@ --lef-files $(PNR_LEFS) --reference-dir $(abspath $(PNR_DIR)) \
+	  --map-files $(wildcard $(PLATFORM_DIR)/*map)
+
+$(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_final.odb $(PNR_DIR)/klayout.lyt
+	GDS_ALLOW_EMPTY='fakeram_.*' $(KLAYOUT) -zz -rd design_name=tlbx \
+	  -rd in_def=$(PNR_DIR)/6_final.def -rd in_files="$(PNR_GDS)" -rd seal_file="" \
+	  -rd out_file=$@ -rd tech_file=$(PNR_DIR)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(PNR_DIR)/6_gds.log 2>&1 || { tail -20 $(PNR_DIR)/6_gds.log; exit 1; }
 
 # ---- Floorplan and scan check -----------------------------------------------
 

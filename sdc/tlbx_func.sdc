@@ -35,7 +35,10 @@ set_case_analysis 0 [get_ports scan_en]
 
 # ---- Port drivers and loads -------------------------------------------------
 
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# Hand-off timing views are written without drivers, which the top supplies.
+if {![info exists ::tlbx_views]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_inputs]
 set_load 10 [all_outputs]
 

@@ -1,0 +1,172 @@
+# ============================================================================
+# cts.tcl  Clock trees, timing repair at SS and FF
+# ============================================================================
+
+set build    $::env(PNR_DIR)
+set platform $::env(PLATFORM_DIR)
+
+set_thread_count $::env(THREADS)
+
+source [file dirname [info script]]/corners.tcl
+read_db $build/4_place.odb
+source [file dirname [info script]]/dont_use.tcl
+
+read_sdc $::env(PNR_SDC)
+
+source $platform/setRC.tcl
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+# The platform's clock wire estimate is M2-like. The trunk runs on M5 to M7.
+set_wire_rc -clock -layer M5
+
+set_routing_layers -signal M2-M7 -clock M5-M7
+
+set block [ord::get_db_block]
+
+# ---- Macro clock pins -------------------------------------------------------
+
+# The tree builder gives macros a tree of their own, clocked well apart from
+# the registers around them. Their clock pins are taken off the root net
+# here and joined to the register tree once it is built.
+set macro_clock_pins [list]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set clock_pin [$inst findITerm clk]
+  lappend macro_clock_pins [list $clock_pin [$clock_pin getNet]]
+  $clock_pin disconnect
+}
+
+# ---- Clock trees ------------------------------------------------------------
+
+# The root multiplexers and root gates stay where placement put them. Left
+# free, the tree builder moves each gating cell to the middle of its loads,
+# which took the core multiplexer off the clock pin.
+set clock_root_cells [list]
+foreach inst [$block getInsts] {
+  if {[string match u_clocks.* [$inst getName]] && [regexp {^(AO22|ICG)} [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus FIRM
+    lappend clock_root_cells $inst
+  }
+}
+
+repair_clock_inverters
+
+# SLVT buffers keep the insertion delay within the limit. They are a few
+# hundred of some 90,000 instances.
+clock_tree_synthesis \
+  -root_buf BUFx12_ASAP7_75t_SL \
+  -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
+  -sink_clustering_enable \
+  -sink_clustering_size 20 \
+  -sink_clustering_max_diameter 50 \
+  -repair_clock_nets
+
+foreach inst $clock_root_cells {
+  $inst setPlacementStatus PLACED
+}
+
+# ---- Macros onto the register tree ------------------------------------------
+
+# Each macro clock pin joins the register leaf net whose driver is nearest
+# to it among the nets that descend from its old net, so it sees the same
+# insertion as the registers beside it.
+proc has_register_load {net} {
+  foreach iterm [$net getITerms] {
+    if {[regexp {^(SDFH|DFFH)} [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc leaf_nets_below {net} {
+  set leaves [list]
+  set pending [list $net]
+  while {[llength $pending] > 0} {
+    set current [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set below 0
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master] && [[$inst findITerm Y] getNet] ne "NULL"} {
+        lappend pending [[$inst findITerm Y] getNet]
+        set below 1
+      }
+    }
+    if {!$below && [has_register_load $current]} {
+      lappend leaves $current
+    }
+  }
+  return $leaves
+}
+
+foreach entry $macro_clock_pins {
+  lassign $entry clock_pin old_net
+  lassign [$clock_pin getAvgXY] found pin_x pin_y
+  set best_net NULL
+  set best_distance 1e12
+  foreach leaf [leaf_nets_below $old_net] {
+    set driver [$leaf getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [$driver getAvgXY] found x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best_net $leaf
+    }
+  }
+  if {$best_net eq "NULL"} {
+    error "no leaf net for [[$clock_pin getInst] getName]"
+  }
+  $clock_pin connect $best_net
+}
+
+# ---- Timing repair ----------------------------------------------------------
+
+set ::clock_tree_built 1
+read_sdc $::env(PNR_SDC)
+
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+estimate_parasitics -placement
+
+report_clock_skew -setup -corner SS > $build/5_cts_skew.rpt
+report_clock_skew -hold  -corner FF >> $build/5_cts_skew.rpt
+report_clock_latency -include_internal_latency >> $build/5_cts_skew.rpt
+
+repair_design -slew_margin 10 -cap_margin 10
+
+# The SRAM inputs need about 50 ps of hold at every corner, so hold repair
+# gets the FF corner and some margin. Setup is repaired at SS.
+repair_timing -setup -setup_margin 0.02 -repair_tns 100
+repair_timing -hold -hold_margin 0.015
+
+detailed_placement
+set_placement_padding -global -left 0 -right 0
+detailed_placement
+check_placement -verbose
+
+global_connect
+
+# ---- Reports ----------------------------------------------------------------
+
+estimate_parasitics -placement
+
+report_worst_slack -max -digits 1 > $build/5_cts.rpt
+report_worst_slack -min -digits 1 >> $build/5_cts.rpt
+report_tns -digits 1 >> $build/5_cts.rpt
+
+report_checks -path_delay max -group_path_count 5 -format full -fields {slew capacitance fanout} \
+  -corner SS > $build/5_cts_paths.rpt
+report_checks -path_delay min -group_path_count 5 -format full -corner FF >> $build/5_cts_paths.rpt
+
+write_db $build/5_cts.odb
