@@ -28,6 +28,20 @@ set scan_enable [[$block findBTerm scan_en] getNet]
 
 # ---- Scan flops -------------------------------------------------------------
 
+# The divider is found back from the AXI4-Lite clock buffer. It stays a
+# plain flop, so that no chain runs through the root of a clock.
+set divider [$block findInst u_clocks.u_lite_buf.u_cell]
+for {set depth 0} {$depth < 8 && ![string match DFF* [[$divider getMaster] getName]]} {incr depth} {
+  foreach iterm [[[$divider findITerm A] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set divider [$iterm getInst]
+    }
+  }
+}
+if {![string match DFFHQN* [[$divider getMaster] getName]]} {
+  error "no divider flop behind u_clocks.u_lite_buf"
+}
+
 # Every DFFHQN becomes the SDFH of the same drive and threshold under the
 # same name. dbInst swapMaster refuses masters with more pins, so each flop
 # is rebuilt and its CLK, D and QN nets carried over. SE goes on scan_en now,
@@ -36,7 +50,7 @@ set scan_enable [[$block findBTerm scan_en] getNet]
 set swapped 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {![regexp {^DFFHQNx([0-9])_ASAP7_75t_(R|L|SL)$} $master -> drive vt]} {
+  if {![regexp {^DFFHQNx([0-9])_ASAP7_75t_(R|L|SL)$} $master -> drive vt] || $inst eq $divider} {
     continue
   }
   set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
@@ -100,6 +114,10 @@ global_placement \
   -pad_right 1
 
 write_db $build/4_1_global_place.odb
+
+# ---- Scan chains ------------------------------------------------------------
+
+source [file dirname [info script]]/scan.tcl
 
 # ---- Repair -----------------------------------------------------------------
 
@@ -179,6 +197,8 @@ foreach inst [$block getInsts] {
 set report [open $build/4_place.rpt w]
 puts $report [format "%-28s %12d" "scan flops swapped" $swapped]
 puts $report [format "%-28s %12d" "clock gates on scan_en" $gates]
+puts $report [format "%-28s %12s" "scan chains" "$chain_count of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths]"]
+puts $report [format "%-28s %12d" "lockup latches" $lockups]
 puts $report [format "%-28s %12d" "standard cells" $cells]
 puts $report [format "%-28s %12.1f um2" "standard cell area" $cell_area]
 puts $report [format "%-28s %12.2f %%" "utilization" [expr {100 * ($cell_area + $macro_area) / $core_area}]]

@@ -41,29 +41,13 @@ if {$mode eq "shift"} {
   set_input_delay 1250 -clock scan_clk [gate_get_ports scan_en]
 }
 
-# Unclocked registers, missing port delays, unconstrained endpoints, loops.
-# Chains are stitched after placement, so a scan input that no net reaches
-# yet is no unconstrained endpoint of this stage.
-set unstitched 0
+# Unclocked registers, missing port delays, unconstrained endpoints, loops
 foreach error [sta::check_timing_cmd 1 1 1 1 1 1 1] {
-  set objects [list]
-  foreach object [lrange $error 1 end] {
-    set inst [$block findInst [string map {[ \\[ ] \\]} [file dirname $object]]]
-    if {[file tail $object] eq "SI" && $inst ne "NULL" && [[$inst findITerm SI] getNet] eq "NULL"} {
-      incr unstitched
-      continue
-    }
-    lappend objects $object
-  }
-  if {[llength $error] > 1 && [llength $objects] == 0} {
-    continue
-  }
   lappend failures "$mode: [lindex $error 0]"
-  foreach object [lrange $objects 0 9] {
+  foreach object [lrange $error 1 10] {
     lappend failures "$mode:   $object"
   }
 }
-puts [format "%-6s unstitched scan inputs %d" $mode $unstitched]
 
 # ---- Macros -----------------------------------------------------------------
 

@@ -29,7 +29,7 @@ $(PNR_DIR)/floorplan.stamp: flow/floorplan.tcl $(PNR_COMMON) $(PNR_NETLIST) cont
 $(PNR_DIR)/pdn.stamp: flow/pdn.tcl $(PNR_COMMON) $(PNR_DIR)/2_floorplan.odb content_always
 	$(content_stamp)
 
-$(PNR_DIR)/place.stamp: flow/place.tcl $(PNR_COMMON) $(PNR_SDC) $(wildcard sdc/*.tcl) \
+$(PNR_DIR)/place.stamp: flow/place.tcl flow/scan.tcl $(PNR_COMMON) $(PNR_SDC) $(wildcard sdc/*.tcl) \
                         $(PNR_DIR)/3_pdn.odb content_always
 	$(content_stamp)
 

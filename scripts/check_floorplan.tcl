@@ -4,10 +4,12 @@
 
 # CHECK_ODB=build/pnr/4_place.odb openroad -no_init -exit scripts/check_floorplan.tcl
 # With CHECK_SELFTEST=1 the same rules must also reject a copy with one
-# macro flipped and one pin moved to the wrong edge.
+# macro flipped and one pin moved to the wrong edge, and copies with a scan
+# input disconnected, an unbalanced pair of chains and a lockup bypassed.
 
 set placed_odb $::env(CHECK_ODB)
 set stage_dir  [file dirname $placed_odb]
+set chain_file [file join $stage_dir scan_chains.txt]
 set selftest   [expr {[info exists ::env(CHECK_SELFTEST)] && $::env(CHECK_SELFTEST)}]
 
 # ---- Targets ----------------------------------------------------------------
@@ -434,94 +436,292 @@ proc check_layers {block} {
 
 # ---- Scan chains ------------------------------------------------------------
 
-# A chain is followed from scan_in through buffers, inverters and lockup
-# latches to each SI pin, and on from that flop's output.
-proc next_stage {net} {
+proc driver_of {net} {
   foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc is_repeater {master} {
+  return [regexp {^(BUF|HB|INV|CKINV)} $master]
+}
+
+proc is_register {master} {
+  return [expr {[$master findMTerm CLK] ne "NULL" && ![$master isBlock] \
+                  && ![regexp {^(ICG|DLL|DHL)} [$master getName]]}]
+}
+
+# A clock net is followed back through repeaters and clock gates to its
+# root multiplexer. The root is core_clk when the port feeds it and
+# lite_clk when the divider does.
+proc clock_domain {net} {
+  if {[info exists ::net_domains($net)]} {
+    return $::net_domains($net)
+  }
+  set start $net
+  set domain unknown
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst   [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
       continue
     }
-    set inst   [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    set pin    [[$iterm getMTerm] getName]
-    if {$pin eq "SI"} {
-      return [list flop $inst]
+    if {[is_repeater $master]} {
+      set net [[$inst findITerm A] getNet]
+      continue
     }
-    if {[regexp {^(BUF|INV|HB|DLL)} $master] && $pin in {A D}} {
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          return [list pass [$output getNet]]
+    foreach iterm [$inst getITerms] {
+      set source [$iterm getNet]
+      if {![$iterm isInputSignal] || $source eq "NULL"} {
+        continue
+      }
+      for {set step 0} {$step < 64} {incr step} {
+        if {[lsearch -exact [lmap bterm [$source getBTerms] {$bterm getName}] core_clk] >= 0} {
+          set domain core_clk
+          break
+        }
+        set feeder [driver_of $source]
+        if {$feeder eq "NULL"} {
+          break
+        }
+        if {[is_register [[$feeder getInst] getMaster]]} {
+          set domain lite_clk
+          break
+        }
+        if {![is_repeater [[[$feeder getInst] getMaster] getName]]} {
+          break
+        }
+        set source [[[$feeder getInst] findITerm A] getNet]
+      }
+    }
+    break
+  }
+  set ::net_domains($start) $domain
+  return $domain
+}
+
+# The divider is the register behind the AXI4-Lite clock buffer
+proc find_divider {block} {
+  set inst [$block findInst u_clocks.u_lite_buf.u_cell]
+  for {set depth 0} {$inst ne "NULL" && $depth < 8} {incr depth} {
+    if {[is_register [$inst getMaster]]} {
+      return $inst
+    }
+    set driver [driver_of [[$inst findITerm A] getNet]]
+    set inst [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]
+  }
+  return NULL
+}
+
+# Scan inputs and scan_out ports reached from a net through repeaters and
+# lockup latches, with the inverters and latches passed on the way
+proc scan_successors {net} {
+  set found [list]
+  set queue [list [list $net 0 {}]]
+  for {set visited 0} {[llength $queue] && $visited < 512} {incr visited} {
+    set queue [lassign $queue entry]
+    lassign $entry net inversions latches
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        lappend found [list port [$bterm getName] $inversions $latches]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst   [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin    [[$iterm getMTerm] getName]
+      if {$pin eq "SI"} {
+        lappend found [list flop $inst $inversions $latches]
+      } elseif {[is_repeater $master] || ([string match DLL* $master] && $pin eq "D")} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            set passed $latches
+            if {[string match DLL* $master]} {
+              lappend passed $inst
+            }
+            lappend queue [list [$output getNet] [expr {$inversions + [string match INV* $master]}] $passed]
+          }
         }
       }
     }
   }
-  foreach bterm [$net getBTerms] {
-    if {[string match scan_out* [$bterm getName]]} {
-      return [list end [$bterm getName]]
-    }
-  }
-  return [list lost {}]
+  return $found
 }
 
-proc check_scan {block} {
-  set scan_flops 0
-  set stitched 0
-  foreach inst [$block getInsts] {
-    if {[string match SDF* [[$inst getMaster] getName]]} {
-      incr scan_flops
-      set si [[$inst findITerm SI] getNet]
-      if {$si ne "NULL" && [$si getName] ni {}} {
-        incr stitched
-      }
+# Flop rows of the chain description beside the database
+proc read_chain_file {path} {
+  set rows [dict create]
+  set handle [open $path]
+  foreach line [split [read $handle] \n] {
+    set fields [regexp -all -inline {\S+} $line]
+    if {[llength $fields] == 6 && [lindex $fields 2] eq "flop"} {
+      lassign $fields chain position kind domain inverted name
+      dict set rows $name [list $chain $position $inverted]
     }
   }
-  if {$stitched == 0} {
-    pass scan "$scan_flops scan flops, chains not stitched yet"
-    return
-  }
-  set lengths [list]
+  close $handle
+  return $rows
+}
+
+proc check_scan {block chain_file} {
   set bad 0
-  foreach bterm [$block getBTerms] {
-    if {![string match scan_in* [$bterm getName]]} {
+  set ::traced_chains [dict create]
+  array unset ::net_domains
+
+  # Every register is a scan flop, a synchronizer stage or the divider
+  set divider [find_divider $block]
+  set scan_flops [list]
+  set synchronizer_stages 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![is_register $master]} {
       continue
     }
-    set net [$bterm getNet]
-    set length 0
-    set status lost
-    for {set guard 0} {$guard < 200000 && $net ne "NULL"} {incr guard} {
-      lassign [next_stage $net] status object
-      if {$status eq "flop"} {
-        incr length
-        set net [[$object findITerm QN] getNet]
-      } elseif {$status eq "pass"} {
-        set net $object
-      } else {
+    if {[$master findMTerm SI] ne "NULL"} {
+      if {$inst eq $divider} {
+        fail scan "the divider [$inst getName] is a scan flop"
+        incr bad
+      }
+      lappend scan_flops $inst
+    } elseif {$inst eq $divider} {
+      continue
+    } elseif {[$master findMTerm RESETN] ne "NULL" || [$master findMTerm SETN] ne "NULL"} {
+      incr synchronizer_stages
+    } else {
+      fail scan "[$inst getName] ([$master getName]) is not a scan flop"
+      incr bad
+    }
+  }
+  if {$divider eq "NULL"} {
+    fail scan "no divider found behind the AXI4-Lite clock buffer"
+    incr bad
+  }
+
+  # Chains from scan_in[i] to scan_out[i]
+  set on_chain [dict create]
+  set lengths  [list]
+  set lockups  0
+  for {set i 0} {$i < $::chain_count} {incr i} {
+    set port [$block findBTerm "scan_in\[$i\]"]
+    if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+      fail scan "no net on scan_in\[$i\]"
+      incr bad
+      lappend lengths 0
+      continue
+    }
+    set net [$port getNet]
+    set previous {}
+    set stages [list]
+    set inversions 0
+    set ended 0
+    while {!$ended} {
+      set next [scan_successors $net]
+      if {[llength $next] != 1} {
+        set where [expr {$previous eq "" ? "scan_in\[$i\]" : [$previous getName]}]
+        fail scan "chain $i reaches [llength $next] scan inputs or outputs after $where"
+        incr bad
+        break
+      }
+      lassign [lindex $next 0] kind object passed latches
+      incr inversions $passed
+      if {$kind eq "port"} {
+        set ended 1
+        if {$object ne "scan_out\[$i\]"} {
+          fail scan "chain $i ends on $object"
+          incr bad
+        }
+        break
+      }
+      if {[dict exists $on_chain $object]} {
+        fail scan "[$object getName] is on chain $i and chain [dict get $on_chain $object]"
+        incr bad
+        break
+      }
+      dict set on_chain $object $i
+
+      # Lockup latch on the launching clock where the tree changes
+      set domain [clock_domain [[$object findITerm CLK] getNet]]
+      if {$domain eq "unknown"} {
+        fail scan "no clock root found for [$object getName]"
+        incr bad
+      }
+      if {$previous ne ""} {
+        set launch [clock_domain [[$previous findITerm CLK] getNet]]
+        set latched [llength [lsearch -all -inline -exact \
+          [lmap latch $latches {clock_domain [[$latch findITerm CLK] getNet]}] $launch]]
+        if {$launch ne $domain && $latched == 0} {
+          fail scan "no lockup latch on $launch between [$previous getName] and [$object getName]"
+          incr bad
+        }
+      }
+      incr lockups [llength $latches]
+
+      incr inversions
+      lappend stages [list $object $latches [expr {$inversions % 2}]]
+      set previous $object
+      set net [[$object findITerm QN] getNet]
+      if {$net eq "NULL"} {
+        fail scan "[$object getName] has no net on QN"
+        incr bad
         break
       }
     }
-    if {$status ne "end"} {
-      fail scan "[$bterm getName] does not reach a scan output"
-      incr bad
-    }
-    lappend lengths $length
+    dict set ::traced_chains $i $stages
+    lappend lengths [llength $stages]
   }
-  set total [expr [join $lengths +]]
-  if {[llength $lengths] != $::chain_count} {
-    fail scan "[llength $lengths] chains, expected $::chain_count"
-    incr bad
-  }
-  set longest [tcl::mathfunc::max {*}$lengths]
+
+  # Balance and coverage
+  set longest  [tcl::mathfunc::max {*}$lengths]
   set shortest [tcl::mathfunc::min {*}$lengths]
-  if {$longest > 0 && ($longest - $shortest) > $::chain_spread * $longest} {
+  if {$longest == 0 || ($longest - $shortest) > $::chain_spread * $longest} {
     fail scan "chain lengths $shortest to $longest differ by more than 5 %"
     incr bad
   }
-  if {$total != $scan_flops} {
-    fail scan "$total flops on chains, $scan_flops scan flops placed"
+  set missing [expr {[llength $scan_flops] - [dict size $on_chain]}]
+  if {$missing} {
+    fail scan "$missing of [llength $scan_flops] scan flops are on no chain"
     incr bad
   }
+
+  # Chain description against the traced chains
+  if {![file exists $chain_file]} {
+    fail scan "no chain description at $chain_file"
+    incr bad
+  } else {
+    set described [read_chain_file $chain_file]
+    set differ 0
+    dict for {i stages} $::traced_chains {
+      set position 0
+      foreach stage $stages {
+        lassign $stage flop latches inverted
+        incr position
+        set name [$flop getName]
+        if {![dict exists $described $name] || [dict get $described $name] ne [list $i $position $inverted]} {
+          incr differ
+        }
+      }
+    }
+    if {$differ || [dict size $described] != [dict size $on_chain]} {
+      fail scan "[file tail $chain_file] differs from the netlist at $differ flops, and describes [dict size $described] for [dict size $on_chain]"
+      incr bad
+    }
+  }
+
   if {$bad == 0} {
-    pass scan "[llength $lengths] chains of $shortest to $longest flops"
+    pass scan "[llength $lengths] chains of $shortest to $longest flops, $lockups lockup latches,\
+               [llength $scan_flops] scan flops"
+    pass scan "left out: the divider [$divider getName] and $synchronizer_stages synchronizer stages"
   }
 }
 
@@ -537,7 +737,7 @@ check_keepouts  $block
 check_taps      $block
 check_pins      $block
 check_layers    $block
-check_scan      $block
+check_scan      $block $chain_file
 
 set placed_utilization [utilization $block]
 pass utilization [format "%.2f %% in %s" $placed_utilization [file tail $placed_odb]]
@@ -558,6 +758,34 @@ if {[file exists $floorplan_odb]} {
 }
 
 # ---- Selftest ---------------------------------------------------------------
+
+proc rewire {inst pin net} {
+  set iterm [$inst findITerm $pin]
+  if {[$iterm getNet] ne "NULL"} {
+    $iterm disconnect
+  }
+  $iterm connect $net
+}
+
+proc port_buffer {block i} {
+  return [[driver_of [[$block findBTerm "scan_out\[$i\]"] getNet]] getInst]
+}
+
+# Runs the scan rules on a fresh copy of the placed database after an edit
+proc scan_case {title edit} {
+  set copy  [odb::dbDatabase_create]
+  odb::read_db $copy $::placed_odb
+  set block [[$copy getChip] getBlock]
+  uplevel 1 [list set block $block]
+  uplevel 1 $edit
+  set ::failures [list]
+  puts "---- selftest: $title"
+  check_scan $block $::chain_file
+  set caught [llength $::failures]
+  odb::dbDatabase_destroy $copy
+  uplevel 1 [list set block [ord::get_db_block]]
+  return $caught
+}
 
 if {$selftest} {
   set kept $failures
@@ -589,12 +817,60 @@ if {$selftest} {
   check_pins $block
   set caught_pin [llength $failures]
 
+  # Scan cases, each on its own copy of the placed database
+  set chain_names [dict map {i stages} $traced_chains {
+    lmap stage $stages {[lindex $stage 0] getName}
+  }]
+  set lockup_stage {}
+  dict for {i stages} $traced_chains {
+    set position [lsearch -index 1 -not -exact $stages {}]
+    if {$position >= 0 && $lockup_stage eq ""} {
+      set lockup_stage [list $i $position [[lindex $stages $position 1 0] getName]]
+    }
+  }
+
+  set first  [dict get $chain_names 0]
+  set second [dict get $chain_names 1]
+  set cut    [expr {[llength $first] - 60}]
+  set caught_scan [list]
+
+  lappend caught_scan [scan_case "SI of [lindex $first 100] disconnected" {
+    [[$block findInst [lindex $first 100]] findITerm SI] disconnect
+  }]
+
+  lappend caught_scan [scan_case "last 60 flops of chain 0 moved to chain 1" {
+    set keep [$block findInst [lindex $first [expr {$cut - 1}]]]
+    set move [$block findInst [lindex $first $cut]]
+    set tail [$block findInst [lindex $first end]]
+    set end  [$block findInst [lindex $second end]]
+    rewire $move SI [[$end findITerm QN] getNet]
+    rewire [port_buffer $block 1] A [[$tail findITerm QN] getNet]
+    rewire [port_buffer $block 0] A [[$keep findITerm QN] getNet]
+  }]
+
+  if {$lockup_stage eq ""} {
+    lappend caught_scan 0
+    puts "---- selftest: no lockup latch to bypass"
+  } else {
+    lassign $lockup_stage chain position latch_name
+    lappend caught_scan [scan_case "lockup latch $latch_name bypassed" {
+      set latch [$block findInst $latch_name]
+      set flop  [$block findInst [lindex [dict get $chain_names $chain] $position]]
+      rewire $flop SI [[$latch findITerm D] getNet]
+    }]
+  }
+
   set failures $kept
   puts "---- selftest end"
   if {$caught_macro == 0 || $caught_pin == 0} {
     fail selftest "a flipped macro or a misplaced pin went unnoticed"
   } else {
     pass selftest "flipped macro and misplaced pin both rejected"
+  }
+  if {0 in $caught_scan} {
+    fail selftest "a broken, unbalanced or unlatched chain went unnoticed (caught: $caught_scan)"
+  } else {
+    pass selftest "broken, unbalanced and unlatched chains all rejected"
   }
 }
 

@@ -50,6 +50,11 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "chains are stitched on the placed database, and scan_out is tied low in the RTL until then"
 
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latch where a scan chain passes from the lite_clk tree to the core_clk tree"
+
 # ---- Crossings --------------------------------------------------------------
 
 [[crossing]]
