@@ -754,9 +754,15 @@ reset, two stages of ``core_clk`` for the core domain and four stages of
 and releases on its domain's clock. Functional flops take a synchronous reset
 from it, because ASAP7 scan flops have no reset pin. Only control state is
 reset, and datapath registers are qualified by valid bits. Every ready and
-valid output is gated by its domain's synchronizer output, so it is low from
-the moment a reset asserts, in a four-state simulation too, and no port
-accepts a transfer while the logic behind it is in reset.
+valid output is gated by a reset signal of its domain, so it is low from the
+moment a reset asserts, in a four-state simulation too, and no port accepts a
+transfer while the logic behind it is in reset. The AXI4-Lite outputs use the
+synchronizer's output. The AXI4 write master, the request and return lanes
+and the shootdown port each have a one-stage copy of the core synchronizer's
+output placed beside their pins, which asserts with ``rst_n`` and releases one
+edge after the core domain. The port flops behind these outputs are cleared
+by then, so the outputs equal the ungated flops in every cycle after the
+release, and the copies add nothing to the minimum length.
 
 ``rst_n`` clears the whole core domain, the AXI4-Lite domain and every
 register, including the busy register, so every tag is free again. In-flight
@@ -785,6 +791,7 @@ Core edge  Event
 =========  =====================================================================================
 1          first stage of the core synchronizer releases
 2          core domain leaves reset, and ``now`` is zero in the next cycle
+3          port reset copies release
 3          return, completion and B ready outputs rise
 4          first return, completion or B handshake can occur
 4          divider cleared, which can only lengthen one low phase of ``lite_clk``

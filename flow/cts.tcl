@@ -24,21 +24,6 @@ set_routing_layers -signal M2-M7 -clock M5-M7
 
 set block [ord::get_db_block]
 
-# ---- Macro clock pins -------------------------------------------------------
-
-# The tree builder gives macros a tree of their own, clocked well apart from
-# the registers around them. Their clock pins are taken off the root net
-# here and joined to the register tree once it is built.
-set macro_clock_pins [list]
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  set clock_pin [$inst findITerm clk]
-  lappend macro_clock_pins [list $clock_pin [$clock_pin getNet]]
-  $clock_pin disconnect
-}
-
 # ---- Clock trees ------------------------------------------------------------
 
 # The root multiplexers and root gates stay where placement put them. Left
@@ -68,67 +53,27 @@ foreach inst $clock_root_cells {
   $inst setPlacementStatus PLACED
 }
 
-# ---- Macros onto the register tree ------------------------------------------
+# ---- Root buffer and divider tap --------------------------------------------
 
-# Each macro clock pin joins the register leaf net whose driver is nearest
-# to it among the nets that descend from its old net, so it sees the same
-# insertion as the registers beside it.
-proc has_register_load {net} {
-  foreach iterm [$net getITerms] {
-    if {[regexp {^(SDFH|DFFH)} [[[$iterm getInst] getMaster] getName]]} {
-      return 1
-    }
-  }
-  return 0
-}
+# A strong buffer beside the core multiplexer drives the trunk, so the
+# multiplexer sees a short net. The divider is then clocked straight from the
+# multiplexer, ahead of the tree, because the lite_clk tree hangs from it and
+# the two insertions add up.
+set core_mux   [$block findInst u_clocks.u_core_mux.u_cell]
+set root_net   [[$core_mux findITerm Y] getNet]
+lassign [[$core_mux findITerm Y] getAvgXY] found mux_x mux_y
+set dbu [$block getDbUnitsPerMicron]
+insert_buffer -buffer_cell BUFx16f_ASAP7_75t_SL -net [$root_net getName] \
+  -location [list [expr {$mux_x / double($dbu)}] [expr {$mux_y / double($dbu) + 0.6}]] \
+  -buffer_name clock_root_buffer -net_name clock_trunk
 
-proc leaf_nets_below {net} {
-  set leaves [list]
-  set pending [list $net]
-  while {[llength $pending] > 0} {
-    set current [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    set below 0
-    foreach iterm [$current getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match BUF* $master] && [[$inst findITerm Y] getNet] ne "NULL"} {
-        lappend pending [[$inst findITerm Y] getNet]
-        set below 1
-      }
-    }
-    if {!$below && [has_register_load $current]} {
-      lappend leaves $current
-    }
-  }
-  return $leaves
+set divider [$block findInst u_clocks.u_lite_buf.u_cell]
+while {![string match DFF* [[$divider getMaster] getName]]} {
+  set divider [[[[$divider findITerm A] getNet] getFirstOutput] getInst]
 }
-
-foreach entry $macro_clock_pins {
-  lassign $entry clock_pin old_net
-  lassign [$clock_pin getAvgXY] found pin_x pin_y
-  set best_net NULL
-  set best_distance 1e12
-  foreach leaf [leaf_nets_below $old_net] {
-    set driver [$leaf getFirstOutput]
-    if {$driver eq "NULL"} {
-      continue
-    }
-    lassign [$driver getAvgXY] found x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$distance < $best_distance} {
-      set best_distance $distance
-      set best_net $leaf
-    }
-  }
-  if {$best_net eq "NULL"} {
-    error "no leaf net for [[$clock_pin getInst] getName]"
-  }
-  $clock_pin connect $best_net
-}
+set divider_clock [$divider findITerm CLK]
+$divider_clock disconnect
+$divider_clock connect [[$core_mux findITerm Y] getNet]
 
 # ---- Timing repair ----------------------------------------------------------
 

@@ -93,7 +93,7 @@ global_connect
 
 # The scan enable reaches every flop and clock gate, and the timing-driven
 # placer spends hours rebuffering a net of that fanout. It is held as it is
-# through placement, and its buffer tree is built once the chains exist.
+# through global placement, and its buffer tree is built once the chains exist.
 set_dont_touch [get_nets scan_en]
 
 # ---- Port buffers -----------------------------------------------------------
@@ -104,8 +104,8 @@ buffer_ports -inputs -outputs
 
 # ---- Clock root -------------------------------------------------------------
 
-# The root multiplexer is put at the clock pin, in the gap between the middle
-# bank pairs of the south row. The root gates, their enable flops, the
+# The root multiplexers and the divider are put at the clock pin, in the gap
+# between the middle bank pairs of the south row. The root gates, their enable flops, the
 # divider and the synchronizers go where that gap opens into the spine, so
 # every gated branch starts from one point on the trunk. The reset copies
 # for the port groups are left to the placer. The cells are packed
@@ -182,7 +182,8 @@ set mux_cells  [list]
 set root_cells [list]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[string match u_clocks.u_core_mux.* $name]} {
+  if {[string match u_clocks.u_core_mux.* $name] || [string match u_clocks.u_lite_mux.* $name] ||
+      [string match u_clocks.u_lite_buf.* $name] || $inst eq $divider} {
     lappend mux_cells $inst
   } elseif {[string match u_clocks.* $name] && ![string match u_clocks.u_*_port_sync.* $name]} {
     lappend root_cells $inst

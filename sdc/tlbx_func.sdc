@@ -109,6 +109,12 @@ set_input_delay  {*}$lite_outside -min 0    $scan_inputs
 set_output_delay {*}$lite_outside -max 1250 $scan_outputs
 set_output_delay {*}$lite_outside -min 0    $scan_outputs
 
+# False path: functional mode holds scan_en at 0, so no flop ever captures a
+# scan input and no scan output is read. Both are timed in shift mode, on
+# scan_clk, where the chains carry data.
+set_false_path -from [get_ports scan_in*]
+set_false_path -to   $scan_outputs
+
 # ---- Resets -----------------------------------------------------------------
 
 set_input_delay {*}$core_outside 0 [get_ports rst_n]
