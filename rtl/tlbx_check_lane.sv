@@ -127,10 +127,11 @@ module tlbx_check_lane
   /* verilator lint_on UNUSEDSIGNAL */
   intake_t                   arrival;
   intake_t                   head;
+  logic                      head_from_queue;
+  logic                      head_from_arrival;
 
   assign rsp        = response_t'(mmu_rsp_data);
   assign queue_push = mmu_rsp_valid && mmu_rsp_ready;
-  assign head       = queue[queue_head];
 
   // Return stamp taken in the handshake cycle
   assign arrival.return_stamp = now;
@@ -175,6 +176,20 @@ module tlbx_check_lane
     end
   end
 
+  // Head copy
+  // The table lookup starts from this register rather than from a mux of the
+  // queue, because the tag goes on to the table's 1,024-entry lookups.
+  assign head_from_queue   = queue_pop && (queue_count > 3'd1);
+  assign head_from_arrival = queue_push && ((queue_count == 3'd0) || ((queue_count == 3'd1) && queue_pop));
+
+  always_ff @(posedge clk) begin
+    if (head_from_queue) begin
+      head <= queue[queue_head + 2'd1];
+    end else if (head_from_arrival) begin
+      head <= arrival;
+    end
+  end
+
   // ==========================================================================
   // Check pipeline (check-group clock)
   // ==========================================================================
@@ -183,17 +198,32 @@ module tlbx_check_lane
 
   // A lookup goes out only while the buffer can take its entry two edges later,
   // because the table's read data is not held for a stalled lane. The table
-  // releases an outstanding tag at this read, so a stray never reaches it.
-  lookup_t                   lookup;
+  // tells an outstanding tag with the entry and releases it then, so a stray
+  // never reaches it.
+  intake_t                   lookup;
   logic                      lookup_valid;
   check_t [BUFFER_DEPTH-1:0] buffer;
   logic   [BUFFER_DEPTH-1:0] buffer_valid;
-  logic                      room;
+  logic   [BUFFER_DEPTH-1:0] buffer_valid_next;
+  logic                      room_next;
 
-  assign room         = !buffer_valid[2] && !(buffer_valid[1] && lookup_valid);
-  assign oat_rd_valid = (queue_count != 3'd0) && room;
-  assign oat_rd_tag   = head.tag;
-  assign queue_pop    = oat_rd_valid && oat_rd_grant;
+  assign oat_rd_tag = head.tag;
+  assign queue_pop  = oat_rd_valid && oat_rd_grant;
+
+  // Read request register
+  // The request is worked out a cycle ahead from the next state of the queue
+  // and the buffer, so the table sees it straight from a flop. It runs on the
+  // free clock like the queue, and the check-group registers that it reads
+  // hold still whenever that clock is stopped.
+  assign room_next = !buffer_valid_next[2] && !(buffer_valid_next[1] && queue_pop);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      oat_rd_valid <= 1'b0;
+    end else begin
+      oat_rd_valid <= (queue_count_next != 3'd0) && room_next;
+    end
+  end
 
   always_ff @(posedge gclk) begin
     if (reset) begin
@@ -203,11 +233,9 @@ module tlbx_check_lane
     end
   end
 
+  // Loaded every cycle, because it is only read in the cycle after a pop
   always_ff @(posedge gclk) begin
-    if (queue_pop) begin
-      lookup.rsp   <= head;
-      lookup.owned <= oat_rd_outstanding;
-    end
+    lookup <= head;
   end
 
   // ---- Lookup buffer -------------------------------------------------------
@@ -215,33 +243,42 @@ module tlbx_check_lane
   check_t arriving;
   logic   arriving_needs_row;
 
-  assign arriving.look        = lookup;
+  assign arriving.look.rsp    = lookup;
+  assign arriving.look.owned  = oat_rd_outstanding;
   assign arriving.late        = oat_rd_late;
   assign arriving.kind        = oat_rd_entry.kind;
   assign arriving.agent       = oat_rd_entry.agent;
   assign arriving.issue_stamp = oat_rd_entry.issue_stamp;
   assign arriving.page        = oat_rd_entry.page;
-  assign arriving_needs_row   = lookup.owned && !oat_rd_late && (oat_rd_entry.kind == KIND_TRANSLATION);
+  assign arriving_needs_row   = oat_rd_outstanding && !oat_rd_late && (oat_rd_entry.kind == KIND_TRANSLATION);
 
   logic                      head_wait;
-  logic                      advance;
+  logic                      take;
+  logic                      replay;
   logic   [BUFFER_DEPTH-1:0] buffer_needs_row;
   check_t [BUFFER_DEPTH-1:0] shifted;
   logic   [BUFFER_DEPTH-1:0] shifted_valid;
   logic   [BUFFER_DEPTH-1:0] shifted_needs_row;
   check_t [BUFFER_DEPTH-1:0] buffer_next;
-  logic   [BUFFER_DEPTH-1:0] buffer_valid_next;
   logic   [BUFFER_DEPTH-1:0] buffer_needs_row_next;
 
-  assign hist_rd_valid = buffer_valid[0] && buffer_needs_row[0] && !head_wait;
-  assign hist_rd_page  = buffer[0].page;
-  assign advance       = buffer_valid[0] && !head_wait && (!buffer_needs_row[0] || hist_rd_grant);
+  check_t                    read_stage;
+  logic                      read_valid;
+  logic                      read_needs_row;
+  logic   [PAGE_BITS-1:0]    replay_page;
+
+  // A row read leaves the buffer whether or not the history grants it, and a
+  // refused read is offered again from the read stage in the next cycle. The
+  // buffer and the read stage then move on flops alone, never on the grant.
+  assign take          = !replay && buffer_valid[0] && !head_wait;
+  assign hist_rd_valid = replay || (take && buffer_needs_row[0]);
+  assign hist_rd_page  = replay ? replay_page : buffer[0].page;
 
   always_comb begin
     shifted           = buffer;
     shifted_valid     = buffer_valid;
     shifted_needs_row = buffer_needs_row;
-    if (advance) begin
+    if (take) begin
       shifted[0]        = buffer[1];
       shifted[1]        = buffer[2];
       shifted_valid     = {1'b0, buffer_valid[2:1]};
@@ -311,9 +348,9 @@ module tlbx_check_lane
   logic                  wait_head;
   logic                  wait_successor;
 
-  assign next_counted   = buffer_valid[1] ? (buffer[1].look.owned && !buffer[1].late) : lookup.owned;
-  assign next_kind      = buffer_valid[1] ? buffer[1].look.rsp.kind         : lookup.rsp.kind;
-  assign next_stamp     = buffer_valid[1] ? buffer[1].look.rsp.return_stamp : lookup.rsp.return_stamp;
+  assign next_counted   = buffer_valid[1] ? (buffer[1].look.owned && !buffer[1].late) : oat_rd_outstanding;
+  assign next_kind      = buffer_valid[1] ? buffer[1].look.rsp.kind         : lookup.kind;
+  assign next_stamp     = buffer_valid[1] ? buffer[1].look.rsp.return_stamp : lookup.return_stamp;
   assign head_counted   = buffer[0].look.owned && !buffer[0].late;
   assign wait_head      = must_wait(head_counted, buffer[0].look.rsp.kind, buffer[0].look.rsp.return_stamp);
   assign wait_successor = must_wait(next_counted, next_kind, next_stamp);
@@ -321,7 +358,7 @@ module tlbx_check_lane
   always_ff @(posedge gclk) begin
     if (reset) begin
       head_wait <= 1'b0;
-    end else if (advance || !buffer_valid[0]) begin
+    end else if (take || !buffer_valid[0]) begin
       head_wait <= wait_successor;
     end else begin
       head_wait <= wait_head;
@@ -330,19 +367,22 @@ module tlbx_check_lane
 
   // Oldest return not yet past the step
   always_comb begin
-    if (buffer_valid[0]) begin
+    if (replay) begin
+      oldest_stamp          = read_stage.look.rsp.return_stamp;
+      oldest_is_translation = (read_stage.look.rsp.kind == KIND_TRANSLATION);
+    end else if (buffer_valid[0]) begin
       oldest_stamp          = buffer[0].look.rsp.return_stamp;
       oldest_is_translation = (buffer[0].look.rsp.kind == KIND_TRANSLATION);
     end else if (lookup_valid) begin
-      oldest_stamp          = lookup.rsp.return_stamp;
-      oldest_is_translation = (lookup.rsp.kind == KIND_TRANSLATION);
+      oldest_stamp          = lookup.return_stamp;
+      oldest_is_translation = (lookup.kind == KIND_TRANSLATION);
     end else begin
       oldest_stamp          = head.return_stamp;
       oldest_is_translation = (head.kind == KIND_TRANSLATION);
     end
   end
 
-  assign oldest_valid = buffer_valid[0] || lookup_valid || (queue_count != 3'd0);
+  assign oldest_valid = replay || buffer_valid[0] || lookup_valid || (queue_count != 3'd0);
 
   logic [BUFFER_DEPTH-1:0] buffer_barrier;
   logic [QUEUE_DEPTH-1:0]  queue_barrier;
@@ -355,28 +395,29 @@ module tlbx_check_lane
     assign queue_barrier[i] = queue_full[i] && (queue[i].kind == KIND_BARRIER);
   end
 
-  assign barrier_waiting = (lookup_valid && (lookup.rsp.kind == KIND_BARRIER))
+  assign barrier_waiting = (replay && (read_stage.look.rsp.kind == KIND_BARRIER))
+                        || (lookup_valid && (lookup.kind == KIND_BARRIER))
                         || (|buffer_barrier)
                         || (|queue_barrier);
 
   // ---- Accounting step and row read ----------------------------------------
 
-  check_t read_stage;
-  logic   read_valid;
-  logic   read_needs_row;
-
   always_ff @(posedge gclk) begin
     if (reset) begin
       read_valid <= 1'b0;
+      replay     <= 1'b0;
     end else begin
-      read_valid <= advance;
+      read_valid <= (hist_rd_valid && hist_rd_grant) || (take && !buffer_needs_row[0]);
+      replay     <= hist_rd_valid && !hist_rd_grant;
     end
   end
 
+  // The page has its own copy for the replay, away from the bypass loads
   always_ff @(posedge gclk) begin
-    if (advance) begin
+    if (take) begin
       read_stage     <= buffer[0];
       read_needs_row <= buffer_needs_row[0];
+      replay_page    <= buffer[0].page;
     end
   end
 
@@ -588,6 +629,7 @@ module tlbx_check_lane
              || (queue_count != 3'd0)
              || lookup_valid
              || buffer_valid[0]
+             || replay
              || read_valid
              || row_valid
              || match_valid;

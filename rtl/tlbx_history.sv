@@ -104,10 +104,12 @@ module tlbx_history
 
   assign lane_clash = lane_rd_valid[0] && lane_rd_valid[1] && (lane_bank[0] == lane_bank[1]);
 
+  // An engine takes a bank that a lane wants only when it is urgent, so the
+  // lane's grant needs the urgent flag and not the full engine grant.
   always_comb begin
     for (int l = 0; l < NUM_LANES; l++) begin
       lane_rd_grant[l] = lane_rd_valid[l]
-                      && !(rmw_take && (rmw_bank == lane_bank[l]))
+                      && !(rmw_valid && rmw_urgent && (rmw_bank == lane_bank[l]))
                       && !(lane_clash && (lane_priority != 1'(l)));
     end
   end

@@ -117,14 +117,15 @@ module tlbx_oat
   // ---- Tag pools -------------------------------------------------------------
 
   logic [BANKS-1:0][POOL_DEPTH-1:0][ROW_BITS-1:0] pool_row;
-  logic [BANKS-1:0][1:0]                          pool_count;
-  logic [BANKS-1:0]                               pool_pop;
+  logic [BANKS-1:0][POOL_DEPTH-1:0]               pool_valid;
+  logic [BANKS-1:0][POOL_DEPTH-1:0]               pool_pop;
+  logic [BANKS-1:0][POOL_DEPTH-1:0]               pool_fill;
   logic                                           parity;
-  logic                                           scan_hold;
-  logic [1:0][1:0]                                alloc_bank;
+  logic                                           scan_quiet;
+  logic [1:0]                                     alloc_slot;
   logic [1:0]                                     consume;
 
-  // Lane r takes tags from banks r and r+2 only, alternating between them
+  // Lane r takes tags from banks r and r+2 only, preferring them in turn
   // every cycle. The write of a tag comes at least three cycles after its
   // allocation, so this spacing, not the current lane reads, keeps writes
   // and reads of one bank apart.
@@ -136,43 +137,90 @@ module tlbx_oat
     end
   end
 
-  always_comb begin
-    for (int lane = 0; lane < 2; lane++) begin
-      logic [1:0] preferred;
-      logic [1:0] other;
-      preferred         = {parity, 1'(lane)};
-      other             = {~parity, 1'(lane)};
-      alloc_bank[lane]  = (pool_count[preferred] != 2'd0) ? preferred : other;
-      alloc_grant[lane] = ~scan_hold & ((pool_count[preferred] != 2'd0) | (pool_count[other] != 2'd0));
-      alloc_tag[lane]   = {pool_row[alloc_bank[lane]][0], alloc_bank[lane]};
-      consume[lane]     = alloc_req[lane] & alloc_grant[lane];
-    end
-  end
+  // ---- Tag offer -------------------------------------------------------------
+
+  // The offer crosses the die to the agents, so it leaves from flops. The next
+  // offer never names the pool slot offered now, which may be taken in this
+  // cycle, so it needs no knowledge of this cycle's request. Pool slots keep
+  // their place until taken, and a claim can be offered as it is written.
+  logic [BANKS-1:0][POOL_DEPTH-1:0]               offer_valid;
+  logic [BANKS-1:0][POOL_DEPTH-1:0][ROW_BITS-1:0] offer_row;
+
+  assign scan_quiet = (scan_state == SCAN_IDLE) & ~scan_pending;
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      pool_pop[b] = consume[b % 2] & (alloc_bank[b % 2] == 2'(b));
+      for (int i = 0; i < POOL_DEPTH; i++) begin
+        offer_valid[b][i] = pool_valid[b][i] | pool_fill[b][i];
+        offer_row[b][i]   = pool_valid[b][i] ? pool_row[b][i] : claim_row[b];
+      end
     end
   end
 
   always_ff @(posedge gclk) begin
-    for (int b = 0; b < BANKS; b++) begin
+    for (int lane = 0; lane < 2; lane++) begin
+      logic [1:0][1:0]            bank;
+      logic [1:0][POOL_DEPTH-1:0] free;
+      logic                       choice;
+      bank[0] = {~parity, 1'(lane)};
+      bank[1] = {parity, 1'(lane)};
+      for (int i = 0; i < 2; i++) begin
+        free[i] = offer_valid[bank[i]];
+        if (alloc_grant[lane] & (alloc_tag[lane][1:0] == bank[i])) begin
+          free[i][alloc_slot[lane]] = 1'b0;
+        end
+      end
+      choice = (free[0] == '0);
+
       if (reset) begin
-        pool_count[b] <= '0;
+        alloc_grant[lane] <= 1'b0;
       end else begin
-        pool_count[b] <= pool_count[b] + 2'(claim[b]) - 2'(pool_pop[b]);
+        alloc_grant[lane] <= scan_quiet & (free[choice] != '0);
+      end
+      alloc_slot[lane] <= ~free[choice][0];
+      alloc_tag[lane]  <= {offer_row[bank[choice]][~free[choice][0]], bank[choice]};
+    end
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < 2; lane++) begin
+      consume[lane] = alloc_req[lane] & alloc_grant[lane];
+    end
+  end
+
+  // ---- Pools -----------------------------------------------------------------
+
+  // A claim fills the lowest empty slot. A take in the same cycle empties a
+  // slot that is full, so the two never meet.
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      for (int i = 0; i < POOL_DEPTH; i++) begin
+        pool_pop[b][i]  = consume[b % 2] & (alloc_tag[b % 2][1:0] == 2'(b)) & (alloc_slot[b % 2] == 1'(i));
+        pool_fill[b][i] = claim[b] & ~pool_valid[b][i] & ((i == 0) | pool_valid[b][0]);
       end
     end
   end
 
   always_ff @(posedge gclk) begin
     for (int b = 0; b < BANKS; b++) begin
-      if (pool_pop[b]) begin
-        pool_row[b][0] <= claim[b] ? claim_row[b] : pool_row[b][1];
-      end else if (claim[b] & (pool_count[b] == 2'd0)) begin
-        pool_row[b][0] <= claim_row[b];
-      end else if (claim[b]) begin
-        pool_row[b][1] <= claim_row[b];
+      for (int i = 0; i < POOL_DEPTH; i++) begin
+        if (reset) begin
+          pool_valid[b][i] <= 1'b0;
+        end else if (pool_fill[b][i]) begin
+          pool_valid[b][i] <= 1'b1;
+        end else if (pool_pop[b][i]) begin
+          pool_valid[b][i] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    for (int b = 0; b < BANKS; b++) begin
+      for (int i = 0; i < POOL_DEPTH; i++) begin
+        if (pool_fill[b][i]) begin
+          pool_row[b][i] <= claim_row[b];
+        end
       end
     end
   end
@@ -211,7 +259,7 @@ module tlbx_oat
   function automatic logic held(
     input logic [TAG_BITS-1:0]                        tag,
     input logic [BANKS-1:0][POOL_DEPTH-1:0][ROW_BITS-1:0] rows,
-    input logic [BANKS-1:0][1:0]                      counts,
+    input logic [BANKS-1:0][POOL_DEPTH-1:0]           valids,
     input logic [1:0][INFLIGHT_DEPTH-1:0][TAG_BITS-1:0] tags,
     input logic [1:0][2:0]                            inflight
   );
@@ -219,7 +267,7 @@ module tlbx_oat
     held = 1'b0;
     bank = tag[1:0];
     for (int i = 0; i < POOL_DEPTH; i++) begin
-      held = held | ((counts[bank] > 2'(i)) & (rows[bank][i] == tag[TAG_BITS-1:2]));
+      held = held | (valids[bank][i] & (rows[bank][i] == tag[TAG_BITS-1:2]));
     end
     for (int lane = 0; lane < 2; lane++) begin
       for (int i = 0; i < INFLIGHT_DEPTH; i++) begin
@@ -318,19 +366,39 @@ module tlbx_oat
   logic [1:0]               read_busy;
   logic [1:0]               hit;
   word_t [1:0]              hit_word;
+  logic [1:0]               read_q;
+  logic [1:0][TAG_BITS-1:0] read_tag_q;
+  logic [1:0]               read_busy_q;
+  logic [1:0]               read_held_q;
+  logic [1:0]               read_releasing_q;
+  logic [1:0]               release_now;
 
   assign conflict = &lane_rd_valid & (read_bank[0] == read_bank[1]);
 
+  // The outstanding test is split over two cycles. Its parts are registered
+  // at the grant, and the verdict and release follow with the entry. A tag
+  // stays busy until two edges after the release decision, so a later read
+  // also compares with both release stages.
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
       read_bank[lane]      = lane_rd_tag[lane][1:0];
       read_row[lane]       = lane_rd_tag[lane][TAG_BITS-1:2];
       lane_rd_grant[lane]  = lane_rd_valid[lane] & (~conflict | (priority_lane == 1'(lane)));
       read_busy[lane]      = busy[read_bank[lane]][read_row[lane]];
-      read_held[lane]      = held(lane_rd_tag[lane], pool_row, pool_count, inflight_tag, inflight_count);
-      read_releasing[lane] = (release_q[0] & (release_tag_q[0] == lane_rd_tag[lane])) |
-                             (release_q[1] & (release_tag_q[1] == lane_rd_tag[lane]));
-      lane_rd_outstanding[lane] = read_busy[lane] & ~read_held[lane] & ~read_releasing[lane];
+      read_held[lane]      = held(lane_rd_tag[lane], pool_row, pool_valid, inflight_tag, inflight_count);
+      read_releasing[lane] = 1'b0;
+      for (int other = 0; other < 2; other++) begin
+        read_releasing[lane] = read_releasing[lane] |
+                               (release_now[other] & (read_tag_q[other] == lane_rd_tag[lane])) |
+                               (release_q[other] & (release_tag_q[other] == lane_rd_tag[lane]));
+      end
+    end
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < 2; lane++) begin
+      lane_rd_outstanding[lane] = read_q[lane] & read_busy_q[lane] & ~read_held_q[lane] & ~read_releasing_q[lane];
+      release_now[lane]         = lane_rd_outstanding[lane];
     end
   end
 
@@ -343,13 +411,15 @@ module tlbx_oat
     end
   end
 
+  // Two lanes that want one bank are never both refused, so a bank is read
+  // whenever a lane asks for it, and only its row waits for the grant.
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       bank_read[b]     = 1'b0;
       bank_read_row[b] = read_row[0];
       for (int lane = 0; lane < 2; lane++) begin
+        bank_read[b] = bank_read[b] | (lane_rd_valid[lane] & (read_bank[lane] == 2'(b)));
         if (lane_rd_grant[lane] & (read_bank[lane] == 2'(b))) begin
-          bank_read[b]     = 1'b1;
           bank_read_row[b] = read_row[lane];
         end
       end
@@ -370,7 +440,6 @@ module tlbx_oat
     end
   end
 
-  logic [1:0]       read_q;
   logic [1:0][1:0]  read_bank_q;
   logic [1:0]       hit_q;
   word_t [1:0]      hit_word_q;
@@ -382,7 +451,7 @@ module tlbx_oat
         release_q[lane] <= 1'b0;
       end else begin
         read_q[lane]    <= lane_rd_grant[lane];
-        release_q[lane] <= lane_rd_grant[lane] & lane_rd_outstanding[lane];
+        release_q[lane] <= release_now[lane];
       end
     end
   end
@@ -390,10 +459,16 @@ module tlbx_oat
   always_ff @(posedge gclk) begin
     for (int lane = 0; lane < 2; lane++) begin
       if (lane_rd_grant[lane]) begin
-        read_bank_q[lane]   <= read_bank[lane];
-        hit_q[lane]         <= hit[lane];
-        hit_word_q[lane]    <= hit_word[lane];
-        release_tag_q[lane] <= lane_rd_tag[lane];
+        read_bank_q[lane]      <= read_bank[lane];
+        read_tag_q[lane]       <= lane_rd_tag[lane];
+        read_busy_q[lane]      <= read_busy[lane];
+        read_held_q[lane]      <= read_held[lane];
+        read_releasing_q[lane] <= read_releasing[lane];
+        hit_q[lane]            <= hit[lane];
+        hit_word_q[lane]       <= hit_word[lane];
+      end
+      if (read_q[lane]) begin
+        release_tag_q[lane] <= read_tag_q[lane];
       end
     end
   end
@@ -525,7 +600,7 @@ module tlbx_oat
           found_row[b] = {search_quarter_q, 3'(g), group_first_q[b][g]};
         end
       end
-      claim[b]     = search_valid_q & ~search_scan_q & found[b] & (pool_count[b] < 2'(POOL_DEPTH)) & ~release_bank[b];
+      claim[b]     = search_valid_q & ~search_scan_q & found[b] & ~(&pool_valid[b]) & ~release_bank[b];
       claim_row[b] = found_row[b];
     end
   end
@@ -544,7 +619,7 @@ module tlbx_oat
 
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
-      returned_on_time[lane] = release_q[lane] & ~lane_rd_late[lane];
+      returned_on_time[lane] = release_now[lane] & ~lane_rd_late[lane];
     end
   end
 
@@ -585,13 +660,13 @@ module tlbx_oat
   logic [TAG_BITS-1:0]      scan_tag;
   logic [TAG_BITS-1:0]      candidate_tag;
   logic                     candidate_lost;
+  logic                     scan_tag_lost;
   logic [1:0]               look_release_q;
   logic [1:0][TAG_BITS-1:0] look_release_tag_q;
   logic                     scan_old;
   word_t                    scan_rdata;
 
   assign scan_active   = (scan_state != SCAN_IDLE);
-  assign scan_hold     = scan_active;
   assign scan_bank     = scan_index[9:8];
   assign candidate_tag = {found_row[scan_bank], scan_bank};
   assign scan_row      = scan_tag[TAG_BITS-1:2];
@@ -600,23 +675,27 @@ module tlbx_oat
                       ((now - scan_rdata.issue_stamp) >= STAMP_BITS'(REQUEST_TIMEOUT));
 
   // A lane that reads the candidate first owns it, and the scan moves on.
+  // The search saw the busy bits of the previous cycle, which leave out the
+  // releases of the three reads before, so a pick compares with all three.
+  // The held tag has its own compare, which keeps the search results out of
+  // the macro port.
   always_comb begin
-    logic [TAG_BITS-1:0] tag;
-    tag = (scan_state == SCAN_PICK) ? candidate_tag : scan_tag;
     candidate_lost = 1'b0;
+    scan_tag_lost  = 1'b0;
     for (int lane = 0; lane < 2; lane++) begin
-      candidate_lost = candidate_lost | (release_q[lane] & (release_tag_q[lane] == tag));
-      if (scan_state == SCAN_PICK) begin
-        candidate_lost = candidate_lost | (look_release_q[lane] & (look_release_tag_q[lane] == tag));
-      end
+      candidate_lost = candidate_lost |
+                       (release_now[lane] & (read_tag_q[lane] == candidate_tag)) |
+                       (release_q[lane] & (release_tag_q[lane] == candidate_tag)) |
+                       (look_release_q[lane] & (look_release_tag_q[lane] == candidate_tag));
+      scan_tag_lost  = scan_tag_lost | (release_now[lane] & (read_tag_q[lane] == scan_tag));
     end
   end
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      scan_read[b]  = (scan_state == SCAN_READ) & ~candidate_lost & (scan_tag[1:0] == 2'(b)) &
+      scan_read[b]  = (scan_state == SCAN_READ) & ~scan_tag_lost & (scan_tag[1:0] == 2'(b)) &
                       ~bank_read[b] & (buffer_count[b] == 2'd0);
-      scan_write[b] = (scan_state == SCAN_WRITE) & ~candidate_lost & (scan_tag[1:0] == 2'(b)) &
+      scan_write[b] = (scan_state == SCAN_WRITE) & ~scan_tag_lost & (scan_tag[1:0] == 2'(b)) &
                       ~bank_read[b];
     end
   end
@@ -660,7 +739,7 @@ module tlbx_oat
             scan_index <= (scan_index | 11'd63) + 11'd1;
             scan_state <= SCAN_LOOK;
           end else if (candidate_lost |
-                       held(candidate_tag, pool_row, pool_count, inflight_tag, inflight_count)) begin
+                       held(candidate_tag, pool_row, pool_valid, inflight_tag, inflight_count)) begin
             scan_index <= {1'b0, scan_bank, found_row[scan_bank]} + 11'd1;
             scan_state <= SCAN_LOOK;
           end else begin
@@ -671,7 +750,7 @@ module tlbx_oat
         end
 
         SCAN_READ: begin
-          if (candidate_lost) begin
+          if (scan_tag_lost) begin
             scan_index <= scan_index + 11'd1;
             scan_state <= SCAN_LOOK;
           end else if (|scan_read) begin
@@ -682,7 +761,7 @@ module tlbx_oat
         SCAN_CHECK: begin
           scan_word  <= scan_rdata;
           scan_window <= scan_rdata.issue_stamp[WINDOW_LOW +: 3];
-          if (candidate_lost | ~scan_old) begin
+          if (scan_tag_lost | ~scan_old) begin
             scan_index <= scan_index + 11'd1;
             scan_state <= SCAN_LOOK;
           end else begin
@@ -691,7 +770,7 @@ module tlbx_oat
         end
 
         SCAN_WRITE: begin
-          if (candidate_lost) begin
+          if (scan_tag_lost) begin
             scan_index <= scan_index + 11'd1;
             scan_state <= SCAN_LOOK;
           end else if (quarantine) begin
@@ -744,7 +823,7 @@ module tlbx_oat
       wake = wake | (inflight_count[lane] != '0);
     end
     for (int b = 0; b < BANKS; b++) begin
-      wake = wake | (buffer_count[b] != '0) | (pool_count[b] != 2'(POOL_DEPTH));
+      wake = wake | (buffer_count[b] != '0) | ~(&pool_valid[b]);
     end
     for (int w = 0; w < WINDOWS; w++) begin
       wake = wake | (window_count[w] != '0);
