@@ -337,13 +337,15 @@ module tlbx
   capture_t oat_cap_record;
   logic     oat_cap_ready;
 
+  logic [NUM_AGENTS-1:0] oat_timeout_agent;
+
   for (genvar a = 0; a < NUM_AGENTS; a++) begin : g_agent
     logic own_issue;
     logic own_timeout;
 
     // Agent a issues only on lane a[0]
     assign own_issue   = issued_valid[a % 2] && (issued_entry[a % 2].agent == AGENT_BITS'(a));
-    assign own_timeout = ev_request_timeout && (oat_cap_record.agent == AGENT_BITS'(a));
+    assign own_timeout = oat_timeout_agent[a];
 
     tlbx_agent #(
       .AGENT (a)
@@ -567,6 +569,7 @@ module tlbx
     .timeout_cap_record  (oat_cap_record),
     .timeout_cap_ready   (oat_cap_ready),
     .ev_timeout          (ev_request_timeout),
+    .timeout_agent       (oat_timeout_agent),
     .wake                (oat_wake)
   );
 

@@ -32,6 +32,7 @@ module tlbx_oat
   output capture_t                        timeout_cap_record,
   input  logic                            timeout_cap_ready,
   output logic                            ev_timeout,
+  output logic [NUM_AGENTS-1:0]           timeout_agent,
 
   output logic                            wake
 );
@@ -814,11 +815,25 @@ module tlbx_oat
   assign timeout_cap_valid = (scan_state == SCAN_REPORT);
   assign ev_timeout        = timeout_cap_valid & timeout_cap_ready;
 
+  // Per-agent timeout flags
+  // Each agent takes its flag straight from a flop, a cycle after the report,
+  // because the agents sit at the far end of the die. The record holds still
+  // for longer than that.
+  always_ff @(posedge gclk) begin
+    for (int a = 0; a < NUM_AGENTS; a++) begin
+      if (reset) begin
+        timeout_agent[a] <= 1'b0;
+      end else begin
+        timeout_agent[a] <= ev_timeout & (timeout_cap_record.agent == AGENT_BITS'(a));
+      end
+    end
+  end
+
   // ---- Wake ------------------------------------------------------------------
 
   always_comb begin
     wake = reset | agents_active | scan_pending | scan_active;
-    wake = wake | (|issue_valid) | (|lane_rd_valid) | (|read_q) | (|release_q);
+    wake = wake | (|issue_valid) | (|lane_rd_valid) | (|read_q) | (|release_q) | (|timeout_agent);
     for (int lane = 0; lane < 2; lane++) begin
       wake = wake | (inflight_count[lane] != '0);
     end
