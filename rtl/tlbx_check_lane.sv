@@ -402,13 +402,18 @@ module tlbx_check_lane
 
   // ---- Accounting step and row read ----------------------------------------
 
+  // A late return was already taken off its agent's counts at the timeout,
+  // and a stray has no agent, so neither is counted. A row read is always
+  // counted. The flag has its own flop because it crosses the die.
   always_ff @(posedge gclk) begin
     if (reset) begin
       read_valid <= 1'b0;
       replay     <= 1'b0;
+      acct_valid <= 1'b0;
     end else begin
       read_valid <= (hist_rd_valid && hist_rd_grant) || (take && !buffer_needs_row[0]);
       replay     <= hist_rd_valid && !hist_rd_grant;
+      acct_valid <= (hist_rd_valid && hist_rd_grant) || (take && !buffer_needs_row[0] && head_counted);
     end
   end
 
@@ -421,8 +426,7 @@ module tlbx_check_lane
     end
   end
 
-  // A late return was already taken off its agent's counts at the timeout
-  assign acct_valid        = read_valid && read_stage.look.owned && !read_stage.late;
+  // Accounting record
   assign acct_agent        = read_stage.agent;
   assign acct_kind         = read_stage.kind;
   assign acct_issue_stamp  = read_stage.issue_stamp;
