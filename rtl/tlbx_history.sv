@@ -68,13 +68,12 @@ module tlbx_history
   logic                upd_allowed;
   logic                scrub_allowed;
   logic                rmw_pick_update;
-  logic                rmw_valid;
   logic [2:0]          rmw_bank;
   logic [7:0]          rmw_row;
   logic                rmw_write;
-  logic                rmw_urgent;
   logic [255:0]        rmw_wdata;
-  logic                rmw_clear;
+  logic                upd_clear;
+  logic                scrub_clear;
   logic                rmw_take;
 
   assign upd_bank        = upd_page[2:0];
@@ -83,19 +82,20 @@ module tlbx_history
   assign scrub_allowed   = scrub_valid && !upd_hold[scrub_bank];
   assign rmw_pick_update = upd_allowed;
 
-  assign rmw_valid  = upd_allowed || scrub_allowed;
   assign rmw_bank   = rmw_pick_update ? upd_bank          : scrub_bank;
   assign rmw_row    = rmw_pick_update ? upd_page[10:3]    : scrub_page[10:3];
   assign rmw_write  = rmw_pick_update ? upd_write         : scrub_write;
-  assign rmw_urgent = rmw_pick_update ? upd_urgent        : scrub_urgent;
   assign rmw_wdata  = rmw_pick_update ? upd_row           : scrub_row;
 
-  // Lanes go first. An engine that has waited eight cycles takes the bank anyway.
-  assign rmw_clear = !lane_any[rmw_bank] || rmw_urgent;
-  assign rmw_take  = rmw_valid && rmw_clear;
+  // Lanes go first. An engine that has waited eight cycles takes the bank
+  // anyway. Both engines' banks are checked against the lanes side by side,
+  // so the pick between them comes last.
+  assign upd_clear   = !lane_any[upd_bank] || upd_urgent;
+  assign scrub_clear = !lane_any[scrub_bank] || scrub_urgent;
 
-  assign upd_grant   = rmw_take && rmw_pick_update;
-  assign scrub_grant = rmw_take && !rmw_pick_update;
+  assign upd_grant   = upd_allowed && upd_clear;
+  assign scrub_grant = !upd_allowed && scrub_allowed && scrub_clear;
+  assign rmw_take    = upd_grant || scrub_grant;
 
   // ---- Lane arbitration ----------------------------------------------------
 
@@ -106,10 +106,17 @@ module tlbx_history
 
   // An engine takes a bank that a lane wants only when it is urgent, so the
   // lane's grant needs the urgent flag and not the full engine grant.
+  logic upd_forced;
+  logic scrub_forced;
+
+  assign upd_forced   = upd_allowed && upd_urgent;
+  assign scrub_forced = !upd_allowed && scrub_allowed && scrub_urgent;
+
   always_comb begin
     for (int l = 0; l < NUM_LANES; l++) begin
       lane_rd_grant[l] = lane_rd_valid[l]
-                      && !(rmw_valid && rmw_urgent && (rmw_bank == lane_bank[l]))
+                      && !(upd_forced && (upd_bank == lane_bank[l]))
+                      && !(scrub_forced && (scrub_bank == lane_bank[l]))
                       && !(lane_clash && (lane_priority != 1'(l)));
     end
   end
