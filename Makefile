@@ -40,7 +40,7 @@ PLACED_ODB     = $(BUILD)/pnr/4_place.odb
 
 # Function checks that CI runs at every landing
 test:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
 
 early: $(PLACED_ODB)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB)

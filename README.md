@@ -49,9 +49,9 @@ Open:
 
 Tools needed: the installed `signoff` command (the project's sign-off), OpenROAD-flow-scripts with OpenROAD and Yosys (read_slang built in), Verilator, KLayout, Python 3 and, for `make model` only, Debian's `rumur`. The test command is
 
-    signoff run signoff/tlbx.toml --only lock,design,bench,mutants
+    signoff run signoff/tlbx.toml --only lock,design,bench,mutants,coverage
 
-and `.ci/run` runs it, then the flow through placement with its checks. A run from a clean clone with an empty HOME took 27 minutes, against an aim of 20; synthesis, the power-grid analysis and the mutants take most of it.
+and `.ci/run` runs it, then the flow through placement with its checks. A run from a clean clone with an empty HOME took 27 minutes, against an aim of 20; synthesis, the power-grid analysis and the mutants take most of it. The coverage check was added after that run and takes about 90 s on its own.
 
 | Target | What it does |
 |---|---|
