@@ -171,8 +171,8 @@ the gate is open by edge 2 and costs no cycle.
 Edge  Step
 ====  =========================================================================================================================================================
 1     payload and return stamp written into the lane's four-entry intake queue beside the west edge
-2     OAT bank ``tag[1:0]`` granted to the queue head, row ``tag[9:2]`` registered into the macro, with the tag's outstanding and timed-out flags
-3     OAT entry (page, issue stamp, agent, kind) registered in the lane's three-entry lookup buffer, with the write-buffer bypass applied, and the tag released
+2     OAT bank ``tag[1:0]`` granted to the queue head, row ``tag[9:2]`` registered into the macro, with the parts of the tag's outstanding test
+3     OAT entry (page, issue stamp, agent, kind) registered in the lane's three-entry lookup buffer, with the write-buffer bypass applied and the outstanding verdict, and the tag released; its busy bit clears two edges later
 4     history bank ``page[2:0]`` granted, row ``page[10:3]`` registered into both macros of the bank, and the return passes its agent's accounting step
 5     256-bit history row registered in the lane from the bank read bus, with the barrier order result and the pending retire sampled in cycle 4
 6     four version windows, with the pending retire applied, registered as a match
@@ -198,7 +198,8 @@ Each lane has its own OAT and history arbitration, so a conflict stalls one
 lane for one cycle and never the other. The loser of a conflict wins the
 next one. A lookup leaves the intake queue only while the lookup buffer can
 take its entry, because the table's read data is not held for a stalled
-lane. The four-entry queue keeps a conflict from stalling the MMU, since the
+lane. A history read that loses its bank still leaves the lookup buffer, and
+is offered again from the read stage in the next cycle. The four-entry queue keeps a conflict from stalling the MMU, since the
 return ready falls only when the queue is full.
 
 6. Memories
@@ -251,7 +252,8 @@ Bits   Field
 =====  ===============================
 
 A 1,024-bit busy register marks the tags in use. Request lane ``r`` takes its
-tags from banks ``r`` and ``r+2`` only, alternating between them every cycle,
+tags from banks ``r`` and ``r+2`` only, preferring them in turn. The offer is
+registered one cycle ahead from a pool slot other than the one offered now,
 and each bank keeps a pool of two free tags found by a search of one quarter
 of its rows per cycle. The issue record of a request is written one cycle
 after its handshake into its bank's two-entry write buffer. A buffered write
@@ -259,7 +261,7 @@ goes to the macro in any cycle in which neither a lane nor the timeout scan
 uses that bank, because lane reads always win. The lanes search the write buffers for their tag, so a
 return can never overtake its entry. A request port presents valid only
 while the bank of its tag has buffer room. A tag is busy from its allocation
-until a lane reads it as outstanding, or, if it timed out, until its late
+until two edges after a lane reads it as outstanding, or, if it timed out, until its late
 return or ``rst_n``.
 
 7.2 History
