@@ -172,7 +172,7 @@ Edge  Step
 ====  =========================================================================================================================================================
 1     payload and return stamp written into the lane's four-entry intake queue beside the west edge
 2     OAT bank ``tag[1:0]`` granted to the queue head, row ``tag[9:2]`` registered into the macro, with the parts of the tag's outstanding test
-3     OAT entry (page, issue stamp, agent, kind) registered in the lane's three-entry lookup buffer, with the write-buffer bypass applied and the outstanding verdict, and the tag released; its busy bit clears two edges later
+3     OAT entry (page, issue stamp, agent, kind) registered in the lane's three-entry lookup buffer, with the write-buffer bypass and the outstanding verdict, and the tag released
 4     history bank ``page[2:0]`` granted, row ``page[10:3]`` registered into both macros of the bank, and the return passes its agent's accounting step
 5     256-bit history row registered in the lane from the bank read bus, with the barrier order result and the pending retire sampled in cycle 4
 6     four version windows, with the pending retire applied, registered as a match

@@ -92,8 +92,8 @@ repair_design -slew_margin 10 -cap_margin 10
 
 # The SRAM inputs need about 50 ps of hold at every corner, so hold repair
 # gets the FF corner and some margin. Setup is repaired at SS.
-repair_timing -setup -setup_margin 0.02 -repair_tns 100
-repair_timing -hold -hold_margin 0.015
+repair_timing -setup -setup_margin 20 -repair_tns 100
+repair_timing -hold -hold_margin 15
 
 detailed_placement
 set_placement_padding -global -left 0 -right 0

@@ -228,6 +228,10 @@ estimate_parasitics -placement
 
 repair_design -slew_margin 10 -cap_margin 10
 
+# Setup is repaired here with ideal clocks, so the tree starts from a placed
+# design that meets the period. Hold waits for the tree.
+repair_timing -setup -setup_margin 20 -skip_last_gasp
+
 write_db $build/4_2_repair.odb
 
 # ---- Detailed placement -----------------------------------------------------
