@@ -41,13 +41,51 @@ if {$mode eq "shift"} {
   set_input_delay 1250 -clock scan_clk [gate_get_ports scan_en]
 }
 
+# A chain's first scan input is reached only from its scan_in port, which
+# the functional SDC false-paths with a written reason. Such an input is
+# excepted, not unconstrained. Any other endpoint fails.
+proc from_scan_port {object} {
+  global block
+  set inst [$block findInst [string map {[ \\[ ] \\]} [file dirname $object]]]
+  if {[file tail $object] ne "SI" || $inst eq "NULL"} {
+    return 0
+  }
+  set net [[$inst findITerm SI] getNet]
+  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_in* [$bterm getName]]} {
+        return 1
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+
 # Unclocked registers, missing port delays, unconstrained endpoints, loops
+set excepted 0
 foreach error [sta::check_timing_cmd 1 1 1 1 1 1 1] {
+  set objects [list]
+  foreach object [lrange $error 1 end] {
+    if {$mode eq "func" && [from_scan_port $object]} {
+      incr excepted
+      continue
+    }
+    lappend objects $object
+  }
+  if {[llength $error] > 1 && [llength $objects] == 0} {
+    continue
+  }
   lappend failures "$mode: [lindex $error 0]"
-  foreach object [lrange $error 1 10] {
+  foreach object [lrange $objects 0 9] {
     lappend failures "$mode:   $object"
   }
 }
+puts [format "%-6s chain inputs excepted from scan_in %d" $mode $excepted]
 
 # ---- Macros -----------------------------------------------------------------
 
