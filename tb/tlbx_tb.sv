@@ -855,8 +855,15 @@ module tlbx_tb;
     check_agent_shares(issued, load.agent_enable, 200, "random workload");
     check_generator_shares(mutations, load.gen_enable, 8, "random workload");
 
-    // Every tag in use and the request lanes held back
+    // All 1,024 tags outstanding at once while the returns wait
     mmu.request_ready_percent = 60;
+    mmu.latency_min           = 1800;
+    mmu.latency_max           = 2000;
+    wait_cycles(1600);
+    if (reference.live_tags() != 1024)
+      bench_error($sformatf("%0d tags outstanding with every return held, expected 1024", reference.live_tags()));
+
+    // Every tag in use and the request lanes held back
     mmu.latency_min           = 800;
     mmu.latency_max           = 1600;
     wait_cycles(3000);
@@ -1084,9 +1091,11 @@ module tlbx_tb;
   task automatic run_stray();
     workload_t load;
     logic [31:0] value;
+    int          waiting_strays;
     load = default_workload();
     load.issue = 96;
     mmu.latency_max = 80;
+    waiting_strays = 0;
     bring_up(load);
     set_run(1, 1);
     wait_cycles(1500);
@@ -1106,6 +1115,24 @@ module tlbx_tb;
     set_capture_stray(1);
     set_run(1, 1);
     wait_cycles(1000);
+
+    // Strays of tags that wait at a request port and are not yet outstanding
+    for (int round = 0; round < 6; round++) begin
+      mmu.request_ready_percent = 0;
+      wait_cycles(8);
+      #(period_ns * 0.5);
+      if (mmu_req0_valid)
+        mmu.queue_stray(int'(mmu_req0_data[9:0]));
+      if (mmu_req1_valid)
+        mmu.queue_stray(int'(mmu_req1_data[9:0]));
+      waiting_strays += int'(mmu_req0_valid) + int'(mmu_req1_valid);
+      wait_cycles(24);
+      if (mmu.stray_tags.size() != 0)
+        bench_error("stray returns of waiting tags not taken while the request ports were held");
+      mmu.request_ready_percent = 100;
+      wait_cycles(100);
+    end
+    require(waiting_strays >= 8, "strays of tags waiting at the request ports");
     quiesce();
     mmu.queue_stray(10'h155);
     mmu.queue_stray(10'h2AA);
