@@ -732,6 +732,7 @@ module tlbx_tb;
       reference.check_capture(index, record);
     end
     reference.check_captures_complete(count);
+    reference.check_capture_order();
   endtask
 
   // Every failure that the MMU model meant to inject must be one that the
@@ -761,10 +762,10 @@ module tlbx_tb;
   endtask
 
   task automatic finish_run();
-    $display("run %s: %0d cycles, checks %0d, fails %0d, strays %0d, unchecked %0d, old legal %0d, legal faults %0d, barriers %0d",
+    $display("run %s: %0d cycles, checks %0d, fails %0d, strays %0d, unchecked %0d, old legal %0d, legal faults %0d, barriers %0d, capture orders %0d",
              test_name, cycle, reference.counts[COUNT_CHECKS].must, reference.counts[COUNT_FAILS].must,
              reference.counts[COUNT_STRAYS].must, reference.unchecked_seen, reference.judged_old_legal,
-             reference.judged_fault_legal, reference.judged_barriers);
+             reference.judged_fault_legal, reference.judged_barriers, reference.orders_seen);
     if (error_count > 0)
       $display("BENCH FAIL %s: %0d errors", test_name, error_count);
     else
@@ -923,6 +924,24 @@ module tlbx_tb;
         bench_error($sformatf("xtrig_out low after injection %0d", i));
       clear_trigger();
     end
+
+    // A CAP_INDEX write swept across the capture write of two lane records
+    // that arrive a cycle apart
+    for (int offset = -24; offset < 16; offset++) begin
+      longint start;
+      int     id;
+      start = cycle + 48;
+      mmu.arm_order(start);
+      wait_cycles(start - cycle + offset);
+      id = lite.push(1, REG_CAP_INDEX, 0);
+      while (mmu.order_busy() || !lite.finished(id))
+        wait_cycles(1);
+      if (mmu.order_returned[1] >= 0 && mmu.order_returned[2] == mmu.order_returned[1] + 1)
+        reference.expect_order(mmu.order_tags[1], 1, mmu.order_returned[1],
+                               mmu.order_tags[2], 0, mmu.order_returned[2]);
+    end
+    clear_trigger();
+
     quiesce();
     $display("FIGURE trigger_latency_cycles %0d", reference.max_latency);
     require(reference.latency_samples >= 24, "a latency sample for every injection");
@@ -930,6 +949,7 @@ module tlbx_tb;
     if (reference.max_latency > 9)
       bench_error($sformatf("trigger latency %0d cycles, above 9", reference.max_latency));
     final_checks();
+    require(reference.orders_seen >= 30, "lane records a cycle apart in the capture buffer");
   endtask
 
   task automatic run_parked();

@@ -90,6 +90,12 @@ package tlbx_tb_mmu_pkg;
     INJECTION_WAIT
   } injection_state_t;
 
+  typedef enum int {
+    ORDER_IDLE,
+    ORDER_QUIET,
+    ORDER_PRESENTING
+  } order_state_t;
+
   class mmu_model;
 
     // ---- Outputs -------------------------------------------------------------
@@ -162,6 +168,12 @@ package tlbx_tb_mmu_pkg;
 
     int                 dropped_page = -1;
     int                 timeout_tag  = -1;
+
+    order_state_t       order_state  = ORDER_IDLE;
+    longint             order_start;
+    int                 order_tags[3];
+    longint             order_returned[3];
+    int                 order_missed = 0;
 
     function new();
       foreach (held[tag])
@@ -252,11 +264,12 @@ package tlbx_tb_mmu_pkg;
       // Return lanes, most urgent first
       claimed = '{presenting[0], presenting[1]};
       drive_injection(s, claimed);
+      drive_order(claimed);
       if (policy == POLICY_BARRIER)
         drive_scenario(s, claimed);
       drive_scheduled(claimed);
       drive_strays(claimed);
-      if (injection_state == INJECTION_IDLE || injection_state == INJECTION_WAIT)
+      if ((injection_state == INJECTION_IDLE || injection_state == INJECTION_WAIT) && order_state == ORDER_IDLE)
         for (int lane = 0; lane < 2; lane++)
           if (!claimed[lane])
             claimed[lane] = pick_and_present(lane);
@@ -467,6 +480,9 @@ package tlbx_tb_mmu_pkg;
       end
       if (presented_reason[lane] != 0)
         injections.push_back(record);
+      foreach (order_tags[i])
+        if (order_state != ORDER_IDLE && order_tags[i] == tag)
+          order_returned[i] = cycle;
       if (injection_state == INJECTION_PRESENTED) begin
         injection_state = INJECTION_TAIL;
         injection_until = cycle + 12;
@@ -740,6 +756,77 @@ package tlbx_tb_mmu_pkg;
         end
         default: ;
       endcase
+    endfunction
+
+    // ---- Capture order ---------------------------------------------------------
+
+    // Three failing returns: one on lane 0, then four cycles later one on
+    // lane 1, and in the next cycle one on lane 0. The last two meet in
+    // neither an OAT bank nor a history bank, so they reach the capture
+    // buffer one cycle apart and in return order.
+    function void arm_order(longint start);
+      order_state     = ORDER_QUIET;
+      order_start     = start;
+      order_tags      = '{-1, -1, -1};
+      order_returned  = '{-1, -1, -1};
+      injection_kind  = INJECT_BOGUS;
+    endfunction
+
+    function bit order_busy();
+      return order_state != ORDER_IDLE;
+    endfunction
+
+    function bit pick_order_tags();
+      int found;
+      found = 0;
+      foreach (order[i]) begin
+        int tag;
+        tag = order[i];
+        if (found == 3)
+          break;
+        if (!order_valid(i) || held[tag].hold != HOLD_NONE || held[tag].kind != KIND_TRANSLATION)
+          continue;
+        if (found == 2 && (held[tag].tag[1:0] == held[order_tags[1]].tag[1:0]
+                           || held[tag].page[2:0] == held[order_tags[1]].page[2:0]))
+          continue;
+        if (!make_injection(tag))
+          continue;
+        order_tags[found] = tag;
+        found++;
+      end
+      return found == 3;
+    endfunction
+
+    function void drive_order(ref bit claimed[2]);
+      int step;
+      int lane;
+      if (order_state == ORDER_QUIET) begin
+        if (cycle < order_start)
+          return;
+        if (claimed[0] || claimed[1] || !pick_order_tags()) begin
+          order_missed++;
+          order_state = ORDER_IDLE;
+          return;
+        end
+        order_state = ORDER_PRESENTING;
+      end
+      if (order_state != ORDER_PRESENTING)
+        return;
+
+      step = -1;
+      if (cycle == order_start)
+        step = 0;
+      else if (cycle == order_start + 4)
+        step = 1;
+      else if (cycle == order_start + 5)
+        step = 2;
+      lane = step == 1 ? 1 : 0;
+      if (step >= 0 && !claimed[lane]) begin
+        claimed[lane] = 1;
+        present_item(lane, order_tags[step]);
+      end
+      if (cycle >= order_start + 24 && !presenting[0] && !presenting[1])
+        order_state = ORDER_IDLE;
     endfunction
 
     // ---- Barrier scenarios -----------------------------------------------------

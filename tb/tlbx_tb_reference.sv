@@ -75,7 +75,18 @@ package tlbx_tb_reference_pkg;
     int           generator;
     bit           optional;
     bit           matched;
+    int           position;
   } expected_capture_t;
+
+  // Two lane records that must be written in this order
+  typedef struct {
+    int           first_tag;
+    int           first_lane;
+    longint       first_stamp;
+    int           second_tag;
+    int           second_lane;
+    longint       second_stamp;
+  } capture_order_t;
 
   typedef struct {
     longint       earliest;
@@ -148,6 +159,8 @@ package tlbx_tb_reference_pkg;
     expected_capture_t  captures[$];
     trigger_event_t     triggers[$];
     verdict_t           failures[$];
+    capture_order_t     capture_orders[$];
+    int                 orders_seen = 0;
 
     bit                 xtrig_previous   = 0;
     longint             xtrig_low_since  = 0;
@@ -884,7 +897,8 @@ package tlbx_tb_reference_pkg;
         bench_error({text, ": not expected"});
         return;
       end
-      captures[found].matched = 1;
+      captures[found].matched  = 1;
+      captures[found].position = index;
 
       check_field(text, "page",      captures[found].page,      record.page);
       check_field(text, "agent",     captures[found].agent,     record.agent);
@@ -904,6 +918,46 @@ package tlbx_tb_reference_pkg;
     function void begin_capture_check();
       foreach (captures[i])
         captures[i].matched = 0;
+    endfunction
+
+    // ---- Capture order -----------------------------------------------------------
+
+    function void expect_order(int first_tag, int first_lane, longint first_returned,
+                               int second_tag, int second_lane, longint second_returned);
+      capture_order_t pair;
+      pair.first_tag    = first_tag;
+      pair.first_lane   = first_lane;
+      pair.first_stamp  = stamp(first_returned);
+      pair.second_tag   = second_tag;
+      pair.second_lane  = second_lane;
+      pair.second_stamp = stamp(second_returned);
+      capture_orders.push_back(pair);
+    endfunction
+
+    function int capture_position(int tag, int lane, longint stamp_value);
+      foreach (captures[i])
+        if (captures[i].matched && captures[i].tag == tag && captures[i].lane == lane
+            && captures[i].stamp_low == stamp_value)
+          return captures[i].position;
+      return -1;
+    endfunction
+
+    function void check_capture_order();
+      foreach (capture_orders[i]) begin
+        int first;
+        int second;
+        first  = capture_position(capture_orders[i].first_tag, capture_orders[i].first_lane,
+                                  capture_orders[i].first_stamp);
+        second = capture_position(capture_orders[i].second_tag, capture_orders[i].second_lane,
+                                  capture_orders[i].second_stamp);
+        if (first < 0 || second < 0)
+          continue;
+        orders_seen++;
+        if (first > second)
+          bench_error($sformatf("capture record %0d (tag %0d, lane %0d) written before record %0d (tag %0d, lane %0d), which arrived a cycle earlier",
+                                second, capture_orders[i].second_tag, capture_orders[i].second_lane,
+                                first, capture_orders[i].first_tag, capture_orders[i].first_lane));
+      end
     endfunction
 
     function void check_captures_complete(int read_count);
