@@ -169,11 +169,10 @@ package tlbx_tb_mmu_pkg;
     int                 dropped_page = -1;
     int                 timeout_tag  = -1;
 
-    order_state_t       order_state  = ORDER_IDLE;
+    order_state_t       order_state = ORDER_IDLE;
     longint             order_start;
     int                 order_tags[3];
     longint             order_returned[3];
-    int                 order_missed = 0;
 
     function new();
       foreach (held[tag])
@@ -765,11 +764,11 @@ package tlbx_tb_mmu_pkg;
     // neither an OAT bank nor a history bank, so they reach the capture
     // buffer one cycle apart and in return order.
     function void arm_order(longint start);
-      order_state     = ORDER_QUIET;
-      order_start     = start;
-      order_tags      = '{-1, -1, -1};
-      order_returned  = '{-1, -1, -1};
-      injection_kind  = INJECT_BOGUS;
+      order_state    = ORDER_QUIET;
+      order_start    = start;
+      order_tags     = '{-1, -1, -1};
+      order_returned = '{-1, -1, -1};
+      injection_kind = INJECT_BOGUS;
     endfunction
 
     function bit order_busy();
@@ -804,7 +803,6 @@ package tlbx_tb_mmu_pkg;
         if (cycle < order_start)
           return;
         if (claimed[0] || claimed[1] || !pick_order_tags()) begin
-          order_missed++;
           order_state = ORDER_IDLE;
           return;
         end
