@@ -732,6 +732,7 @@ module tlbx_tb;
       reference.check_capture(index, record);
     end
     reference.check_captures_complete(count);
+    reference.check_capture_order();
   endtask
 
   // Every failure that the MMU model meant to inject must be one that the
@@ -761,10 +762,10 @@ module tlbx_tb;
   endtask
 
   task automatic finish_run();
-    $display("run %s: %0d cycles, checks %0d, fails %0d, strays %0d, unchecked %0d, old legal %0d, legal faults %0d, barriers %0d",
+    $display("run %s: %0d cycles, checks %0d, fails %0d, strays %0d, unchecked %0d, old legal %0d, legal faults %0d, barriers %0d, capture orders %0d",
              test_name, cycle, reference.counts[COUNT_CHECKS].must, reference.counts[COUNT_FAILS].must,
              reference.counts[COUNT_STRAYS].must, reference.unchecked_seen, reference.judged_old_legal,
-             reference.judged_fault_legal, reference.judged_barriers);
+             reference.judged_fault_legal, reference.judged_barriers, reference.orders_seen);
     if (error_count > 0)
       $display("BENCH FAIL %s: %0d errors", test_name, error_count);
     else
@@ -855,8 +856,15 @@ module tlbx_tb;
     check_agent_shares(issued, load.agent_enable, 200, "random workload");
     check_generator_shares(mutations, load.gen_enable, 8, "random workload");
 
-    // Every tag in use and the request lanes held back
+    // All 1,024 tags outstanding at once while the returns wait
     mmu.request_ready_percent = 60;
+    mmu.latency_min           = 1800;
+    mmu.latency_max           = 2000;
+    wait_cycles(1600);
+    if (reference.live_tags() != 1024)
+      bench_error($sformatf("%0d tags outstanding with every return held, expected 1024", reference.live_tags()));
+
+    // Every tag in use and the request lanes held back
     mmu.latency_min           = 800;
     mmu.latency_max           = 1600;
     wait_cycles(3000);
@@ -916,6 +924,24 @@ module tlbx_tb;
         bench_error($sformatf("xtrig_out low after injection %0d", i));
       clear_trigger();
     end
+
+    // A CAP_INDEX write swept across the capture write of two lane records
+    // that arrive a cycle apart
+    for (int offset = -24; offset < 16; offset++) begin
+      longint start;
+      int     id;
+      start = cycle + 48;
+      mmu.arm_order(start);
+      wait_cycles(start - cycle + offset);
+      id = lite.push(1, REG_CAP_INDEX, 0);
+      while (mmu.order_busy() || !lite.finished(id))
+        wait_cycles(1);
+      if (mmu.order_returned[1] >= 0 && mmu.order_returned[2] == mmu.order_returned[1] + 1)
+        reference.expect_order(mmu.order_tags[1], 1, mmu.order_returned[1],
+                               mmu.order_tags[2], 0, mmu.order_returned[2]);
+    end
+    clear_trigger();
+
     quiesce();
     $display("FIGURE trigger_latency_cycles %0d", reference.max_latency);
     require(reference.latency_samples >= 24, "a latency sample for every injection");
@@ -923,6 +949,7 @@ module tlbx_tb;
     if (reference.max_latency > 9)
       bench_error($sformatf("trigger latency %0d cycles, above 9", reference.max_latency));
     final_checks();
+    require(reference.orders_seen >= 30, "lane records a cycle apart in the capture buffer");
   endtask
 
   task automatic run_parked();
@@ -1084,9 +1111,11 @@ module tlbx_tb;
   task automatic run_stray();
     workload_t load;
     logic [31:0] value;
+    int          waiting_strays;
     load = default_workload();
     load.issue = 96;
     mmu.latency_max = 80;
+    waiting_strays = 0;
     bring_up(load);
     set_run(1, 1);
     wait_cycles(1500);
@@ -1106,6 +1135,24 @@ module tlbx_tb;
     set_capture_stray(1);
     set_run(1, 1);
     wait_cycles(1000);
+
+    // Strays of tags that wait at a request port and are not yet outstanding
+    for (int round = 0; round < 6; round++) begin
+      mmu.request_ready_percent = 0;
+      wait_cycles(8);
+      #(period_ns * 0.5);
+      if (mmu_req0_valid)
+        mmu.queue_stray(int'(mmu_req0_data[9:0]));
+      if (mmu_req1_valid)
+        mmu.queue_stray(int'(mmu_req1_data[9:0]));
+      waiting_strays += int'(mmu_req0_valid) + int'(mmu_req1_valid);
+      wait_cycles(24);
+      if (mmu.stray_tags.size() != 0)
+        bench_error("stray returns of waiting tags not taken while the request ports were held");
+      mmu.request_ready_percent = 100;
+      wait_cycles(100);
+    end
+    require(waiting_strays >= 8, "strays of tags waiting at the request ports");
     quiesce();
     mmu.queue_stray(10'h155);
     mmu.queue_stray(10'h2AA);
