@@ -2,7 +2,7 @@
 # xsim.mk  Four-state reset simulation of a netlist under Icarus
 # ============================================================================
 
-XSIM_DIR      = $(BUILD)/xsim
+XSIM_DIR      = $(BUILD)/xsim/$(notdir $(basename $(XSIM_NETLIST)))
 XSIM_NETLIST ?= $(SYNTH_DIR)/tlbx.v
 XSIM_MODELS   = $(wildcard sim/*.v sim/*.sv)
 XSIM_BAD_CELL = tests/cases/xsim_sync_without_async_reset.v
