@@ -103,9 +103,24 @@ did not produce the figure.
      - 122cbbd
      - signoff --early on place-1b: SIGNOFF PARTIAL, lock, placement, constrained, exceptions and sdc pass
      - `2026-12-22-place`_
+   * - coverage-1
+     - aebee80
+     - 98.7% of lines and 98.1% of branches over the twelve bench runs
+     - `2026-12-23-checks`_
+   * - xsim-1
+     - 1111ada
+     - four-state reset simulation of the synthesized netlist passes, no
+       control output unknown after reset
+     - `2026-12-23-checks`_
+   * - power-1
+     - 151995c
+     - idle standard-cell power 1.256 mW against 11.580 mW at full load
+       (10.8%), synthesized netlist at TT with no parasitics (estimate)
+     - `2026-12-23-checks`_
 
 .. _2026-12-22-synth: 2026-12-22-synth.rst
 .. _2026-12-22-place: 2026-12-22-place.rst
 .. _2026-12-22-bench: 2026-12-22-bench.rst
 .. _2026-12-22-mutants: 2026-12-22-mutants.rst
 .. _2026-12-22-model: 2026-12-22-model.rst
+.. _2026-12-23-checks: 2026-12-23-checks.rst

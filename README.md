@@ -18,7 +18,7 @@ Each figure names the run that made it and the commit of that run. The runs tabl
 | Hold, both modes, SS and FF | WNS >= 0 | +10.1 ps (func, synthesis, SS, ideal clocks) | synth-2, 01bda46 | not measured after placement |
 | Clock skew | <= 80 ps | no clock tree yet | | open |
 | Insertion delay | <= 350 ps core, <= 420 ps lite | no clock tree yet | | open |
-| Idle standard-cell power | <= 15% of full load | not measured | | open |
+| Idle standard-cell power | <= 15% of full load | 10.8% (1.256 of 11.580 mW), synthesized netlist, TT, no parasitics (estimate) | power-1, 151995c | met on the synthesized netlist only |
 | Flops behind clock gates | >= 90% | 92.1% (8,734 of 9,488) | synth-2, 01bda46 | met at synthesis |
 | SLVT share of instances | <= 32% | 0.0% synthesis, 0.5% placement | synth-2, place-1b | met so far |
 | Instances outside the approved list | none, every saved stage | none in the netlist and the placed database | synth-2, place-1b | met so far |
@@ -36,18 +36,18 @@ Figures that rest on the SRAM macros use their typical-only timing view and are 
 
 ## What is closed and what is open
 
-Closed: the specification and interface documents, the review table, both Murphi models, the full-size RTL of every unit, the self-checking bench with its three figures met, the approved cell list and its audit, the SDCs of both modes, synthesis, the floorplan, the power grid and placement with scan flops and clock gates in place, and `signoff --early` on the placed database.
+Closed: the specification and interface documents, the review table, both Murphi models, the full-size RTL of every unit, the self-checking bench with its three figures met, the approved cell list and its audit, the four-state reset simulation and the idle power script, the SDCs of both modes, synthesis, the floorplan, the power grid and placement with scan flops and clock gates in place, and `signoff --early` on the placed database.
 
 Open:
 - Placed timing: -587.9 ps at SS with ideal clocks. The worst paths are the agents' request path through the arbiter's grant, the clock-gate enable logic, the OAT timeout scan into the agents' counters and the lane queue into the OAT timeout record. They need RTL pipelining and timing repair in the flow.
 - The mutant score (tb/pending).
 - The design is 1.5 times its planned size. The OAT, the history read buses and the check lanes are 2 to 5 times their planning figures.
 - Scan stitching, clock tree, routing, GDS, the hand-off views and the whole sign-off run. RTL freeze has not been declared.
-- The project's own scan shift simulation, four-state reset simulation (the OAT and agent RTL does not yet compile in Icarus) and idle power script are not written yet.
+- The project's own scan shift simulation is not written yet. The four-state reset simulation and the idle power figure have run on the synthesized netlist only, and must be repeated on the final netlist with its parasitics.
 
 ## Using the repository
 
-Tools needed: the installed `signoff` command (the project's sign-off), OpenROAD-flow-scripts with OpenROAD and Yosys (read_slang built in), Verilator, KLayout, Python 3 and, for `make model` only, Debian's `rumur`. The test command is
+Tools needed: the installed `signoff` command (the project's sign-off), OpenROAD-flow-scripts with OpenROAD and Yosys (read_slang built in), Verilator, Icarus Verilog, KLayout, Python 3 and, for `make model` only, Debian's `rumur`. The test command is
 
     signoff run signoff/tlbx.toml --only lock,design,bench,mutants,coverage
 
@@ -64,6 +64,9 @@ and `.ci/run` runs it, then the flow through placement with its checks. A run fr
 | `make selftest` | shows each own check rejecting its bad input |
 | `make bench` | the twelve bench runs under Verilator outside sign-off |
 | `make model` | both Murphi models (outside CI) |
+| `make xsim` | four-state reset simulation of a netlist under Icarus (`XSIM_NETLIST`, default the synthesized one) |
+| `make idle_power` | idle against full-load standard-cell power from gate-level activity (`POWER_NETLIST` and `POWER_SPEF`, default the final ones) |
+| `make xsim_selftest`, `make idle_power_selftest` | show both scripts rejecting their bad inputs |
 | `make test`, `make early` | sign-off function checks, and the early check of the placed database |
 
 `build/` is not committed. Every result is rebuilt from committed files.
