@@ -15,7 +15,7 @@ with a failing case, and each has been fixed in the TLBX Specification. A
 second review settled six more cases, S1 to S6, by decisions that are now
 part of the specification and the TLBX Interface. Model checking found two
 more, M5 and P3, whose counterexamples are given in the TLBX Specification,
-section 16.
+section 16. A bench probe against the RTL found one more, B1.
 
 The table below lists every finding. The cover column names the testbench run
 or flow run that covers it. Whether that run has been made, and its result,
@@ -215,3 +215,15 @@ is recorded in the runs table, not here.
        after its completion, whether or not the engine is busy, and only
        the row write waits for the engine.
      - the pipeline model, test=bypass
+   * - B1
+     - A failing return on lane 1, then one on lane 0 a few cycles later
+       and one on lane 1 the next cycle, while an access to ``CAP_INDEX``
+       holds the capture buffer. Both lane slots then wait together, the
+       capture unit takes them in turn between the lanes, and the lane-1
+       record is written after the lane-0 record that arrived after it.
+     - minor
+     - No RTL change in this layout. The specification now says that two
+       lane records waiting at the same time are written in turn between
+       the lanes. Writing the older one first is left for the next RTL
+       change.
+     - test=stale (lane-0 lead-in only)

@@ -291,7 +291,9 @@ withdrawn when all four of its records are withdrawn.
 ------------------
 
 The capture buffer holds 256 records of 96 bits across the two capture
-macros, written in order of arrival and never overwritten. It stops taking
+macros, written in order of arrival and never overwritten. Two lane records
+that wait at the same time, as when a write to ``CAP_INDEX`` holds the
+buffer, are written in turn between the lanes instead. It stops taking
 records when full, and ``STATUS.capture_full`` is then set. Bits 127:96 of
 the record format are zero and are not stored. Each lane has one slot into
 the buffer and is never held back by it, so a lane record that finds its slot

@@ -31,8 +31,8 @@ against the 40 s allowed.
 Four-State Reset Simulation
 ---------------------------
 
-Run xsim-1 (commit 1111ada) simulated the synthesized netlist of the RTL
-before pipelining (77,081 cells) under Icarus from an all-unknown start.
+Run xsim-1 (commit 1111ada) simulated the synthesized netlist of the
+pipelined RTL (77,081 cells) under Icarus from an all-unknown start.
 Cell models were written from the typical Liberty of the approved kit, and
 the wrapper cells and macros used the project's own models. The clock stays
 unknown until both resets have asserted at their minimum length, and every
