@@ -23,8 +23,6 @@ if {![grt::have_routes]} {
 }
 
 detailed_route \
-  -bottom_routing_layer M1 \
-  -top_routing_layer M7 \
   -output_drc $build/6_2_route_drc.rpt \
   -output_maze $build/6_2_maze.log \
   -drc_report_iter_step 5 \

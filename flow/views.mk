@@ -28,10 +28,11 @@ views: $(VIEWS_DIR)/tlbx_SS.lib $(VIEWS_DIR)/tlbx_FF.lib $(PNR_DIR)/6_final.gds
 # Every stage is rebuilt from the committed files, then the sign-off command
 # and the project's own checks run. Each one runs even when an earlier one
 # failed, and the target fails if any of them did.
-SIGNOFF_OWN_CHECKS ?= checks scan_sim scan_sim_selftest
+SIGNOFF_OWN_CHECKS ?= checks scan_sim scan_sim_selftest xsim xsim_selftest idle_power idle_power_selftest
 
 signoff: views
 	@set -o pipefail; status=0; \
 	signoff run $(SIGNOFF_CONFIG) | tee $(BUILD)/signoff_run.log || status=1; \
-	$(MAKE) -k $(SIGNOFF_OWN_CHECKS) 2>&1 | tee $(BUILD)/signoff_checks.log || status=1; \
+	$(MAKE) -k $(SIGNOFF_OWN_CHECKS) XSIM_NETLIST=$(VIEWS_DIR)/tlbx.v POWER_NETLIST=$(VIEWS_DIR)/tlbx.v \
+	  POWER_SPEF=$(VIEWS_DIR)/tlbx_SS.spef 2>&1 | tee $(BUILD)/signoff_checks.log || status=1; \
 	exit $$status
