@@ -74,6 +74,36 @@ did not produce the figure.
      - \-
      - 10,870
      - `2026-12-22-place`_
+   * - place-3
+     - bf9450e
+     - detailed placement with 12 stitched chains and setup repair, pipelined RTL (77,081 cells)
+     - +1.0
+     - 0.0
+     - not timed
+     - \-
+     - \-
+     - 11,062
+     - `2026-12-23-place`_
+   * - cts-1
+     - bf9450e
+     - clock trees, setup and hold repair (propagated clocks, placement parasitics)
+     - -0.0
+     - -0.0
+     - -20.8 (FF)
+     - \-
+     - \-
+     - 11,317
+     - `2026-12-23-cts`_
+   * - grt-1
+     - bf9450e
+     - global route and repair on its parasitics
+     - +11.0
+     - 0.0
+     - +8.9
+     - 0
+     - \-
+     - 11,383
+     - `2026-12-23-route`_
 
 .. list-table:: Verification runs
    :header-rows: 1
@@ -95,6 +125,18 @@ did not produce the figure.
      - fa3a8d3
      - 21 of 30 and 15 of 20 (control) caught
      - `2026-12-22-mutants`_
+   * - mutants-3
+     - 10d2419
+     - 23 of 30 caught (needs 26), control draw passes
+     - `2026-12-23-mutants`_
+   * - mutants-4
+     - 0792e07
+     - 26 of 30 and 17 of 20 (control) caught; coverage 98.9% of lines, 98.3% of branches
+     - `2026-12-23-mutants`_
+   * - scan-1
+     - 6547888
+     - shift simulation of the grt-1 netlist: 12 chains, 3,081 bits compared, no mismatch
+     - `2026-12-23-route`_
    * - model-1
      - 1386c89
      - both Murphi models pass, 1,744,603 and 1,845,472 states
@@ -124,3 +166,7 @@ did not produce the figure.
 .. _2026-12-22-mutants: 2026-12-22-mutants.rst
 .. _2026-12-22-model: 2026-12-22-model.rst
 .. _2026-12-23-checks: 2026-12-23-checks.rst
+.. _2026-12-23-place: 2026-12-23-place.rst
+.. _2026-12-23-cts: 2026-12-23-cts.rst
+.. _2026-12-23-route: 2026-12-23-route.rst
+.. _2026-12-23-mutants: 2026-12-23-mutants.rst

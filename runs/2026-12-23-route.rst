@@ -1,0 +1,37 @@
+.. ============================================================================
+.. 2026-12-23-route.rst  First routing of the full-size block
+.. ============================================================================
+
+First Routing
+=============
+
+Run grt-1 took the cts-1 database (commit bf9450e) through global routing
+with signals on M2 to M7, the clock on M5 to M7, and track reductions of
+50% on M2, 35% on M3 and 20% above. It routed with no overflow on any
+layer after six extra iterations.
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              969302        307836           31.76%             0 /  0 /  0
+   M3             1542596        490310           31.78%             0 /  0 /  0
+   M4             1439623        375045           26.05%             0 /  0 /  0
+   M5             1641555        288185           17.56%             0 /  0 /  0
+   M6             1487970        449311           30.20%             0 /  0 /  0
+   M7             1511140         42805            2.83%             0 /  0 /  0
+   Total          8592186       1953492           22.74%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 1300709 um
+
+On the global-route parasitics the stage repaired setup and hold at SS and
+FF and inserted 486 more hold buffers. It ended with setup slack +11.0 ps,
+hold slack +8.9 ps and no negative setup slack, all with propagated clocks,
+5% OCV and 10% on the macros.
+
+A shift simulation of the grt-1 netlist (run scan-1) flushed a pattern
+through all 12 chains at 100 MHz with no mismatch, the inverting flops and
+the lockup latch included.
+
+.. code-block:: text
+
+   chain 11  length  798  inverted 0  compared  257  mismatches    0
+   SCAN PASS: 12 chains, 1055 cycles, 3081 bits compared
