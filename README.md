@@ -2,11 +2,11 @@
 
 TLBX is a block of server-processor validation silicon that sits beside the MMU of one core cluster. Twelve agents send randomized translation requests and barriers to the MMU over two request lanes. Four mutation generators rewrite tracked page table entries in memory over an AXI4 write master and shoot them down on the MMU's invalidation port. Two check lanes hold every returned translation against the history of its page, kept in eight SRAM banks, and raise the debug cross-trigger within 9 cycles of an illegal return. The block is hardened flat as the level `tlbx` in ASAP7 with the yield-approved cell list, at an 800 MHz core clock, with 22 SRAM macros.
 
-![Placed tlbx, run place-2](runs/img/2026-12-22-place-2.png)
+![Placed tlbx, run place-3](runs/img/2026-12-23-place-3.png)
 
-The picture shows run place-2: the eight history bank pairs in two rows with their read pins towards the spine, the OAT pairs at the west end, the capture pair at the south edge and the logic in the spine and the east end.
+The picture shows run place-3: the eight history bank pairs in two rows with their read pins towards the spine, the wider gap between the middle pairs of the south row where the clock enters, the OAT pairs at the west end, the capture pair at the south-east corner and the logic in the spine.
 
-**The design is not signed off.** It has been placed but not yet taken through scan stitching, clock tree, routing or a whole sign-off run, and placed timing misses the core clock by 588 ps.
+**The design is not signed off.** It has been placed with its scan chains, given clock trees and routed globally with no overflow and no negative slack. Detailed routing, the GDS and the whole sign-off run are not finished, and the clock trees miss their insertion-delay and skew limits.
 
 ## Targets and measured results
 
@@ -14,36 +14,46 @@ Each figure names the run that made it and the commit of that run. The runs tabl
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Setup, both modes, SS, 5% OCV | WNS >= 0 | -587.9 ps (func, placed, ideal clocks) | place-2, 3d6d5d3 | open |
-| Hold, both modes, SS and FF | WNS >= 0 | +10.1 ps (func, synthesis, SS, ideal clocks) | synth-2, 01bda46 | not measured after placement |
-| Clock skew | <= 80 ps | no clock tree yet | | open |
-| Insertion delay | <= 350 ps core, <= 420 ps lite | no clock tree yet | | open |
+| Setup, both modes, SS, 5% OCV | WNS >= 0 | +11.0 ps (func, global route, propagated clocks); +1.0 ps placed with ideal clocks | grt-1, place-3, bf9450e | met at global route, not signed off |
+| Hold, both modes, SS and FF | WNS >= 0 | +8.9 ps (func, global route, SS and FF) | grt-1, bf9450e | met at global route, not signed off |
+| Clock skew | <= 80 ps | 503 ps over all core sinks (the divider, clocked at 100 ps, included); every root gate branch within 80 ps; lite 40 ps | cts-1, bf9450e | open |
+| Insertion delay | <= 350 ps core, <= 420 ps lite | 603 ps core, 575 ps lite at SS (386 and 297 ps at FF) | cts-1, bf9450e | open |
 | Idle standard-cell power | <= 15% of full load | 10.8% (1.256 of 11.580 mW), synthesized netlist, TT, no parasitics (estimate) | power-1, 151995c | met on the synthesized netlist only |
-| Flops behind clock gates | >= 90% | 92.1% (8,734 of 9,488) | synth-2, 01bda46 | met at synthesis |
-| SLVT share of instances | <= 32% | 0.0% synthesis, 0.5% placement | synth-2, place-1b | met so far |
-| Instances outside the approved list | none, every saved stage | none in the netlist and the placed database | synth-2, place-1b | met so far |
+| Flops behind clock gates | >= 90% | 91.1% (8,736 of 9,589) | cts-1, bf9450e | met |
+| SLVT share of instances | <= 32% | 1.5% | grt-1, bf9450e | met so far |
+| Instances outside the approved list | none, every saved stage | none in the netlist and the placed database | place-3, bf9450e | met so far |
 | Static IR drop per rail | <= 3% | 0.55% VDD, 0.94% VSS (SRAM power only, estimate) | place-1b grid, f3843eb | partial |
-| Checks per kcycle, uniform workload | >= 1,500 | 1,641 | bench-1 (test=workload), 2645395 | met |
-| Checks per kcycle, no bank conflict | >= 2,000 | 2,000 | bench-1 (test=peak), 2645395 | met |
-| Trigger latency | <= 9 cycles | 7 | bench-1 (test=stale), 2645395 | met |
-| Starting utilization | 46% | 46.01% at the floorplan, 48.6% placed | place-2, 3d6d5d3 | met |
-| Outline aspect | 3:2 | 340.42 x 226.80 um core (1.501) | place-1b, f3843eb | met |
-| Scan | 12 chains within 5% | 9,200 scan flops, chains not stitched | place-2, 3d6d5d3 | open |
-| Size | about 50,000 cells | 75,914 cells with 12 agents | place-2 netlist, 3d6d5d3 | 1.5 times the plan |
-| Mutants | 26 of 30, 14 of 20 | 21 of 30, 15 of 20 | mutants-2, fa3a8d3 | open (tb/pending) |
+| Checks per kcycle, uniform workload | >= 1,500 | 1,648 | bench on 10d2419 (test=workload) | met |
+| Checks per kcycle, no bank conflict | >= 2,000 | 2,000 | bench on 10d2419 (test=peak) | met |
+| Trigger latency | <= 9 cycles | 7 | bench on 10d2419 (test=stale) | met |
+| Starting utilization | 46% | 46.01% at the floorplan, 48.7% placed | place-3, bf9450e | met |
+| Outline aspect | 3:2 | 340.42 x 226.80 um core (1.501) | place-3, bf9450e | met |
+| Scan | 12 chains within 5% | 9,579 scan flops in 12 chains of 798 to 799, one lockup latch; shift simulation passes | place-3, scan-1 | met at global route |
+| Coverage | 90% of lines and branches | 98.9% and 98.3% | mutants-4, 0792e07 | met |
+| Size | about 50,000 cells | 77,081 cells with 12 agents | place-3 netlist, bf9450e | 1.5 times the plan |
+| Mutants | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | mutants-4, 0792e07 | met |
 
 Figures that rest on the SRAM macros use their typical-only timing view and are estimates.
 
+## RTL freeze
+
+The RTL is frozen at commit 10d2419. Later RTL changes need a reason from a report, a review or a failing test. Review finding B1 (the order of two capture records that wait together) is such a reason and is left for the next change.
+
+## Scan
+
+Every functional flop is a scan flop in one of 12 chains, stitched by location on the placed database by flow/scan.tcl, which also writes the chain description (views/tlbx_scan_chains.txt, generated, with its generator named in its first line). The flops left out of the chains are the two reset synchronizers (`u_clocks.u_core_sync`, two stages, and `u_clocks.u_lite_sync`, four stages), the three one-stage reset copies beside the port groups, and the lite_clk divider (`u_clocks.lite_divider`), which is the root of the lite_clk tree. The synchronizer stages are flops with asynchronous set and reset, for which ASAP7 has no scan twin. One lockup latch stands where chain 8 passes from the lite_clk flops to the core_clk flops.
+
 ## What is closed and what is open
 
-Closed: the specification and interface documents, the review table, both Murphi models, the full-size RTL of every unit, the self-checking bench with its three figures met, the approved cell list and its audit, the four-state reset simulation and the idle power script, the SDCs of both modes, synthesis, the floorplan, the power grid and placement with scan flops and clock gates in place, and `signoff --early` on the placed database.
+Closed: the specification and interface documents, the review table, both Murphi models, the full-size RTL of every unit, pipelined until placement meets the period at SS, the self-checking bench with its three figures met, the mutant and coverage checks in CI, the approved cell list and its audit, the SDCs of both modes, synthesis, the floorplan, the power grid, placement with 12 stitched scan chains, the clock trees, global routing with no overflow, the scan shift simulation, the four-state reset simulation and the idle power script.
 
 Open:
-- Placed timing: -587.9 ps at SS with ideal clocks. The worst paths are the agents' request path through the arbiter's grant, the clock-gate enable logic, the OAT timeout scan into the agents' counters and the lane queue into the OAT timeout record. They need RTL pipelining and timing repair in the flow.
-- The mutant score (tb/pending).
+- The clock trees miss insertion delay (603 ps core, 575 ps lite at SS, against 350 and 420) and skew (503 ps over all core sinks). The latency builds up in the trunk from the south pin to the spine and in the tree builder's balancing buffers (runs/2026-12-23-cts.rst).
+- Detailed routing, the GDS, the hand-off views and the whole sign-off run were not finished in this session. `make signoff` has not yet been run from a clean checkout.
+- The idle power figure and the four-state reset simulation have run on the synthesized netlist only and must be repeated on the final netlist with its parasitics.
+- The static IR figure counts the SRAM power only.
 - The design is 1.5 times its planned size. The OAT, the history read buses and the check lanes are 2 to 5 times their planning figures.
-- Scan stitching, clock tree, routing, GDS, the hand-off views and the whole sign-off run. RTL freeze has not been declared.
-- The project's own scan shift simulation is not written yet. The four-state reset simulation and the idle power figure have run on the synthesized netlist only, and must be repeated on the final netlist with its parasitics.
+- Review finding B1: two lane records that wait together are written in turn between the lanes, which the specification now states.
 
 ## Using the repository
 
@@ -51,13 +61,17 @@ Tools needed: the installed `signoff` command (the project's sign-off), OpenROAD
 
     signoff run signoff/tlbx.toml --only lock,design,bench,mutants,coverage
 
-and `.ci/run` runs it, then the flow through placement with its checks. A run from a clean clone with an empty HOME took 27 minutes, against an aim of 20; synthesis, the power-grid analysis and the mutants take most of it. The coverage check was added after that run and takes about 90 s on its own.
+and `.ci/run` runs it, then the flow through placement with its checks. A run from a clean clone with an empty HOME took 32 minutes (commit 9cb0a55), against an aim of 20. Synthesis, placement with its setup repair, the power-grid analysis, the two placement gates and the mutants take most of it.
 
 | Target | What it does |
 |---|---|
 | `make approved` | derives the approved cell list and filtered Liberty from the installed libraries |
 | `make synth` | ORFS synthesis with the project's Yosys script |
-| `make floorplan pdn place` | the project's own stages, each saving a database under build/pnr |
+| `make floorplan pdn place` | the project's own stages, each saving a database under build/pnr; placement swaps in scan flops and stitches the chains |
+| `make cts groute route gds` | clock trees, global and detailed routing with fill, and the GDS streamed with the platform's KLayout technology |
+| `make views` | the hand-off views: GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF, both SDCs, the chain description and the audit of the final netlist |
+| `make signoff` | every stage to GDS, the views, the whole sign-off run and the project's own checks |
+| `make scan_chains`, `make scan_sim` | copy the chain description to views/, and flush a pattern through every chain of a netlist at 100 MHz |
 | `make signoff-place` | fails on an unmatched constraint, an unconstrained endpoint, a misplaced macro or an unconnected supply |
 | `make check_floorplan` | holds the placed design to the floorplan, pin, layer and scan rules |
 | `make audit AUDIT=FILE` | audits a netlist or database against the approved list and reports the SLVT share |
