@@ -21,7 +21,7 @@ Each figure names the run that made it and the commit of that run. The runs tabl
 | Idle standard-cell power | <= 15% of full load | 10.8% (1.256 of 11.580 mW), synthesized netlist, TT, no parasitics (estimate) | power-1, 151995c | met on the synthesized netlist only |
 | Flops behind clock gates | >= 90% | 91.1% (8,736 of 9,589) | cts-1, bf9450e | met |
 | SLVT share of instances | <= 32% | 1.5% | grt-1, bf9450e | met so far |
-| Instances outside the approved list | none, every saved stage | none in the netlist and the placed database | place-3, bf9450e | met so far |
+| Instances outside the approved list | none, every saved stage | none in the place-3, cts-1 and grt-1 databases | place-3, cts-1, grt-1, bf9450e | met so far |
 | Static IR drop per rail | <= 3% | 0.55% VDD, 0.94% VSS (SRAM power only, estimate) | place-1b grid, f3843eb | partial |
 | Checks per kcycle, uniform workload | >= 1,500 | 1,648 | bench on 10d2419 (test=workload) | met |
 | Checks per kcycle, no bank conflict | >= 2,000 | 2,000 | bench on 10d2419 (test=peak) | met |
