@@ -1,5 +1,5 @@
 # ============================================================================
-# droute.tcl  Detailed routing, fill and the final database
+# droute.tcl  Detailed routing
 # ============================================================================
 
 set build    $::env(PNR_DIR)
@@ -30,16 +30,3 @@ detailed_route \
   -verbose 1
 
 write_db $build/6_2_route.odb
-
-# ---- Fill -------------------------------------------------------------------
-
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
-check_placement
-
-global_connect
-
-# ---- Final database ---------------------------------------------------------
-
-write_db      $build/6_final.odb
-write_def     $build/6_final.def
-write_verilog $build/6_final.v

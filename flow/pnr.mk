@@ -42,6 +42,9 @@ $(PNR_DIR)/groute.stamp: flow/groute.tcl flow/corners.tcl $(PNR_COMMON) $(PNR_SD
 $(PNR_DIR)/droute.stamp: flow/droute.tcl flow/corners.tcl $(PNR_COMMON) $(PNR_DIR)/6_1_grt.odb content_always
 	$(content_stamp)
 
+$(PNR_DIR)/finish.stamp: flow/finish.tcl $(PNR_COMMON) $(PNR_DIR)/6_2_route.odb content_always
+	$(content_stamp)
+
 # ---- Stages -----------------------------------------------------------------
 
 .PHONY: floorplan pdn place picture cts groute route gds
@@ -76,8 +79,11 @@ $(PNR_DIR)/5_cts.odb: $(PNR_DIR)/cts.stamp
 $(PNR_DIR)/6_1_grt.odb: $(PNR_DIR)/groute.stamp
 	$(OPENROAD) -no_init -exit -log $(PNR_DIR)/6_1_grt.log flow/groute.tcl > /dev/null
 
-$(PNR_DIR)/6_final.odb: $(PNR_DIR)/droute.stamp
+$(PNR_DIR)/6_2_route.odb: $(PNR_DIR)/droute.stamp
 	$(OPENROAD) -no_init -exit -log $(PNR_DIR)/6_2_route.log flow/droute.tcl > /dev/null
+
+$(PNR_DIR)/6_final.odb: $(PNR_DIR)/finish.stamp
+	$(OPENROAD) -no_init -exit -log $(PNR_DIR)/6_3_finish.log flow/finish.tcl > /dev/null
 	$(call picture,$(PNR_DIR)/6_final)
 
 # ---- GDS --------------------------------------------------------------------

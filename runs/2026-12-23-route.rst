@@ -35,3 +35,27 @@ the lockup latch included.
 
    chain 11  length  798  inverted 0  compared  257  mismatches    0
    SCAN PASS: 12 chains, 1055 cycles, 3081 bits compared
+
+Run route-1 detail-routed the grt-1 database with 12 threads. The first
+pass left 2,772 markers, and the router's repair passes brought them to
+1,586, 38, 18, 6 and then 0. No layer above M7 carries a signal wire.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 2772.
+   [INFO DRT-0199]   Number of violations = 1586.
+   [INFO DRT-0199]   Number of violations = 38.
+   [INFO DRT-0199]   Number of violations = 18.
+   [INFO DRT-0199]   Number of violations = 6.
+   [INFO DRT-0199]   Number of violations = 0.
+   Total wire length = 1122725 um.
+   Total number of vias = 1000923.
+   [INFO DRT-0267] cpu time = 19:59:04, elapsed time = 01:54:42, memory = 30756.37 (MB), peak = 36170.27 (MB)
+
+The stage then stopped at fill with ``DPL-0050 No fillers found for
+LVTN``, because the rows hold cells of all three threshold flavours and
+only the RVT fillers were offered. The routed database had been written
+before the fill, so fill and the final database moved into a stage of their
+own (flow/finish.tcl), which places the fillers of every flavour. That
+stage was run by hand on the routed database of this run, and the
+routing commands themselves did not change.
