@@ -6,7 +6,7 @@ TLBX is a block of server-processor validation silicon that sits beside the MMU 
 
 The picture shows run place-3: the eight history bank pairs in two rows with their read pins towards the spine, the wider gap between the middle pairs of the south row where the clock enters, the OAT pairs at the west end, the capture pair at the south-east corner and the logic in the spine.
 
-**The design is not signed off.** It has been placed with its scan chains, given clock trees and routed globally with no overflow and no negative slack. Detailed routing, the GDS and the whole sign-off run are not finished, and the clock trees miss their insertion-delay and skew limits.
+**The design is not signed off.** It has been placed with its scan chains, given clock trees, routed globally with no overflow and no negative slack, and detail-routed with no router violation (run route-1). The whole sign-off run has not been made, and the clock trees miss their insertion-delay and skew limits.
 
 ## Targets and measured results
 
@@ -16,10 +16,10 @@ Each figure names the run that made it and the commit of that run. The runs tabl
 |---|---|---|---|---|
 | Setup, both modes, SS, 5% OCV | WNS >= 0 | +11.0 ps (func, global route, propagated clocks); +1.0 ps placed with ideal clocks | grt-1, place-3, bf9450e | met at global route, not signed off |
 | Hold, both modes, SS and FF | WNS >= 0 | +8.9 ps (func, global route, SS and FF) | grt-1, bf9450e | met at global route, not signed off |
-| Clock skew | <= 80 ps | 503 ps over all core sinks (the divider, clocked at 100 ps, included); every root gate branch within 80 ps; lite 40 ps | cts-1, bf9450e | open |
-| Insertion delay | <= 350 ps core, <= 420 ps lite | 603 ps core, 575 ps lite at SS (386 and 297 ps at FF) | cts-1, bf9450e | open |
+| Clock skew | <= 80 ps | 524 ps over all core sinks at SS (the divider, clocked at about 100 ps, included); every root gate branch within 80 ps; lite 57 ps | route-1, bf9450e | open |
+| Insertion delay | <= 350 ps core, <= 420 ps lite | 625 ps core, 603 ps lite at SS (424 and 319 ps at FF), routed database | route-1, bf9450e | open |
 | Idle standard-cell power | <= 15% of full load | 10.8% (1.256 of 11.580 mW), synthesized netlist, TT, no parasitics (estimate) | power-1, 151995c | met on the synthesized netlist only |
-| Flops behind clock gates | >= 90% | 91.1% (8,736 of 9,589) | cts-1, bf9450e | met |
+| Flops behind clock gates | >= 90% | 91.1% (8,736 of 9,589) | route-1, bf9450e | met |
 | SLVT share of instances | <= 32% | 1.5% | grt-1, bf9450e | met so far |
 | Instances outside the approved list | none, every saved stage | none in the place-3, cts-1 and grt-1 databases | place-3, cts-1, grt-1, bf9450e | met so far |
 | Static IR drop per rail | <= 3% | 0.55% VDD, 0.94% VSS (SRAM power only, estimate) | place-1b grid, f3843eb | partial |
@@ -45,11 +45,11 @@ Every functional flop is a scan flop in one of 12 chains, stitched by location o
 
 ## What is closed and what is open
 
-Closed: the specification and interface documents, the review table, both Murphi models, the full-size RTL of every unit, pipelined until placement meets the period at SS, the self-checking bench with its three figures met, the mutant and coverage checks in CI, the approved cell list and its audit, the SDCs of both modes, synthesis, the floorplan, the power grid, placement with 12 stitched scan chains, the clock trees, global routing with no overflow, the scan shift simulation, the four-state reset simulation and the idle power script.
+Closed: the specification and interface documents, the review table, both Murphi models, the full-size RTL of every unit, pipelined until placement meets the period at SS, the self-checking bench with its three figures met, the mutant and coverage checks in CI, the approved cell list and its audit, the SDCs of both modes, synthesis, the floorplan, the power grid, placement with 12 stitched scan chains, the clock trees, global routing with no overflow, detailed routing with no router violation, the scan shift simulation, the four-state reset simulation and the idle power script.
 
 Open:
-- The clock trees miss insertion delay (603 ps core, 575 ps lite at SS, against 350 and 420) and skew (503 ps over all core sinks). The latency builds up in the trunk from the south pin to the spine and in the tree builder's balancing buffers (runs/2026-12-23-cts.rst).
-- Detailed routing, the GDS, the hand-off views and the whole sign-off run were not finished in this session. `make signoff` has not yet been run from a clean checkout.
+- The clock trees miss insertion delay (625 ps core, 603 ps lite at SS on the routed database, against 350 and 420) and skew (524 ps over all core sinks). The latency builds up in the trunk from the south pin to the spine and in the tree builder's balancing buffers (runs/2026-12-23-cts.rst).
+- The whole sign-off run, the hand-off views and `make signoff` from a clean checkout were not run in this session. Detailed routing ended with no router violation, and fill and the final database were made by the new finish stage run by hand on that routed database.
 - The idle power figure and the four-state reset simulation have run on the synthesized netlist only and must be repeated on the final netlist with its parasitics.
 - The static IR figure counts the SRAM power only.
 - The design is 1.5 times its planned size. The OAT, the history read buses and the check lanes are 2 to 5 times their planning figures.
