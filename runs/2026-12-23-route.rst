@@ -59,3 +59,30 @@ before the fill, so fill and the final database moved into a stage of their
 own (flow/finish.tcl), which places the fillers of every flavour. That
 stage was run by hand on the routed database of this run, and the
 routing commands themselves did not change.
+
+The GDS was streamed from the final DEF with the platform's KLayout
+technology, rewritten for the build folder, and the standard-cell GDS of
+all three flavours. The SRAM abstracts have no layout and are left empty.
+It has not been through DRC or LVS yet.
+
+.. image:: img/2026-12-23-route-1.png
+   :width: 600
+
+On the routed database, with parasitics estimated from the routes, the
+project's clock check gives the figures below. They stand in
+signoff/pending.
+
+.. code-block:: text
+
+   FAIL  insertion: core_clk latest arrival 625.3 ps, limit 350 ps       (SS)
+   FAIL  skew: core_clk spread 523.6 ps over 9445 sinks, limit 80 ps     (SS)
+   FAIL  insertion: lite_clk latest arrival 602.8 ps, limit 420 ps       (SS)
+   PASS  skew: lite_clk spread 56.8 ps over 167 sinks, limit 80 ps       (SS)
+   FAIL  insertion: core_clk latest arrival 423.6 ps, limit 350 ps       (FF)
+   PASS  insertion: lite_clk latest arrival 318.7 ps, limit 420 ps       (FF)
+   PASS  gating: 8736 of 9589 flops behind a clock gate, 91.1 %, minimum 90 %
+
+Not run on this database in this session: the whole sign-off run (timing
+with extracted parasitics in both modes, power, IR, DRC and LVS), the
+hand-off views, the four-state reset simulation and the idle power
+measurement of the final netlist.

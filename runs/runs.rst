@@ -104,6 +104,16 @@ did not produce the figure.
      - \-
      - 11,383
      - `2026-12-23-route`_
+   * - route-1
+     - bf9450e
+     - detailed route, 0 router violations, then fill and the final database (finish stage by hand), GDS
+     - not timed
+     - not timed
+     - not timed
+     - \-
+     - 0 (router)
+     - 11,383
+     - `2026-12-23-route`_
 
 .. list-table:: Verification runs
    :header-rows: 1
