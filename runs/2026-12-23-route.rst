@@ -82,7 +82,16 @@ signoff/pending.
    PASS  insertion: lite_clk latest arrival 318.7 ps, limit 420 ps       (FF)
    PASS  gating: 8736 of 9589 flops behind a clock gate, 91.1 %, minimum 90 %
 
-Not run on this database in this session: the whole sign-off run (timing
+Part of the sign-off command ran on the final database (run signoff-r1,
+``--only routing,placement,macros``). Placement and macros passed, and the
+routing check had not finished when this record was written.
+
+.. code-block:: text
+
+   PASS  placement    4 of 4 items passed, 256 s
+   PASS  macros       11 of 11 items passed, 754 s
+
+Not run on this database in this session: the rest of the sign-off run (timing
 with extracted parasitics in both modes, power, IR, DRC and LVS), the
 hand-off views, the four-state reset simulation and the idle power
 measurement of the final netlist.
