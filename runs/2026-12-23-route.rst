@@ -83,13 +83,20 @@ signoff/pending.
    PASS  gating: 8736 of 9589 flops behind a clock gate, 91.1 %, minimum 90 %
 
 Part of the sign-off command ran on the final database (run signoff-r1,
-``--only routing,placement,macros``). Placement and macros passed, and the
-routing check had not finished when this record was written.
+``--only routing,placement,macros``). All three passed: the router's own
+checker found no marker, and the trace found no open, short or wire outside
+the die.
 
 .. code-block:: text
 
    PASS  placement    4 of 4 items passed, 256 s
    PASS  macros       11 of 11 items passed, 754 s
+   PASS  routing      6 of 6 items passed, 1331 s
+           note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+   figures: die_area_um2=80462 core_area_um2=77488 cell_area_um2=11383 wire_length_um=1.1227e+06
+
+A run of the timing group (``--only timing``) had not finished when this
+record was written, so its figures are not known.
 
 Not run on this database in this session: the rest of the sign-off run (timing
 with extracted parasitics in both modes, power, IR, DRC and LVS), the

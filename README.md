@@ -6,7 +6,7 @@ TLBX is a block of server-processor validation silicon that sits beside the MMU 
 
 The picture shows run place-3: the eight history bank pairs in two rows with their read pins towards the spine, the wider gap between the middle pairs of the south row where the clock enters, the OAT pairs at the west end, the capture pair at the south-east corner and the logic in the spine.
 
-**The design is not signed off.** It has been placed with its scan chains, given clock trees, routed globally with no overflow and no negative slack, and detail-routed with no router violation (run route-1). The whole sign-off run has not been made, and the clock trees miss their insertion-delay and skew limits.
+**The design is not signed off.** It has been placed with its scan chains, given clock trees, routed globally with no overflow and no negative slack, and detail-routed with no router violation, which the sign-off command's routing, placement and macro checks pass (run route-1). The rest of the sign-off run has not been made, and the clock trees miss their insertion-delay and skew limits.
 
 ## Targets and measured results
 
