@@ -41,22 +41,9 @@ write_timing_model -library_name tlbx_$corner -cell_name tlbx $views/tlbx_$corne
 
 # ---- Abstract and netlist ---------------------------------------------------
 
-# Taps, fill and decaps have no signal pins, so the netlist leaves them out.
+source [file dirname [info script]]/physical_cells.tcl
+
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views/tlbx.lef
-  set physical [list]
-  foreach lib [[ord::get_db] getLibs] {
-    foreach master [$lib getMasters] {
-      set signals 0
-      foreach mterm [$master getMTerms] {
-        if {[$mterm getSigType] ni {POWER GROUND}} {
-          incr signals
-        }
-      }
-      if {$signals == 0} {
-        lappend physical [$master getName]
-      }
-    }
-  }
-  write_verilog -remove_cells $physical $views/tlbx.v
+  write_verilog -remove_cells [physical_masters] $views/tlbx.v
 }

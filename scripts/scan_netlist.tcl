@@ -11,20 +11,6 @@ if {[info exists ::env(SCAN_PATCH)] && $::env(SCAN_PATCH) ne ""} {
   source $::env(SCAN_PATCH)
 }
 
-# Taps, fill and decaps have no signal pins and no model
-set physical [list]
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    set signals 0
-    foreach mterm [$master getMTerms] {
-      if {[$mterm getSigType] ni {POWER GROUND}} {
-        incr signals
-      }
-    }
-    if {$signals == 0} {
-      lappend physical [$master getName]
-    }
-  }
-}
+source [file dirname [info script]]/../flow/physical_cells.tcl
 
-write_verilog -remove_cells $physical $::env(SCAN_NETLIST)
+write_verilog -remove_cells [physical_masters] $::env(SCAN_NETLIST)
