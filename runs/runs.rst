@@ -147,6 +147,10 @@ did not produce the figure.
      - 6547888
      - shift simulation of the grt-1 netlist: 12 chains, 3,081 bits compared, no mismatch
      - `2026-12-23-route`_
+   * - signoff-r1
+     - 4ebd925
+     - sign-off command on the route-1 database, --only routing,placement,macros: all pass (routing 6 of 6)
+     - `2026-12-23-route`_
    * - model-1
      - 1386c89
      - both Murphi models pass, 1,744,603 and 1,845,472 states
