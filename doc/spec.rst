@@ -643,6 +643,13 @@ root clock gates and the free branches. The ``lite_clk`` tree hangs from the
 divider flop, through its clock buffer and its own root multiplexer. The
 macros' clock pins join the register tree of the core clock.
 
+In shift, the ``lite_clk`` root multiplexer selects the core root, which then
+carries ``scan_clk``, so both trees start from the same edge and the divider
+is bypassed. Its scan input was first wired to the ``scan_clk`` port, and in
+route-1 that clocked the AXI4-Lite flops 328 ps ahead of the core flops at FF
+in shift: the sign-off run's shift mode missed hold on 249 endpoints, by up
+to 94.5 ps (run signoff-t1).
+
 Every register sees at most one clock gate. Root gates near the tree root
 gate each agent, each generator, the check group (lanes, OAT and history
 logic), the update engine, the scrubber and the capture buffer, and the

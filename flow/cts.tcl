@@ -39,6 +39,14 @@ foreach inst [$block getInsts] {
 
 repair_clock_inverters
 
+# The AXI4-Lite root multiplexer takes scan_clk from the core root. It is
+# kept out of the core tree while the tree is built, and joins the root
+# beside the divider afterwards, so that in shift both trees start from the
+# same point.
+set lite_mux        [$block findInst u_clocks.u_lite_mux.u_cell]
+set lite_mux_scan   [$lite_mux findITerm B1]
+$lite_mux_scan disconnect
+
 # SLVT buffers keep the insertion delay within the limit. They are a few
 # hundred of some 90,000 instances.
 clock_tree_synthesis \
@@ -74,6 +82,7 @@ while {![string match DFF* [[$divider getMaster] getName]]} {
 set divider_clock [$divider findITerm CLK]
 $divider_clock disconnect
 $divider_clock connect [[$core_mux findITerm Y] getNet]
+$lite_mux_scan connect [[$core_mux findITerm Y] getNet]
 
 # ---- Timing repair ----------------------------------------------------------
 

@@ -45,8 +45,8 @@ write_db $build/6_1_grt_initial.odb
 estimate_parasitics -global_routing
 
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 10 -repair_tns 100
-repair_timing -hold -hold_margin 10
+repair_timing -setup -setup_margin 20 -repair_tns 100
+repair_timing -hold -hold_margin 20
 
 global_route -start_incremental
 detailed_placement

@@ -224,6 +224,12 @@ unset_dont_touch [get_nets scan_en]
 
 # ---- Repair -----------------------------------------------------------------
 
+# Synthesis leaves one tie cell of each kind for every constant pin, and
+# repair_design leaves constant nets alone: in route-1 the low tie drove 312
+# pins with 20 ns of slew at sign-off. Each load now gets its own tie cell.
+repair_tie_fanout -separation 0 [lindex [get_lib_pins */TIELOx1_ASAP7_75t_R/L] 0]
+repair_tie_fanout -separation 0 [lindex [get_lib_pins */TIEHIx1_ASAP7_75t_R/H] 0]
+
 estimate_parasitics -placement
 
 repair_design -slew_margin 10 -cap_margin 10

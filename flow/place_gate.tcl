@@ -66,13 +66,31 @@ proc from_scan_port {object} {
   return 0
 }
 
+# check_timing's multiple-clock list follows the clock network past case
+# analysis: with the AXI4-Lite root multiplexer's scan input on the core
+# root, it names every lite_clk flop in the functional mode, where only
+# lite_clk arrives. Such a pin is counted only when two clocks arrive at it.
+proc clocks_arriving {object} {
+  set pins [gate_get_pins -quiet $object]
+  if {[llength $pins] != 1} {
+    return 2
+  }
+  return [llength [get_property $pins clocks]]
+}
+
 # Unclocked registers, missing port delays, unconstrained endpoints, loops
 set excepted 0
+set single_clock 0
 foreach error [sta::check_timing_cmd 1 1 1 1 1 1 1] {
+  set multiple [string match "*multiple clocks*" [lindex $error 0]]
   set objects [list]
   foreach object [lrange $error 1 end] {
     if {$mode eq "func" && [from_scan_port $object]} {
       incr excepted
+      continue
+    }
+    if {$multiple && [clocks_arriving $object] < 2} {
+      incr single_clock
       continue
     }
     lappend objects $object
@@ -86,6 +104,7 @@ foreach error [sta::check_timing_cmd 1 1 1 1 1 1 1] {
   }
 }
 puts [format "%-6s chain inputs excepted from scan_in %d" $mode $excepted]
+puts [format "%-6s pins listed with multiple clocks where one arrives %d" $mode $single_clock]
 
 # ---- Macros -----------------------------------------------------------------
 

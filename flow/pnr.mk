@@ -4,12 +4,16 @@
 
 PNR_DIR     ?= $(BUILD)/pnr
 PNR_NETLIST ?= $(BUILD)/synth/tlbx.v
-PNR_SDC     ?= sdc/tlbx_func.sdc
+PNR_SDC     ?= sdc/tlbx_flow.sdc
+FUNC_SDC    ?= sdc/tlbx_func.sdc
 PNR_KIT     ?= $(BUILD)/kit
 OPENROAD    ?= openroad
 KLAYOUT     ?= klayout
 
-export PNR_DIR PNR_NETLIST PNR_SDC PNR_KIT
+export PNR_DIR PNR_NETLIST PNR_SDC FUNC_SDC PNR_KIT
+
+# The flow's constraints read the functional ones.
+PNR_SDCS = $(PNR_SDC) $(FUNC_SDC)
 
 PNR_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
            $(foreach tag,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
@@ -29,25 +33,30 @@ $(PNR_DIR)/floorplan.stamp: flow/floorplan.tcl $(PNR_COMMON) $(PNR_NETLIST) cont
 $(PNR_DIR)/pdn.stamp: flow/pdn.tcl $(PNR_COMMON) $(PNR_DIR)/2_floorplan.odb content_always
 	$(content_stamp)
 
-$(PNR_DIR)/place.stamp: flow/place.tcl flow/scan.tcl $(PNR_COMMON) $(PNR_SDC) $(wildcard sdc/*.tcl) \
+$(PNR_DIR)/place.stamp: flow/place.tcl flow/scan.tcl $(PNR_COMMON) $(PNR_SDCS) \
                         $(PNR_DIR)/3_pdn.odb content_always
 	$(content_stamp)
 
-$(PNR_DIR)/cts.stamp: flow/cts.tcl flow/corners.tcl $(PNR_COMMON) $(PNR_SDC) $(PNR_DIR)/4_place.odb content_always
+$(PNR_DIR)/cts.stamp: flow/cts.tcl flow/corners.tcl $(PNR_COMMON) $(PNR_SDCS) $(PNR_DIR)/4_place.odb content_always
 	$(content_stamp)
 
-$(PNR_DIR)/groute.stamp: flow/groute.tcl flow/corners.tcl $(PNR_COMMON) $(PNR_SDC) $(PNR_DIR)/5_cts.odb content_always
+$(PNR_DIR)/groute.stamp: flow/groute.tcl flow/corners.tcl $(PNR_COMMON) $(PNR_SDCS) $(PNR_DIR)/5_cts.odb content_always
 	$(content_stamp)
 
-$(PNR_DIR)/droute.stamp: flow/droute.tcl flow/corners.tcl $(PNR_COMMON) $(PNR_DIR)/6_1_grt.odb content_always
+$(PNR_DIR)/droute.stamp: flow/droute.tcl flow/corners.tcl $(PNR_COMMON) $(PNR_SDCS) $(PNR_DIR)/6_1_grt.odb content_always
 	$(content_stamp)
 
+$(PNR_DIR)/eco.stamp: flow/eco.tcl flow/corners.tcl $(PNR_COMMON) $(PNR_SDCS) $(PNR_DIR)/6_2_route.odb content_always
+	$(content_stamp)
+
+# The ECO stage is out of the chain: in make-signoff-1 its detailed route
+# crashed (segmentation fault after track assignment). make eco runs it alone.
 $(PNR_DIR)/finish.stamp: flow/finish.tcl $(PNR_COMMON) $(PNR_DIR)/6_2_route.odb content_always
 	$(content_stamp)
 
 # ---- Stages -----------------------------------------------------------------
 
-.PHONY: floorplan pdn place picture cts groute route gds
+.PHONY: floorplan pdn place picture cts groute eco route gds
 
 floorplan: $(PNR_DIR)/2_floorplan.odb
 pdn:       $(PNR_DIR)/3_pdn.odb
@@ -70,6 +79,7 @@ $(PNR_DIR)/4_place.png: $(PNR_DIR)/4_place.odb scripts/layout_picture.py
 
 cts:    $(PNR_DIR)/5_cts.odb
 groute: $(PNR_DIR)/6_1_grt.odb
+eco:    $(PNR_DIR)/6_3_eco.odb
 route:  $(PNR_DIR)/6_final.odb
 gds:    $(PNR_DIR)/6_final.gds
 
@@ -82,8 +92,11 @@ $(PNR_DIR)/6_1_grt.odb: $(PNR_DIR)/groute.stamp
 $(PNR_DIR)/6_2_route.odb: $(PNR_DIR)/droute.stamp
 	$(OPENROAD) -no_init -exit -log $(PNR_DIR)/6_2_route.log flow/droute.tcl > /dev/null
 
+$(PNR_DIR)/6_3_eco.odb: $(PNR_DIR)/eco.stamp
+	$(OPENROAD) -no_init -exit -log $(PNR_DIR)/6_3_eco.log flow/eco.tcl > /dev/null
+
 $(PNR_DIR)/6_final.odb: $(PNR_DIR)/finish.stamp
-	$(OPENROAD) -no_init -exit -log $(PNR_DIR)/6_3_finish.log flow/finish.tcl > /dev/null
+	$(OPENROAD) -no_init -exit -log $(PNR_DIR)/6_4_finish.log flow/finish.tcl > /dev/null
 	$(call picture,$(PNR_DIR)/6_final)
 
 # ---- GDS --------------------------------------------------------------------

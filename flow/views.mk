@@ -11,7 +11,7 @@ export VIEWS_DIR
 # ---- Hand-off views ---------------------------------------------------------
 
 # Each corner's timing view is written in a session of its own.
-$(VIEWS_DIR)/tlbx_%.lib: $(PNR_DIR)/6_final.odb flow/views.tcl $(PNR_SDC)
+$(VIEWS_DIR)/tlbx_%.lib: $(PNR_DIR)/6_final.odb flow/views.tcl $(FUNC_SDC)
 	@mkdir -p $(VIEWS_DIR)
 	VIEW_CORNER=$* $(OPENROAD) -no_init -exit -log $(VIEWS_DIR)/views_$*.log flow/views.tcl > /dev/null
 
@@ -30,9 +30,12 @@ views: $(VIEWS_DIR)/tlbx_SS.lib $(VIEWS_DIR)/tlbx_FF.lib $(PNR_DIR)/6_final.gds
 # failed, and the target fails if any of them did.
 SIGNOFF_OWN_CHECKS ?= checks scan_sim scan_sim_selftest xsim xsim_selftest idle_power idle_power_selftest
 
+# A whole run renews runs/signoff.csv, which is then committed with its record.
+SIGNOFF_FLAGS ?= --record
+
 signoff: views
 	@set -o pipefail; status=0; \
-	signoff run $(SIGNOFF_CONFIG) | tee $(BUILD)/signoff_run.log || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) | tee $(BUILD)/signoff_run.log || status=1; \
 	$(MAKE) -k $(SIGNOFF_OWN_CHECKS) XSIM_NETLIST=$(VIEWS_DIR)/tlbx.v POWER_NETLIST=$(VIEWS_DIR)/tlbx.v \
 	  POWER_SPEF=$(VIEWS_DIR)/tlbx_SS.spef 2>&1 | tee $(BUILD)/signoff_checks.log || status=1; \
 	exit $$status

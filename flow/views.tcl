@@ -26,7 +26,7 @@ read_db $build/6_final.odb
 # supplies itself.
 set ::clock_tree_built 1
 set ::tlbx_views 1
-read_sdc $::env(PNR_SDC)
+read_sdc $::env(FUNC_SDC)
 
 # ---- Parasitics -------------------------------------------------------------
 

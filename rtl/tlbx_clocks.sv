@@ -127,9 +127,13 @@ module tlbx_clocks
     .clk_out (divided_clk)
   );
 
+  // In shift the AXI4-Lite root takes scan_clk from the core root, not from
+  // the port, so both trees start from the same edge. Taken from the port,
+  // the lite flops were clocked 328 ps ahead of the core flops at FF in shift,
+  // and sign-off's shift mode missed hold on 249 endpoints (route-1).
   tlbx_clock_mux u_lite_mux (
     .clk       (divided_clk),
-    .scan_clk  (scan_clk),
+    .scan_clk  (clk),
     .scan_mode (scan_mode),
     .root_clk  (lite_clk)
   );

@@ -100,8 +100,14 @@ set_output_delay {*}$core_outside -min 0   [get_ports core_lite_phase]
 # ---- Scan ports, south edge -------------------------------------------------
 
 # The scan ports sit beside the AXI4-Lite slave and take its clock and budget
-# while the block is in functional mode. scan_clk is plain data here.
-set scan_inputs  [get_ports {scan_clk scan_in* scan_en scan_mode}]
+# while the block is in functional mode. scan_clk is plain data here. The
+# layout flow's own constraints make scan_clk a clock once the tree is built,
+# so they ask for the port to be left out of this budget.
+if {[info exists ::tlbx_flow_scan_clock] && $::tlbx_flow_scan_clock} {
+  set scan_inputs [get_ports {scan_in* scan_en scan_mode}]
+} else {
+  set scan_inputs [get_ports {scan_clk scan_in* scan_en scan_mode}]
+}
 set scan_outputs [get_ports scan_out*]
 
 set_input_delay  {*}$lite_outside -max 1250 $scan_inputs
