@@ -67,4 +67,7 @@ selftest: $(BUILD)/kit/approved_cells.txt $(PLACED_ODB)
 	! GATE_MODE=func GATE_SDC=tests/cases/gate_unmatched.sdc PNR_DIR=$(BUILD)/pnr PNR_KIT=$(BUILD)/kit \
 	    openroad -no_init -exit flow/place_gate.tcl > $(BUILD)/selftest/place_gate.log 2>&1
 	grep -q "constraint matches nothing: get_ports mmu_no_such_port" $(BUILD)/selftest/place_gate.log
+	! GATE_MODE=func GATE_SDC=tests/cases/gate_two_clocks.sdc PNR_DIR=$(BUILD)/pnr PNR_KIT=$(BUILD)/kit \
+	    openroad -no_init -exit flow/place_gate.tcl > $(BUILD)/selftest/place_gate_clocks.log 2>&1
+	grep -q "multiple clocks" $(BUILD)/selftest/place_gate_clocks.log
 	@echo "selftest: every own check rejected its bad input"

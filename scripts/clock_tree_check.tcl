@@ -66,7 +66,7 @@ read_db $database
 set block [ord::get_db_block]
 
 set ::clock_tree_built 1
-read_sdc $::env(PNR_SDC)
+read_sdc $::env(FUNC_SDC)
 foreach clock [all_clocks] {
   set_propagated_clock $clock
 }
@@ -172,6 +172,17 @@ proc gate_check {registers} {
 
 # ---- Sinks ------------------------------------------------------------------
 
+# The pins among pins at which clock_name arrives.
+proc clocked_by {pins clock_name} {
+  set found [list]
+  foreach pin $pins {
+    if {$clock_name in [lmap clock [get_property $pin clocks] {get_name $clock}]} {
+      lappend found $pin
+    }
+  }
+  return $found
+}
+
 # Clock pins of every register and macro, by clock
 set sinks [dict create]
 set flops [dict create]
@@ -180,12 +191,16 @@ foreach clock_name {core_clk lite_clk} {
     fail clocks "$clock_name is not defined"
     continue
   }
-  set pins [all_registers -clock_pins -clock $clock_name]
+  # all_registers follows the clock network past case analysis: with the
+  # AXI4-Lite root multiplexer's scan input on the core root, it lists the
+  # lite_clk flops under core_clk as well. A sink counts for the clocks
+  # that actually arrive at its pin.
+  set pins [clocked_by [all_registers -clock_pins -clock $clock_name] $clock_name]
   if {[llength $pins] == 0} {
     fail clocks "$clock_name reaches no register"
   }
   dict set sinks $clock_name $pins
-  dict set flops $clock_name [all_registers -clock_pins -edge_triggered -clock $clock_name]
+  dict set flops $clock_name [clocked_by [all_registers -clock_pins -edge_triggered -clock $clock_name] $clock_name]
   if {![get_property [get_clocks $clock_name] is_propagated]} {
     fail clocks "$clock_name is ideal"
   }
