@@ -115,6 +115,57 @@ did not produce the figure.
      - 11,383
      - `2026-12-23-route`_
 
+   * - place-4
+     - f8dead2
+     - detailed placement in make-signoff-1: flow constraints with scan controls free, tie fan-out repair, lite root fix (97,044 cells)
+     - +5.2
+     - 0.0
+     - not timed
+     - \-
+     - \-
+     - 49.01% utilization
+     - `2026-12-23-release`_
+   * - cts-2
+     - f8dead2
+     - clock trees and repair in make-signoff-1, 1,423 hold buffers
+     - +1.1
+     - 0.0
+     - -6.6
+     - \-
+     - \-
+     - not recorded
+     - `2026-12-23-release`_
+   * - grt-2
+     - f8dead2
+     - global route and repair with 20 ps margins, shift clocking included
+     - +13.9
+     - 0.0
+     - +17.1
+     - 0
+     - \-
+     - not recorded
+     - `2026-12-23-release`_
+   * - route-2
+     - f8dead2
+     - detailed route, 0 router violations; not filled, not signed off
+     - not timed
+     - not timed
+     - not timed
+     - \-
+     - 0 (router)
+     - not recorded
+     - `2026-12-23-release`_
+   * - eco-1
+     - 413f50f
+     - ECO on route-2 with extracted parasitics: -8.7 ps setup and -2.0 ps hold before repair; crashed in detailed route
+     - -8.7 (before)
+     - \-
+     - -2.0 (before)
+     - \-
+     - \-
+     - \-
+     - `2026-12-23-release`_
+
 .. list-table:: Verification runs
    :header-rows: 1
 
@@ -173,6 +224,22 @@ did not produce the figure.
      - idle standard-cell power 1.256 mW against 11.580 mW at full load
        (10.8%), synthesized netlist at TT with no parasitics (estimate)
      - `2026-12-23-checks`_
+   * - signoff-t1
+     - 1f99cbb
+     - sign-off timing group on route-1: parasitics and corners pass; electrical (scan_en slew) and slack (setup -34.8 ps, shift hold -94.5 ps) fail
+     - `2026-12-23-signoff`_
+   * - signoff-r2
+     - 1f99cbb
+     - every other layout and netlist check on route-1: 13 pass (DRC, LVS, equiv, rtl, power 124.9 mW, IR 2.03%); structure and clocks fail
+     - `2026-12-23-signoff`_
+   * - views-r1
+     - 1f99cbb
+     - views of route-1 at SS; four-state simulation of its netlist passes; idle power 17.3% with parasitics (fails 15%)
+     - `2026-12-23-release`_
+   * - make-signoff-1
+     - f8dead2
+     - make signoff in a clean clone: reached route-2, stopped at the ECO stage's crash; not complete
+     - `2026-12-23-release`_
 
 .. _2026-12-22-synth: 2026-12-22-synth.rst
 .. _2026-12-22-place: 2026-12-22-place.rst
@@ -184,3 +251,5 @@ did not produce the figure.
 .. _2026-12-23-cts: 2026-12-23-cts.rst
 .. _2026-12-23-route: 2026-12-23-route.rst
 .. _2026-12-23-mutants: 2026-12-23-mutants.rst
+.. _2026-12-23-signoff: 2026-12-23-signoff.rst
+.. _2026-12-23-release: 2026-12-23-release.rst

@@ -6,7 +6,7 @@ TLBX is a block of server-processor validation silicon that sits beside the MMU 
 
 The picture shows run place-3: the eight history bank pairs in two rows with their read pins towards the spine, the wider gap between the middle pairs of the south row where the clock enters, the OAT pairs at the west end, the capture pair at the south-east corner and the logic in the spine.
 
-**The design is not signed off.** It has been placed with its scan chains, given clock trees, routed globally with no overflow and no negative slack, and detail-routed with no router violation, which the sign-off command's routing, placement and macro checks pass (run route-1). The rest of the sign-off run has not been made, and the clock trees miss their insertion-delay and skew limits.
+**The design is not signed off.** Every check of the sign-off command has run on the routed design of route-1 (runs signoff-r1, signoff-t1 and signoff-r2, runs/2026-12-23-signoff.rst). Placement, macros, routing, grid, DRC, LVS, equivalence, RTL match, gate simulation, crossings, constraints, power and IR pass there; slack, electrical, structure and clocks fail, and each miss stands in signoff/pending with its figure and cause. The flow has since been changed for those misses and rerun to a routed database with no router violation (route-2, make-signoff-1), but that database has not been through the sign-off command, and `make signoff` from a clean checkout has not run to its end (runs/2026-12-23-release.rst). The clock trees miss their insertion-delay and skew limits, and the idle power share is over its limit on the final netlist.
 
 ## Targets and measured results
 
@@ -14,15 +14,17 @@ Each figure names the run that made it and the commit of that run. The runs tabl
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Setup, both modes, SS, 5% OCV | WNS >= 0 | +11.0 ps (func, global route, propagated clocks); +1.0 ps placed with ideal clocks | grt-1, place-3, bf9450e | met at global route, not signed off |
-| Hold, both modes, SS and FF | WNS >= 0 | +8.9 ps (func, global route, SS and FF) | grt-1, bf9450e | met at global route, not signed off |
-| Clock skew | <= 80 ps | 524 ps over all core sinks at SS (the divider, clocked at about 100 ps, included); every root gate branch within 80 ps; lite 57 ps | route-1, bf9450e | open |
-| Insertion delay | <= 350 ps core, <= 420 ps lite | 625 ps core, 603 ps lite at SS (424 and 319 ps at FF), routed database | route-1, bf9450e | open |
-| Idle standard-cell power | <= 15% of full load | 10.8% (1.256 of 11.580 mW), synthesized netlist, TT, no parasitics (estimate) | power-1, 151995c | met on the synthesized netlist only |
+| Setup, both modes, SS, 5% OCV | WNS >= 0 | -34.8 ps at sign-off (func SS, to SRAM write data, 14 endpoints); +13.9 ps at global route after the flow fixes | signoff-t1 on route-1, 1f99cbb; grt-2, f8dead2 | open |
+| Hold, both modes, SS and FF | WNS >= 0 | -10.4 ps func FF, -94.5 ps shift FF (249 endpoints) at sign-off; +17.1 ps at global route with the shift clocking | signoff-t1 on route-1, 1f99cbb; grt-2, f8dead2 | open |
+| Clock skew | <= 80 ps | 493.2 ps over all core sinks at SS (the divider, clocked at about 100 ps, included), 136.7 ps over the leaf-gated branch; every root gate branch within 80 ps; lite 36.0 ps | cts-2, f8dead2 (route-1: 524 ps) | open |
+| Insertion delay | <= 350 ps core, <= 420 ps lite | 596.0 ps core, 579.7 ps lite at SS | cts-2, f8dead2 (route-1: 625 and 603 ps) | open |
+| Idle standard-cell power | <= 15% of full load | 17.3% (5.095 of 29.488 mW), route-1 final netlist with SPEF, TT; 10.8% on the synthesized netlist without parasitics | views of route-1, 1f99cbb | open |
+| Static IR drop per rail | <= 3% | 2.03% (14.2 mV) at the workload's power, supplies on the M9 pins | signoff-r2 on route-1, 1f99cbb | met on route-1 |
+| Power on the workload | reported | 124.9 mW, of which 110.3 mW the SRAMs (Liberty only, estimate) | signoff-r2 on route-1, 1f99cbb | reported |
+| DRC, LVS | clean | no violation in the 168 windows the deck ran; LVS 7 of 7 (no ASAP7 device deck: connectivity traced) | signoff-r2 on route-1, 1f99cbb | met on route-1 |
 | Flops behind clock gates | >= 90% | 91.1% (8,736 of 9,589) | route-1, bf9450e | met |
 | SLVT share of instances | <= 32% | 1.5% | grt-1, bf9450e | met so far |
 | Instances outside the approved list | none, every saved stage | none in the place-3, cts-1 and grt-1 databases | place-3, cts-1, grt-1, bf9450e | met so far |
-| Static IR drop per rail | <= 3% | 0.55% VDD, 0.94% VSS (SRAM power only, estimate) | place-1b grid, f3843eb | partial |
 | Checks per kcycle, uniform workload | >= 1,500 | 1,648 | bench on 10d2419 (test=workload) | met |
 | Checks per kcycle, no bank conflict | >= 2,000 | 2,000 | bench on 10d2419 (test=peak) | met |
 | Trigger latency | <= 9 cycles | 7 | bench on 10d2419 (test=stale) | met |
@@ -37,7 +39,7 @@ Figures that rest on the SRAM macros use their typical-only timing view and are 
 
 ## RTL freeze
 
-The RTL is frozen at commit 10d2419. Later RTL changes need a reason from a report, a review or a failing test. Review finding B1 (the order of two capture records that wait together) is such a reason and is left for the next change.
+The RTL is frozen at commit 10d2419. Later RTL changes need a reason from a report, a review or a failing test. One has been made since: in f8dead2 the lite root multiplexer takes scan_clk from the core root, for the shift-mode hold misses of the sign-off run on route-1. Review finding B1 (the order of two capture records that wait together) is such a reason and is left for the next change.
 
 ## Scan
 
@@ -48,10 +50,12 @@ Every functional flop is a scan flop in one of 12 chains, stitched by location o
 Closed: the specification and interface documents, the review table, both Murphi models, the full-size RTL of every unit, pipelined until placement meets the period at SS, the self-checking bench with its three figures met, the mutant and coverage checks in CI, the approved cell list and its audit, the SDCs of both modes, synthesis, the floorplan, the power grid, placement with 12 stitched scan chains, the clock trees, global routing with no overflow, detailed routing with no router violation, the scan shift simulation, the four-state reset simulation and the idle power script.
 
 Open:
-- The clock trees miss insertion delay (625 ps core, 603 ps lite at SS on the routed database, against 350 and 420) and skew (524 ps over all core sinks). The latency builds up in the trunk from the south pin to the spine and in the tree builder's balancing buffers (runs/2026-12-23-cts.rst).
-- The whole sign-off run, the hand-off views and `make signoff` from a clean checkout were not run in this session. Detailed routing ended with no router violation, and fill and the final database were made by the new finish stage run by hand on that routed database.
-- The idle power figure and the four-state reset simulation have run on the synthesized netlist only and must be repeated on the final netlist with its parasitics.
-- The static IR figure counts the SRAM power only.
+- The clock trees miss insertion delay (596 ps core, 580 ps lite at SS in cts-2, against 350 and 420) and skew (493 ps over all core sinks). A gated path spends 114 ps in three tree levels before its root gate and 217 ps in six after it; larger buffers did not help. The tree needs another structure (runs/2026-12-23-release.rst).
+- The sign-off run on route-1 failed slack, electrical, structure and clocks (runs/2026-12-23-signoff.rst). The fixes are in the flow from f8dead2: the flow's own constraints (sdc/tlbx_flow.sdc) leave scan_en and scan_mode free so that scan_en is buffered and the shift clocking is repaired, the lite root takes scan_clk from the core root (RTL change, reason in that record), tie fan-out is repaired, global-route margins are 20 ps, and the constant outputs and unread inputs are listed with reasons. route-2 was built with them, but has not been through the sign-off command.
+- `make signoff` from a clean checkout has not run to its end. Its first attempt (make-signoff-1) stopped when the new ECO stage (flow/eco.tcl) crashed in the detailed router; the stage is out of the chain and runs alone as `make eco`.
+- Idle power is 17.3% of full load on route-1's final netlist with its parasitics, against 15%; the clock network takes half of it.
+- Clock slew: 23 flops hang on a repair buffer in a mid-level tree net (143 ps at TT against 60).
+- design.json's flow SDC entry still names the two mode SDCs; the flow reads sdc/tlbx_flow.sdc, which reads the functional one.
 - The design is 1.5 times its planned size. The OAT, the history read buses and the check lanes are 2 to 5 times their planning figures.
 - Review finding B1: two lane records that wait together are written in turn between the lanes, which the specification now states.
 
@@ -69,8 +73,9 @@ and `.ci/run` runs it, then the flow through placement with its checks. A run fr
 | `make synth` | ORFS synthesis with the project's Yosys script |
 | `make floorplan pdn place` | the project's own stages, each saving a database under build/pnr; placement swaps in scan flops and stitches the chains |
 | `make cts groute route gds` | clock trees, global and detailed routing with fill, and the GDS streamed with the platform's KLayout technology |
+| `make eco` | timing repair on extracted parasitics and rerouting of the changed nets on the routed database; out of the chain since its detailed route crashed in make-signoff-1 |
 | `make views` | the hand-off views: GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF, both SDCs, the chain description and the audit of the final netlist |
-| `make signoff` | every stage to GDS, the views, the whole sign-off run and the project's own checks |
+| `make signoff` | every stage to GDS, the views, the whole sign-off run with --record and the project's own checks |
 | `make scan_chains`, `make scan_sim` | copy the chain description to views/, and flush a pattern through every chain of a netlist at 100 MHz |
 | `make signoff-place` | fails on an unmatched constraint, an unconstrained endpoint, a misplaced macro or an unconnected supply |
 | `make check_floorplan` | holds the placed design to the floorplan, pin, layer and scan rules |
