@@ -240,6 +240,14 @@ did not produce the figure.
      - f8dead2
      - make signoff in a clean clone: reached route-2, stopped at the ECO stage's crash; not complete
      - `2026-12-23-release`_
+   * - power-cts-1
+     - c4ed087
+     - idle power on the cts netlist of make-signoff-2, no parasitics: 17.6% (4.110 of 23.402 mW); 114 latency-balancing delay buffers take 1.000 mW of the idle figure
+     - `2026-12-23-clock-power`_
+   * - cts-x1
+     - c4ed087
+     - tree built without latency balancing: core insertion 707.2 ps and skew 604.4 ps against 596.0 and 493.2 with it; not taken
+     - `2026-12-23-clock-power`_
 
 .. _2026-12-22-synth: 2026-12-22-synth.rst
 .. _2026-12-22-place: 2026-12-22-place.rst
@@ -253,3 +261,4 @@ did not produce the figure.
 .. _2026-12-23-mutants: 2026-12-23-mutants.rst
 .. _2026-12-23-signoff: 2026-12-23-signoff.rst
 .. _2026-12-23-release: 2026-12-23-release.rst
+.. _2026-12-23-clock-power: 2026-12-23-clock-power.rst
