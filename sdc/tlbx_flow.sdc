@@ -14,6 +14,9 @@
 #   repair also sees the shift clocking, in which the AXI4-Lite tree is fed
 #   from scan_clk without the divider. Without it, sign-off's shift mode
 #   missed hold on 249 endpoints at FF, by up to 94.5 ps, on route-1.
+# - The scan inputs are timed on scan_clk, as in the shift mode. Left false,
+#   as in the functional mode, their paths got no hold repair, and sign-off's
+#   shift mode missed hold from scan_in by up to 32.6 ps at FF on route-3.
 
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set ::tlbx_flow_scan_clock 1
@@ -55,6 +58,8 @@ if {$::tlbx_flow_scan_clock} {
   set shift_inputs  [get_ports {mmu_* xtrig_* axi_* lite_*} -filter "direction == input"]
   set shift_outputs [get_ports {mmu_* xtrig_* axi_* lite_* core_lite_phase} -filter "direction == output"]
 
+  set_input_delay  {*}$scan_outside -max 1250 [get_ports scan_in*]
+  set_input_delay  {*}$scan_outside -min 0    [get_ports scan_in*]
   set_input_delay  {*}$scan_outside -max 1250 -add_delay $shift_inputs
   set_input_delay  {*}$scan_outside -min 0    -add_delay $shift_inputs
   set_output_delay {*}$scan_outside -max 1250 -add_delay $shift_outputs

@@ -101,10 +101,12 @@ set_output_delay {*}$core_outside -min 0   [get_ports core_lite_phase]
 
 # The scan ports sit beside the AXI4-Lite slave and take its clock and budget
 # while the block is in functional mode. scan_clk is plain data here. The
-# layout flow's own constraints make scan_clk a clock once the tree is built,
-# so they ask for the port to be left out of this budget.
-if {[info exists ::tlbx_flow_scan_clock] && $::tlbx_flow_scan_clock} {
-  set scan_inputs [get_ports {scan_in* scan_en scan_mode}]
+# layout flow's own constraints make scan_clk a clock once the tree is built
+# and time the scan inputs on it, so they ask for those ports to be left out
+# of this budget.
+set flow_scan_clock [expr {[info exists ::tlbx_flow_scan_clock] && $::tlbx_flow_scan_clock}]
+if {$flow_scan_clock} {
+  set scan_inputs [get_ports {scan_en scan_mode}]
 } else {
   set scan_inputs [get_ports {scan_clk scan_in* scan_en scan_mode}]
 }
@@ -118,7 +120,9 @@ set_output_delay {*}$lite_outside -min 0    $scan_outputs
 # False path: functional mode holds scan_en at 0, so no flop ever captures a
 # scan input and no scan output is read. Both are timed in shift mode, on
 # scan_clk, where the chains carry data.
-set_false_path -from [get_ports scan_in*]
+if {!$flow_scan_clock} {
+  set_false_path -from [get_ports scan_in*]
+}
 set_false_path -to   $scan_outputs
 
 # ---- Resets -----------------------------------------------------------------
