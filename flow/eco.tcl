@@ -5,8 +5,9 @@
 # Global route's estimates and the extracted wires differ by some ps, so the
 # last setup and hold misses are repaired here, on the routed database:
 # extract, repair, legalize the changed cells, and route again only the nets
-# whose pins changed or moved. The stage writes 6_3_eco.odb and a report of
-# the slack before and after.
+# whose pins changed or moved. Detailed routing runs in a session of its own
+# (eco_route.tcl): run in this one, after the resizer and the incremental
+# global route, it crashed in make-signoff-1.
 
 set build    $::env(PNR_DIR)
 set platform $::env(PLATFORM_DIR)
@@ -32,25 +33,7 @@ set_global_routing_layer_adjustment M4-M7 0.20
 set block [ord::get_db_block]
 set report [open $build/6_3_eco.rpt w]
 
-# ---- Parasitics from the routed wires ---------------------------------------
-
-# One set of extraction rules serves both corners.
-proc read_extracted {name} {
-  global build platform
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $build/$name.spef
-  foreach corner {SS FF} {
-    read_spef -corner $corner $build/$name.spef
-  }
-}
-
-# Slack in the session's time unit (ps), and the instance count.
-proc slack_line {report label} {
-  puts $report [format "%-28s setup %8.1f ps  hold %8.1f ps  setup tns %10.1f ps  instances %d" $label \
-    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
-    [sta::time_sta_ui [sta::total_negative_slack_cmd max]] [llength [[ord::get_db_block] getInsts]]]
-  flush $report
-}
+source [file dirname [info script]]/extracted.tcl
 
 read_extracted 6_3_eco_before
 slack_line $report "before, extracted"
@@ -128,20 +111,5 @@ global_route -end_incremental -congestion_report_file $build/6_3_eco_congestion.
 
 global_connect
 
-detailed_route \
-  -output_drc $build/6_3_eco_drc.rpt \
-  -drc_report_iter_step 5 \
-  -droute_end_iter 64 \
-  -verbose 1
-
-# ---- Result -----------------------------------------------------------------
-
-read_extracted 6_3_eco_after
-slack_line $report "after, extracted"
 close $report
-
-report_checks -path_delay max -group_path_count 5 -format full -fields {slew capacitance fanout} \
-  -corner SS > $build/6_3_eco_paths.rpt
-report_checks -path_delay min -group_path_count 5 -format full -corner FF >> $build/6_3_eco_paths.rpt
-
-write_db $build/6_3_eco.odb
+write_db $build/6_3_eco_repaired.odb
