@@ -165,6 +165,26 @@ did not produce the figure.
      - \-
      - \-
      - `2026-12-23-release`_
+   * - route-3
+     - c4ed087
+     - detailed route, fill and GDS in make-signoff-2; sign-off timing with extracted parasitics
+     - -8.7
+     - -0.009
+     - -2.0 func, -32.6 shift
+     - 0
+     - 0 (router), DRC pass
+     - 11,679
+     - `2026-12-23-make-signoff-2`_
+   * - eco-2
+     - 77a0563
+     - ECO on a copy of route-3, route in its own session: repair ran (18 Vt swaps, 12 hold buffers, 224 nets); the router began to route every net again and was stopped
+     - -8.7 (before)
+     - \-
+     - -30.3 (before, scan inputs timed)
+     - \-
+     - \-
+     - \-
+     - `2026-12-23-make-signoff-2`_
 
 .. list-table:: Verification runs
    :header-rows: 1
@@ -240,6 +260,14 @@ did not produce the figure.
      - f8dead2
      - make signoff in a clean clone: reached route-2, stopped at the ECO stage's crash; not complete
      - `2026-12-23-release`_
+   * - make-signoff-2
+     - c4ed087
+     - make signoff in a clean clone, 2 h 27 min: every stage to GDS, views, the whole sign-off run and the own checks; SIGNOFF OPEN (slack, clocks, electrical); clock and idle power checks fail
+     - `2026-12-23-make-signoff-2`_
+   * - signoff-m2
+     - c4ed087
+     - sign-off command on route-3: 24 pass; setup -8.7 ps (1 endpoint), hold -2.0 ps func FF, -32.6 ps shift FF from scan_in, 53 slew pins, port skew 108.4 ps, clock slew 93.3 ps
+     - `2026-12-23-make-signoff-2`_
    * - power-cts-1
      - c4ed087
      - idle power on the cts netlist of make-signoff-2, no parasitics: 17.6% (4.110 of 23.402 mW); 114 latency-balancing delay buffers take 1.000 mW of the idle figure
@@ -262,3 +290,4 @@ did not produce the figure.
 .. _2026-12-23-signoff: 2026-12-23-signoff.rst
 .. _2026-12-23-release: 2026-12-23-release.rst
 .. _2026-12-23-clock-power: 2026-12-23-clock-power.rst
+.. _2026-12-23-make-signoff-2: 2026-12-23-make-signoff-2.rst
