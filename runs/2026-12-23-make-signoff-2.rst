@@ -121,7 +121,7 @@ database with the scan input constraint change.
 Timing ECO on route-3 (eco-2)
 -----------------------------
 
-The ECO stage (commit 77a0563 and its parent) was run by hand on a copy of
+The ECO stage (the scripts of e530fbf, the constraints of 77a0563) was run by hand on a copy of
 route-3, at 4 threads, with its
 detailed route split into a session of its own (flow/eco_route.tcl), since
 in eco-1 the router crashed in the session that had run the resizer. The

@@ -176,7 +176,7 @@ did not produce the figure.
      - 11,679
      - `2026-12-23-make-signoff-2`_
    * - eco-2
-     - 77a0563
+     - e530fbf
      - ECO on a copy of route-3, route in its own session: repair ran (18 Vt swaps, 12 hold buffers, 224 nets); the router began to route every net again and was stopped
      - -8.7 (before)
      - \-
