@@ -71,8 +71,11 @@ Causes:
   constraints took the functional mode's false path from the scan inputs,
   so their paths to the first flop of each chain got no hold repair. The
   flow constraints now time the scan inputs on ``scan_clk`` after the tree
-  is built, as the shift mode does (commit 77a0563). That change has
-  not been through a full run.
+  is built, as the shift mode does (commit 77a0563). The clock tree and
+  global route stages were run again with it from make-signoff-2's placed
+  database (grt-3, 6 threads): 0 overflow, setup +13.9 ps, hold +10.4 ps
+  with the scan inputs now timed, and 1,585 hold buffers against 1,562. It
+  has not been through detailed routing or sign-off.
 - The slew misses are flop outputs (SDFHx1 QN) that drive a scan input and
   logic over long routes. Global route's estimate kept them under the limit
   with the 10% margin, and the extracted wires did not.

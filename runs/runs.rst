@@ -185,6 +185,16 @@ did not produce the figure.
      - \-
      - \-
      - `2026-12-23-make-signoff-2`_
+   * - grt-3
+     - 77a0563
+     - cts and global route again from the place stage of make-signoff-2 with the scan inputs timed on scan_clk: 0 overflow, 1,585 hold buffers (1,562 in grt-2)
+     - +13.9
+     - 0.0
+     - +10.4
+     - 0
+     - \-
+     - not recorded
+     - `2026-12-23-make-signoff-2`_
 
 .. list-table:: Verification runs
    :header-rows: 1

@@ -52,7 +52,7 @@ Closed: the specification and interface documents, the review table, both Murphi
 Open:
 - The clock trees miss insertion delay (578 ps core, 553 ps lite at SS on route-3, against 350 and 420) and skew (477 ps over all core sinks). The tree builder pads every free branch and macro up to the deepest gated subtree with BUFx12 delay chains; a tree without that balancing was worse (cts-x1). The gated subtrees need to be shallower, which is a change of clock structure (runs/2026-12-23-clock-power.rst).
 - Idle power is 17.3% of full load on route-3's final netlist, against 15%. A quarter of the idle power is in those 114 delay buffers, which run whatever the gates do.
-- Slack at sign-off: setup -8.7 ps on one endpoint and func hold -2.0 ps on three; the shift hold misses from the scan inputs (-32.6 ps at FF). The flow constraints now time the scan inputs on scan_clk; this has not been through a full run.
+- Slack at sign-off: setup -8.7 ps on one endpoint and func hold -2.0 ps on three; the shift hold misses from the scan inputs (-32.6 ps at FF). The flow constraints now time the scan inputs on scan_clk, and global route then ends with +10.4 ps of hold (grt-3); this has not been routed or signed off.
 - Slew: 53 pins over the limit at SS on extracted wires (worst 376 ps against 320). Port skew (108 ps against 62.5) and clock slew (93 ps against 60 at TT on 14 pins) follow from the tree.
 - The timing ECO stage repairs on extracted parasitics (eco-2: 18 cells swapped, 12 hold buffers), but its detailed route either crashed (eco-1) or began to route the whole design again (eco-2), so it is out of the chain and `make signoff` does not include it.
 - design.json's flow SDC entry still names the two mode SDCs; the flow reads sdc/tlbx_flow.sdc, which reads the functional one.
