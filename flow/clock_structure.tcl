@@ -325,15 +325,17 @@ foreach iterm $lite_root_loads {
 }
 lappend trunk_cells $lite_root_buffer
 
-# Double spacing on the trunk's upper layers, at the minimum width. A wider
-# wire breaks the rules: M5 takes only rectangles (route-4 stopped with 536
-# Rect Only violations), and an M6 or M7 wire may not be an even multiple of
-# the minimum width (M6.W.3 in the sign-off DRC of make-signoff-4).
+# Triple width and double spacing on M6 and M7, which the trunk is held to
+# (set_routing_layers -clock). At M5's minimum width the 113 um run to the
+# spine took 38 ps of wire and reached the spine buffer with a 115 ps slew in
+# make-signoff-5. M5 takes only rectangles, so it stays out (route-4 stopped
+# with 536 Rect Only violations), and a width must be an odd multiple of the
+# minimum (M6.W.3 in the sign-off DRC of make-signoff-4).
 set ndr_width   [list]
 set ndr_spacing [list]
 foreach layer_name {M6 M7} {
   set layer [[$db getTech] findLayer $layer_name]
-  lappend ndr_width   $layer_name [to_um [$layer getWidth]]
+  lappend ndr_width   $layer_name [expr {3 * [to_um [$layer getWidth]]}]
   lappend ndr_spacing $layer_name [expr {2 * [to_um [$layer getSpacing]]}]
 }
 create_ndr -name clock_trunk -width $ndr_width -spacing $ndr_spacing
@@ -348,17 +350,18 @@ proc tap_cell_output {cell} {
 
 # ---- Local trees ------------------------------------------------------------
 
-# Each tap cell drives one level of leaf buffers, or two where it has more
-# than twelve leaves. A macro's clock pin takes 25 fF, as much as 55 flops,
-# so it gets a leaf buffer of its own. The flops are halved along the longer
-# side of their box until each group holds at most 16, or a sixteenth of
-# them, and spans at most 50 um of half perimeter, so the groups are compact
-# and of equal size. Leaf nets route on M2 to M4, and in make-signoff-5e a
-# lite gate's eleven registers along the south edge shared one leaf over
-# 83 um, whose clock slew was 72 ps at TT. Every buffer and tap cell is sized
-# for its load, about 1.5 fF per unit of drive, so that each stage has nearly
-# the same delay. The wire load is that of M5, on which
-# the clock nets are estimated.
+# Each tap cell drives one level of leaf buffers. A tap cell with more than
+# twelve leaves, or leaves spread wider than a tap region, is copied at its
+# tap, one copy for each group of at most six leaves. A macro's clock pin
+# takes 25 fF, as much as 55 flops, so it gets a leaf buffer of its own. The
+# flops are halved along the longer side of their box until each group holds
+# at most 16, or a sixteenth of them, and spans at most 50 um of half
+# perimeter, so the groups are compact and of equal size. Leaf nets route on
+# M2 to M4, and in make-signoff-5e a lite gate's eleven registers along the
+# south edge shared one leaf over 83 um, whose clock slew was 72 ps at TT.
+# Every buffer and tap cell is sized for its load, about 1.5 fF per unit of
+# drive, so that each stage has nearly the same delay. The wire load is that
+# of M5.
 set_cmd_units -capacitance fF
 set wire_cap    0.17
 set load_per_x  1.5
@@ -432,7 +435,7 @@ set free_sizes {4 BUFx4_ASAP7_75t_SL 6 BUFx6f_ASAP7_75t_SL 8 BUFx8_ASAP7_75t_SL 
 
 # Leaf buffers on a cell's output net for its sinks, clock gates left out.
 # The cell is then sized for its leaves and gates.
-proc build_leaves {cell output sizes} {
+proc build_leaves {cell output sizes {mode branch}} {
   set net    [$output getNet]
   set flops  [list]
   set groups [list]
@@ -481,10 +484,18 @@ proc build_leaves {cell output sizes} {
   }
 
   # More than twelve leaves, or leaves spread wider than a tap region, are
-  # driven through branch buffers, at most six apiece.
+  # split into groups of at most six. In branch mode each group gets a branch
+  # buffer on the cell's net. In clone mode each group gets a copy of the
+  # cell beside it, on the same input and enable, so the local tree keeps one
+  # level. An ICGx5 takes 48 ps into 20 fF, and the gate and branch pair it
+  # replaces took 56 to 69 ps more than a leaf alone in make-signoff-6.
+  set parts [list $leaves]
   if {[llength $leaves] > 12 || [llength [split_groups $leaves 12 $::branch_span]] > 1} {
+    set parts [split_groups $leaves 6 $::branch_span]
+  }
+  if {$mode eq "branch" && [llength $parts] > 1} {
     set index 0
-    foreach group [split_groups $leaves 6 $::branch_span] {
+    foreach group $parts {
       lassign [centre $group] x y
       set branch [odb::dbInst_create $::block [find_master [pick_size [net_load $x $y $group] $::leaf_sizes]] \
         clock_branch_[string map {clock_ {} . _} [$cell getName]]_[incr index]]
@@ -502,20 +513,66 @@ proc build_leaves {cell output sizes} {
       lappend loads [list [$branch findITerm A] $x $y [pin_cap [$branch findITerm A]]]
       incr ::local_count
     }
-  } else {
-    lappend loads {*}$leaves
+    $cell swapMaster [find_master [pick_size [net_load $cell_x $cell_y $loads] $sizes]]
+    return [list]
   }
-  $cell swapMaster [find_master [pick_size [net_load $cell_x $cell_y $loads] $sizes]]
+
+  set clones [list]
+  set index 0
+  foreach group $parts {
+    if {[incr index] == 1} {
+      $cell swapMaster [find_master [pick_size [net_load $cell_x $cell_y [concat $loads $group]] $sizes]]
+      continue
+    }
+    set clone [clone_cell $cell $index]
+    set clone_net [[tap_cell_output $clone] getNet]
+    foreach point $group {
+      set iterm [lindex $point 0]
+      $iterm disconnect
+      $iterm connect $clone_net
+    }
+    $clone swapMaster [find_master [pick_size [net_load $cell_x $cell_y $group] $sizes]]
+    lappend clones $clone
+  }
+  return $clones
+}
+
+# A copy of a tap cell on the same input, enable and test enable, placed on
+# it. Gate copies keep the unit gate's name after a part number, which the
+# clock check reads.
+proc clone_cell {cell index} {
+  set name [$cell getName]
+  if {![regsub {^clock_(gate|tap_buffer)_} $name "clock_\\1_part${index}_" clone_name]} {
+    set clone_name ${name}_part$index
+  }
+  set clone [odb::dbInst_create $::block [$cell getMaster] $clone_name]
+  $clone setLocation {*}[$cell getLocation]
+  $clone setPlacementStatus PLACED
+  set gate [string match ICG* [[$cell getMaster] getName]]
+  foreach pin [expr {$gate ? {CLK ENA SE} : {A}}] {
+    [$clone findITerm $pin] connect [[$cell findITerm $pin] getNet]
+  }
+  set output_net [odb::dbNet_create $::block ${clone_name}_clk]
+  $output_net setSigType CLOCK
+  [tap_cell_output $clone] connect $output_net
+  return $clone
 }
 
 set local_count 0
+set part_count  0
+set tap_parts   [dict create]
 dict for {tap cells} $tap_cells {
   foreach cell $cells {
-    build_leaves $cell [tap_cell_output $cell] \
-      [expr {[string match ICG* [[$cell getMaster] getName]] ? $gate_sizes : $free_sizes}]
+    set clones [build_leaves $cell [tap_cell_output $cell] \
+      [expr {[string match ICG* [[$cell getMaster] getName]] ? $gate_sizes : $free_sizes}] clone]
+    dict lappend tap_parts $tap {*}$clones
+    incr part_count [llength $clones]
   }
 }
-puts "clock structure: $local_count leaf buffers"
+dict for {tap clones} $tap_parts {
+  dict lappend tap_cells $tap {*}$clones
+}
+puts "clock structure: $local_count leaf buffers, $part_count more tap cells for large trees"
 
 # Each leg stands at its tap and is sized for its tap cells.
 set leg_table {6 BUFx6f_ASAP7_75t_SL 8 BUFx8_ASAP7_75t_SL 12 BUFx12_ASAP7_75t_SL 16 BUFx16f_ASAP7_75t_SL

@@ -17,10 +17,13 @@ source $platform/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
-# The platform's clock wire estimate is M2-like. The trunk runs on M5 to M7.
-set_wire_rc -clock -layer M5
+# The platform's clock wire estimate is M2-like. The trunk runs on M6 and M7
+# with its own rule, and a trunk net read 14.3 ohm and 0.12 fF per um with
+# its vias in the extraction of ndr-1. The extraction rules hold one width
+# per layer, so the triple width changes no resistance there.
+set_wire_rc -clock -resistance 0.0143 -capacitance 0.121
 
-set_routing_layers -signal M2-M7 -clock M5-M7
+set_routing_layers -signal M2-M7 -clock M6-M7
 
 # ---- Clock trees ------------------------------------------------------------
 

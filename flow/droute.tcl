@@ -14,7 +14,7 @@ source [file dirname [info script]]/dont_use.tcl
 set ::clock_tree_built 1
 read_sdc $::env(PNR_SDC)
 
-set_routing_layers -signal M2-M7 -clock M5-M7
+set_routing_layers -signal M2-M7 -clock M6-M7
 
 # ---- Detailed route ---------------------------------------------------------
 

@@ -79,10 +79,10 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
-# Clock nets route on M4 to M7, so a placement estimate takes M5 for them
-# instead of the platform's mean clock wire, which is nearly three times as
-# resistive.
-set_wire_rc -clock -layer M5
+# A placement estimate takes the trunk's wire for the clock nets, as the
+# clock stage does, instead of the platform's mean clock wire, which is
+# nearly four times as resistive.
+set_wire_rc -clock -resistance 0.0143 -capacitance 0.121
 
 if {$spef ne ""} {
   # A flat SPEF may use | as its divider, because names hold slashes
