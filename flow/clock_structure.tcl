@@ -31,7 +31,7 @@ set trunk_buffer  BUFx24_ASAP7_75t_SL
 set column_buffer BUFx24_ASAP7_75t_SL
 set tap_gate      ICGx2_ASAP7_75t_L
 set tap_buffer    BUFx4_ASAP7_75t_SL
-set leg_sizes     {BUFx6f_ASAP7_75t_SL
+set leg_sizes     {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL
                    BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set pad_buffer      BUFx4_ASAP7_75t_SL
 set slow_pad_buffer BUFx2_ASAP7_75t_SL
@@ -82,11 +82,48 @@ set spine_mid  [expr {($spine_y0 + $spine_y1) / 2}]
 set taps    [list]
 set columns [dict create]
 
+# A column's vertical run keeps 1.5 um clear of the grid's M7 straps. In
+# trial t1 the pair3 column lay on a strap pair, global route gave up the
+# trunk's rule and its layers there, and the column's taps came 30 ps late.
+set strap_clearance 1.5
+set straps [list]
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M7" && [$wire getDY] > [$wire getDX]} {
+        lappend straps [list [expr {[to_um [$wire xMin]] - $strap_clearance}] [expr {[to_um [$wire xMax]] + $strap_clearance}]]
+      }
+    }
+  }
+}
+set strap_bands [list]
+foreach strap [lsort -real -index 0 $straps] {
+  lassign $strap x0 x1
+  if {[llength $strap_bands] && $x0 <= [lindex $strap_bands end 1]} {
+    lset strap_bands end 1 [expr {max([lindex $strap_bands end 1], $x1)}]
+  } else {
+    lappend strap_bands [list $x0 $x1]
+  }
+}
+
+proc clear_of_straps {x} {
+  foreach band $::strap_bands {
+    lassign $band x0 x1
+    if {$x > $x0 && $x < $x1} {
+      return [expr {$x - $x0 < $x1 - $x ? $x0 : $x1}]
+    }
+  }
+  return $x
+}
+
 # A pair column has two taps in the spine and one at each pair's clock pins,
 # a little inside the die edge, where the channel has rows.
 set pin_inset 4.0
 dict for {bank pins} $pair_pins {
-  set pin_x [expr {([lindex $pins 0 0] + [lindex $pins 1 0]) / 2}]
+  set pin_x [clear_of_straps [expr {([lindex $pins 0 0] + [lindex $pins 1 0]) / 2}]]
   set pin_y [lindex $pins 0 1]
   if {$pin_y > $middle_y} {
     set column "pair[expr {$bank % 4}]"
@@ -112,6 +149,7 @@ set band_rows [list \
 foreach {end x0 x1} [list west $core_x0 $history_x0 east $history_x1 $core_x1] {
   foreach {side x} [list inner [expr {$end eq "west" ? $x0 + 3 * ($x1 - $x0) / 4 : $x0 + ($x1 - $x0) / 4}] \
                          outer [expr {$end eq "west" ? $x0 + ($x1 - $x0) / 4 : $x0 + 3 * ($x1 - $x0) / 4}]] {
+    set x [clear_of_straps $x]
     dict set columns ${end}_$side [list $x $spine_mid]
     foreach {row y} $band_rows {
       lappend taps [list ${end}_${side}_$row ${end}_$side $x $y]
@@ -430,7 +468,7 @@ proc pick_size {load sizes} {
 set leaf_sizes {3 BUFx3_ASAP7_75t_SL 4 BUFx4_ASAP7_75t_SL 6 BUFx6f_ASAP7_75t_SL 8 BUFx8_ASAP7_75t_SL
                 12 BUFx12_ASAP7_75t_SL 16 BUFx16f_ASAP7_75t_SL 24 BUFx24_ASAP7_75t_SL}
 set gate_sizes {2 ICGx2_ASAP7_75t_L 3 ICGx3_ASAP7_75t_L 4 ICGx4_ASAP7_75t_L 5 ICGx5_ASAP7_75t_L}
-set free_sizes {4 BUFx4_ASAP7_75t_SL 6 BUFx6f_ASAP7_75t_SL 8 BUFx8_ASAP7_75t_SL 12 BUFx12_ASAP7_75t_SL
+set free_sizes {3 BUFx3_ASAP7_75t_SL 4 BUFx4_ASAP7_75t_SL 6 BUFx6f_ASAP7_75t_SL 8 BUFx8_ASAP7_75t_SL 12 BUFx12_ASAP7_75t_SL
                 16 BUFx16f_ASAP7_75t_SL 24 BUFx24_ASAP7_75t_SL}
 
 # Leaf buffers on a cell's output net for its sinks, clock gates left out.
@@ -483,14 +521,16 @@ proc build_leaves {cell output sizes {mode branch}} {
     incr ::local_count
   }
 
-  # More than twelve leaves, or leaves spread wider than a tap region, are
-  # split into groups of at most six. In branch mode each group gets a branch
-  # buffer on the cell's net. In clone mode each group gets a copy of the
-  # cell beside it, on the same input and enable, so the local tree keeps one
-  # level. An ICGx5 takes 48 ps into 20 fF, and the gate and branch pair it
-  # replaces took 56 to 69 ps more than a leaf alone in make-signoff-6.
+  # Leaves spread wider than a tap region, or more than twelve in branch mode
+  # and six in clone mode, are split into groups of at most six. In branch
+  # mode each group gets a branch buffer on the cell's net. In clone mode
+  # each group gets a copy of the cell beside it, on the same input and
+  # enable, so the local tree keeps one level. An ICGx5 takes 48 ps into
+  # 20 fF and 69 ps into 40 fF, and the gate and branch pair it replaces took
+  # 56 to 69 ps more than a leaf alone in make-signoff-6.
+  set most [expr {$mode eq "clone" ? 6 : 12}]
   set parts [list $leaves]
-  if {[llength $leaves] > 12 || [llength [split_groups $leaves 12 $::branch_span]] > 1} {
+  if {[llength $leaves] > $most || [llength [split_groups $leaves $most $::branch_span]] > 1} {
     set parts [split_groups $leaves 6 $::branch_span]
   }
   if {$mode eq "branch" && [llength $parts] > 1} {
@@ -622,8 +662,12 @@ puts "clock structure: $local_count leaf buffers"
 # ---- Balance behind the gates -----------------------------------------------
 
 # All trees of one tap are brought within a few ps of its deepest one. The
-# padding goes between a gate and its tree, where it stops with the gate.
-# The arrivals are those of core_clk in the functional mode.
+# padding goes between a gate and its tree, where it stops with the gate. A
+# tap buffer's free tree gets no padding. The buffer is made one size smaller
+# a round instead, down to BUFx3, since a gate is slower than a buffer of its
+# drive and in trial t1 the free trees arrived up to 43 ps before the
+# deepest gated tree of their tap. The arrivals are those of core_clk in the
+# functional mode.
 set_propagated_clock [all_clocks]
 set_case_analysis 0 [get_ports scan_mode]
 
@@ -659,7 +703,8 @@ proc latest_arrival {cell} {
 
 set pad_tolerance 20.0
 set pad_count     0
-for {set round 0} {$round < 3} {incr round} {
+set free_masters  [lmap {drive master} $free_sizes {set master}]
+for {set round 0} {$round < 6} {incr round} {
   estimate_parasitics -placement
   set padded 0
   dict for {tap cells} $tap_cells {
@@ -670,7 +715,15 @@ for {set round 0} {$round < 3} {incr round} {
     set deepest [tcl::mathfunc::max {*}[dict values $latest]]
     foreach cell $cells {
       set gap [expr {$deepest - [dict get $latest $cell]}]
-      if {![string match ICG* [[$cell getMaster] getName]] || $gap <= $pad_tolerance} {
+      if {$gap <= $pad_tolerance} {
+        continue
+      }
+      if {![string match ICG* [[$cell getMaster] getName]]} {
+        set size [lsearch $free_masters [[$cell getMaster] getName]]
+        if {$size > 0} {
+          $cell swapMaster [find_master [lindex $free_masters [expr {$size - 1}]]]
+          incr padded
+        }
         continue
       }
       lassign [[tap_cell_output $cell] getAvgXY] found cell_x cell_y
@@ -682,7 +735,7 @@ for {set round 0} {$round < 3} {incr round} {
       incr padded
     }
   }
-  puts "clock structure: padding round $round, $padded trees padded"
+  puts "clock structure: balance round $round, $padded trees padded or tap buffers made smaller"
   if {$padded == 0} {
     break
   }
@@ -690,9 +743,12 @@ for {set round 0} {$round < 3} {incr round} {
 
 # ---- Equal arrival at the taps ----------------------------------------------
 
-# Every leg starts at the strongest size, which sets the target: the latest
-# tap. A tap that is early gets a smaller leg buffer, one step a round, and
-# one that overshoots goes back up a step.
+# Every leg starts at the size for its load, and the latest tap sets the
+# target. A tap that is early gets a smaller leg buffer, one step a round,
+# and one that overshoots goes back up a step and stays there, since the
+# small sizes step by more than the tolerance. The legs go down to BUFx2,
+# because with BUFx6f the smallest the taps still spread over 46 ps at the
+# clock stage of trial t3a.
 proc tap_arrivals {} {
   set arrivals [dict create]
   dict for {tap cells} $::tap_cells {
@@ -707,16 +763,18 @@ set tap_arrival [tap_arrivals]
 set target [tcl::mathfunc::max {*}[dict values $tap_arrival]]
 set best_spread [expr {$target - [tcl::mathfunc::min {*}[dict values $tap_arrival]]}]
 set best_sizes  [dict map {tap leg} $leg_buffers {[$leg getMaster] getName}]
-for {set round 0} {$round < 8} {incr round} {
+set settled [dict create]
+for {set round 0} {$round < 12} {incr round} {
   set resized 0
   dict for {tap arrival} $tap_arrival {
     set leg  [dict get $leg_buffers $tap]
     set size [lsearch $leg_sizes [[$leg getMaster] getName]]
-    if {$arrival < $target - $leg_tolerance && $size > 0} {
+    if {$arrival < $target - $leg_tolerance && $size > 0 && ![dict exists $settled $tap]} {
       $leg swapMaster [find_master [lindex $leg_sizes [expr {$size - 1}]]]
       incr resized
     } elseif {$arrival > $target + $leg_tolerance && $size < [llength $leg_sizes] - 1} {
       $leg swapMaster [find_master [lindex $leg_sizes [expr {$size + 1}]]]
+      dict set settled $tap 1
       incr resized
     }
   }
