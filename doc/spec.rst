@@ -666,8 +666,14 @@ column buffer stands on the spine's middle line and drives the leg buffers
 of its column's taps. Each leg buffer stands at its tap, so that the long
 vertical wire of a column is driven by the column buffer and carries only
 the legs' inputs, while the leg drives the tap cells beside it. The trunk
-nets are clock nets on M5 to M7 with a non-default rule of twice the minimum
-width and spacing on M6 and M7, and all trunk buffers are SLVT.
+nets are clock nets held to M6 and M7, with a non-default rule of three
+times the minimum width and twice the minimum spacing, and all trunk
+buffers are SLVT. M5 is left out because it takes only rectangles, and on
+M5 at its minimum width the run from the root buffer to the spine took
+38 ps of wire (make-signoff-5e). Global route may give up the rule on a net
+that does not fit, and it did so on six of the trunk's nets in trial t1.
+The extraction rules hold one width per layer, so the extracted figures
+give the wider wire no lower resistance than a minimum-width one.
 
 There are 40 tap points, and each sink takes the nearest. A bank-pair column
 has two taps in the spine, at a quarter and three quarters of its height,
@@ -684,24 +690,34 @@ from ``ICGx2`` to ``ICGx5`` for their load. The free sinks of a tap take a
 tap buffer, sized for its load. No register sees a gate below its tap.
 
 The local trees are built by flow/clock_structure.tcl itself, not by the
-tree builder. Each tap cell drives one level of leaf buffers, or a level of
-branch buffers and then the leaves where it has more than twelve leaves. A
+tree builder. Each tap cell drives one level of leaf buffers. Where a tap
+cell would drive more than six leaves, or leaves spread over more than
+60 um, it is copied at its tap once for each group of at most six leaves,
+and the copies share its input, enable and test enable. An ``ICGx5`` takes
+48 ps into 20 fF at SS, so a gate and a level of branch buffers behind it
+took 56 to 69 ps more than the leaf level alone in make-signoff-6, and the
+largest tree at a tap set the padding of every other tree there. A
 macro's clock pin (25 fF) takes a leaf of its own, and the flops are split
 into compact groups of at most 16, or a sixteenth of the tap cell's flops,
 by halving along the longer side of their box. Each leaf stands at the
-centre of its group. Every leaf, branch, tap cell and leg is sized for the
+centre of its group. Every leaf, tap cell and leg is sized for the
 load it drives, pins and estimated wire, at about 1.5 fF per unit of drive,
 so that the stages have nearly equal delay. All trees of one tap are then
 brought within 20 ps of the deepest one by delay buffers between a gate and
-its tree, where they stop with the gate, never on a tap buffer's free tree.
-Last, the legs are resized, from ``BUFx6f`` to ``BUFx24``, towards equal
-arrival at the taps' deepest sinks.
+its tree, where they stop with the gate. A free tree gets no delay buffer,
+so a tap buffer whose tree is early is made smaller instead, one size a
+round, down to ``BUFx3``. Last, the legs are resized, from ``BUFx2`` to
+``BUFx24``, towards equal arrival at the taps' deepest sinks. A leg that
+overshoots the latest tap after a step down goes back up and stays there,
+because the small sizes step by more than the 6 ps tolerance.
 
 The ``lite_clk`` divider is clocked from the root multiplexer's output, ahead
 of the trunk. Its tree hangs from the divider's clock buffer through its own
 root multiplexer and a root buffer at the middle of its loads. The root
 buffer drives leaves and the AXI4-Lite clock gates directly, and each gate,
-moved to the middle of its registers, drives its own leaves. In shift the ``lite_clk`` root multiplexer selects the core
+moved to the middle of its registers, drives its own leaves. A cell of this tree
+with more than twelve leaves drives them through branch buffers, six
+leaves apiece, since its gates are not at taps. In shift the ``lite_clk`` root multiplexer selects the core
 root, which then carries ``scan_clk``, so both trees start from the same
 edge and the divider is bypassed. Taken from the ``scan_clk`` port instead,
 the AXI4-Lite flops were clocked 328 ps ahead of the core flops at FF in
@@ -718,17 +734,20 @@ the script finds them. The table gives them for the present floorplan.
 ====================================  ==============  ========================  ==========
 Segment                               Length          Driver                    Layer
 ====================================  ==============  ========================  ==========
-pin to spine buffer                   113 um          ``BUFx24`` root           M5 to M7
-spine buffer to half-spine buffers    94 um           ``BUFx24``                M5 to M7
-half-spine to column buffers          16 to 67 um     ``BUFx24``                M5 to M7
-column buffer to its legs             15 to 108 um    ``BUFx24``                M5 to M7
-leg to its tap cells                  < 5 um          ``BUFx6f`` to ``x24``     M5 to M7
+pin to spine buffer                   113 um          ``BUFx24`` root           M6 and M7
+spine buffer to half-spine buffers    94 um           ``BUFx24``                M6 and M7
+half-spine to column buffers          16 to 67 um     ``BUFx24``                M6 and M7
+column buffer to its legs             15 to 108 um    ``BUFx24``                M6 and M7
+leg to its tap cells                  < 5 um          ``BUFx2`` to ``x24``      M6 and M7
 ====================================  ==============  ========================  ==========
 
-The column buffers stand on the spine's middle line at x = 21.3 and 57.6 um
-(west end, outer and inner), 98.4, 148.1, 204.4 and 254.1 um (the pair
+The column buffers stand on the spine's middle line at x = 21.3 and 57.5 um
+(west end, outer and inner), 98.4, 148.1, 204.4 and 256.1 um (the pair
 columns, at the middle of each pair's clock pins) and 293.7 and 327.3 um
-(east end, inner and outer). The half-spine buffers stand at x = 81.3 and
+(east end, inner and outer). A column and its taps keep 1.5 um clear of the
+grid's M7 straps, which come in pairs every 10.8 um. The pair3 column's
+pins lie at 254.1 um, on a strap pair, and there global route gave up the
+trunk's rule and its layers in trial t1, so the column stands at 256.1 um. The half-spine buffers stand at x = 81.3 and
 269.8 um, and the spine buffer at x = 175.3 um above the pin. The longest
 trunk path, from the pin to a pair's north clock pins through pair1, is
 about 113 + 94 + 67 + 108 = 382 um. No tap stands at the middle of the

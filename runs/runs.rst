@@ -275,6 +275,46 @@ did not produce the figure.
      - 0 router violations; sign-off DRC 0
      - 11,805.9
      - `2026-12-24-make-signoff-6`_
+   * - cts-9
+     - d7b25c4
+     - clock stage of trial t1 on make-signoff-6's placement, M6 and M7 trunk, tap-cell copies, 1,334 hold buffers
+     - +21.1
+     - 0
+     - +14.5
+     - \-
+     - \-
+     - \-
+     - `2026-12-24-trunk-and-copies`_
+   * - grt-9
+     - d7b25c4
+     - global route of t1, trunk rule given up on 6 nets, 4,952 hold buffers; exit code failing after the database was written
+     - +13.3
+     - 0
+     - +24.3
+     - 0
+     - \-
+     - \-
+     - `2026-12-24-trunk-and-copies`_
+   * - route-9
+     - d7b25c4
+     - detailed route of t1, 30 min at 6 threads
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0 router violations
+     - \-
+     - `2026-12-24-trunk-and-copies`_
+   * - eco-5
+     - d7b25c4
+     - ECO stage of t1 on extracted wires: 41 cells added, 81 nets routed again
+     - +13.7
+     - 0
+     - +6.8
+     - \-
+     - 0 router violations
+     - \-
+     - `2026-12-24-trunk-and-copies`_
 
 .. list-table:: Verification runs
    :header-rows: 1
@@ -450,6 +490,14 @@ did not produce the figure.
      - 971e627
      - release 1.0 run: make signoff in a clean clone, 3 h 28 min, every stage to GDS with the ECO stage, the views, the whole sign-off run and the own checks; SIGNOFF FAIL on a stale pending row (clock slew and port skew now pass) and stale views (rebuilt 5 of 5 once committed); setup +21.3 ps, hold +16.0 ps, DRC 0, IR 2.06%; core 384.7 ps and 84.8 ps (open), lite 411.7 ps, idle 14.0%
      - `2026-12-24-make-signoff-6`_
+   * - t1 clock check
+     - d7b25c4
+     - trial t1 at SS: clock stage 317.7 ps and 55.9 ps, global route 345.2 and 82.9 ps, flow extraction 350.9 and 80.6 ps; lite 380.9 ps extracted
+     - `2026-12-24-trunk-and-copies`_
+   * - t2, t3a, t3
+     - d7b25c4, c2bafee
+     - clock stage at SS: inverters at the spine 322.3 ps and 64.8 ps (not taken); strap clearance, copies per six leaves and smaller free tap buffers 314.6 and 53.4 ps; with legs down to BUFx2 316.4 and 52.1 ps
+     - `2026-12-24-trunk-and-copies`_
    * - ci-8
      - de8999d
      - CI rehearsal from a clean clone with an empty HOME, beside the release run's global and detailed route: CI PASS in 926 s
@@ -481,3 +529,4 @@ did not produce the figure.
 .. _2026-12-24-make-signoff-5: 2026-12-24-make-signoff-5.rst
 .. _2026-12-24-idle-and-leaves: 2026-12-24-idle-and-leaves.rst
 .. _2026-12-24-make-signoff-6: 2026-12-24-make-signoff-6.rst
+.. _2026-12-24-trunk-and-copies: 2026-12-24-trunk-and-copies.rst
