@@ -280,8 +280,11 @@ is recorded in the runs table, not here.
        defines insertion, the clock stage went from 406.7 ps (cts-4) to
        399.9 ps (cts-5), still about 50 ps over the limit. The trunk's RC
        sets most of the rest, and the specification gives the new stage
-       figures. The routed block reads 384.7 ps at SS in make-signoff-6.
-     - clock check, cts-5, make-signoff-5, make-signoff-6
+       figures. The routed block read 384.7 ps at SS in make-signoff-6.
+       With the trunk held to M6 and M7, one leaf level behind every tap
+       cell and the columns clear of the M7 straps it reads 352.0 ps in
+       make-signoff-7, 2.0 ps over the limit.
+     - clock check, cts-5, make-signoff-5, make-signoff-6, make-signoff-7
    * - C6
      - The specification gave one length for both tap columns of an end,
        so the farther column, at about 154 um from the spine buffer, was
@@ -303,9 +306,11 @@ is recorded in the runs table, not here.
        buffer drives the long wire and the legs are sized from ``BUFx6f``
        up, and the taps' inputs lie within 35 ps of each other. The skew
        came to 91.4 ps at SS in cts-5 and 77.1 ps in clk-19, whose padding
-       tolerance the flow now uses. The routed figure is 84.8 ps at SS in
-       make-signoff-6, which misses the limit.
-     - clock check, cts-5, clk-19, make-signoff-6
+       tolerance the flow now uses. The routed figure was 84.8 ps at SS in
+       make-signoff-6. The legs now go down to ``BUFx2``, and an early free
+       tree's tap buffer is made smaller instead of padded, so the skew is
+       71.7 ps at SS in make-signoff-7, within the limit.
+     - clock check, cts-5, clk-19, make-signoff-6, make-signoff-7
    * - C8
      - In shift only the root multiplexer is common to both trees, so the
        lite tree still leads the core tree by the whole trunk after it, and

@@ -73,7 +73,7 @@ Ports                                                Clock         Input delay  
 The resets are asynchronous inputs, so they carry a maximum delay of
 1.25 ns from pin to synchronizer and no hold check. ``scan_mode`` is a
 static input. The specification places the port registers within 30 ps of
-the mean clock arrival. In make-signoff-6 the port skew is 47.0 ps at SS,
+the mean clock arrival. In make-signoff-7 the port skew is 32.7 ps at SS,
 within the sign-off limit of 62.5 ps.
 
 3. Clocks
@@ -473,38 +473,38 @@ the SRAM write-data pins. The port arcs of the timing models start or end
 at port registers, which are flops, so no port arc passes through a macro.
 The macros' clock pins load the clock tree with their typical-view
 capacitance, however, so the models' clock insertion is an estimate too.
-The power figures (123.58 mW on the workload in make-signoff-6) and the idle power share rest
+The power figures (123.39 mW on the workload in make-signoff-7) and the idle power share rest
 on the same view and are estimates. The IR drop uses the specification's
 macro power figures.
 
 8. Open Misses
 ==============
 
-The design is not signed off. The misses below are from make-signoff-6,
-the release run, and each is listed with its cause in the sign-off pending
-list. Setup, hold, slew, capacitance, clock slew, port skew, DRC, LVS, IR
-drop and idle power pass in that run.
+The design is not signed off. The miss below is from make-signoff-7, the
+release run, and is listed with its cause in the sign-off pending list.
+Setup, hold, slew, capacitance, clock slew, port skew, clock skew, DRC, LVS
+and IR drop pass in that run.
 
 =====================  ==============================  ==================================================
 Item                   Limit                           Measured
 =====================  ==============================  ==================================================
-core insertion, SS     350 ps                          384.7 ps from the pin
-clock skew, SS         80 ps                           84.8 ps over all core sinks
+core insertion, SS     350 ps                          352.0 ps from the pin
 =====================  ==============================  ==================================================
 
-The lite tree meets its limits (411.7 ps and 64.3 ps at SS), and the core
-tree meets them at FF (265.1 ps and 57.3 ps). A top that balances its own
+The core skew is 71.7 ps at SS. The lite tree meets its limits (380.9 ps
+and 55.9 ps at SS), and the core tree meets them at FF (239.3 ps and
+50.9 ps). A top that balances its own
 tree to the block should take the core clock tree path from the timing
 models, which hold this run's insertion.
 
 9. What Was Run
 ===============
 
-The views in views/ were built by make-signoff-6 from the files of commit
-971e627: the abstract with its read-back (779 pins on their planned
+The views in views/ were built by make-signoff-7 from the files of commit
+c2bafee: the abstract with its read-back (779 pins on their planned
 edges), the late and early models at SS and FF with their model check (no
 row outside the 2 ps tolerance), the audit (no instance outside the list,
-SLVT 1.4%) and the chain description. The sign-off command compares the
+SLVT 1.2%) and the chain description. The sign-off command compares the
 committed abstract and models with the ones just built, and on that build
 it passed 5 of 5.
 

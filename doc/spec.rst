@@ -791,9 +791,19 @@ The structure misses the insertion limit by about 50 ps at the clock stage.
 The trunk takes about 270 ps from the pin to a tap cell's input, most of it
 in the RC of the long segments at M5's resistance. The skew target is met at
 the clock stage once padding is limited to gaps above 20 ps (clk-19,
-77.1 ps). With sign-off parasitics the release run make-signoff-6 reads
+77.1 ps). With sign-off parasitics the release run make-signoff-6 read
 384.7 ps of core insertion and 84.8 ps of skew at SS, and 411.7 ps on the
 lite tree.
+
+With the trunk held to M6 and M7 and one leaf level behind every tap cell,
+the clock stage estimates 316.4 ps and 52.1 ps, with clock wires at the
+trunk's extracted RC (cts-10). Global route reads 340.1 ps and 65.5 ps, and
+sign-off parasitics 352.0 ps and 71.7 ps, with 380.9 ps on the lite tree
+(make-signoff-7). The estimate gives every clock net the trunk's wire, while
+the leaf nets route on M2 to M4, so the clock stage reads about 24 ps low on
+the latest sinks. The latest sinks, 352.0 ps, are registers of agent 5 in
+the gap between the middle south pairs, 20 to 35 um from their tap at the
+south edge. The next latest arrive at 337.3 ps.
 
 The divider also launches the ``core_lite_phase`` flop, clocked at a tap
 about 300 ps later. That hold path is timed in both modes and repaired with

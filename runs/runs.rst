@@ -315,6 +315,46 @@ did not produce the figure.
      - 0 router violations
      - \-
      - `2026-12-24-trunk-and-copies`_
+   * - cts-10
+     - c2bafee
+     - clock stage of make-signoff-7, 1,257 hold buffers; core 316.4 ps and 52.1 ps estimated
+     - +20.1
+     - 0
+     - +14.7
+     - \-
+     - \-
+     - \-
+     - `2026-12-24-make-signoff-7`_
+   * - grt-10
+     - c2bafee
+     - global route of make-signoff-7, no net lost the trunk's rule, 6,860 hold buffers; core 340.1 ps and 65.5 ps
+     - +18.5
+     - 0
+     - +24.3
+     - 0
+     - \-
+     - \-
+     - `2026-12-24-make-signoff-7`_
+   * - route-10
+     - c2bafee
+     - detailed route of make-signoff-7, 20 min 34 s at 8 threads, 17.3 GB
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0 router violations
+     - \-
+     - `2026-12-24-make-signoff-7`_
+   * - eco-6
+     - c2bafee
+     - ECO stage of make-signoff-7 on extracted wires: 40 cells added, 1 resized, 84 nets routed again
+     - +10.6
+     - 0
+     - +10.6
+     - \-
+     - 0 router violations; sign-off DRC 0
+     - 11,769.6
+     - `2026-12-24-make-signoff-7`_
 
 .. list-table:: Verification runs
    :header-rows: 1
@@ -506,6 +546,14 @@ did not produce the figure.
      - 9c71104
      - CI rehearsal from a clean clone with an empty HOME, beside the ECO stage of ndr-1 at 4 threads: CI PASS in 863 s
      - \-
+   * - make-signoff-7
+     - c2bafee
+     - release 1.1 run: make signoff in a clean clone, every stage to GDS with the ECO stage, the views, the whole sign-off run and the own checks; SIGNOFF FAIL only on the views of the run before (rebuilt 5 of 5 once committed); setup +10.6 ps, hold +8.3 ps, clocks 13 of 13, DRC 0, IR 2.06%; core 352.0 ps (open) and 71.7 ps, lite 380.9 ps
+     - `2026-12-24-make-signoff-7`_
+   * - ci-10
+     - 6f2cc9f
+     - CI rehearsal from a clean clone with an empty HOME, beside the global route of make-signoff-7: CI PASS in 988 s
+     - \-
 
 .. _2026-12-22-synth: 2026-12-22-synth.rst
 .. _2026-12-22-place: 2026-12-22-place.rst
@@ -530,3 +578,4 @@ did not produce the figure.
 .. _2026-12-24-idle-and-leaves: 2026-12-24-idle-and-leaves.rst
 .. _2026-12-24-make-signoff-6: 2026-12-24-make-signoff-6.rst
 .. _2026-12-24-trunk-and-copies: 2026-12-24-trunk-and-copies.rst
+.. _2026-12-24-make-signoff-7: 2026-12-24-make-signoff-7.rst
