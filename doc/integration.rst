@@ -482,8 +482,8 @@ macro power figures.
 
 The design is not signed off. The miss below is from make-signoff-7, the
 release run, and is listed with its cause in the sign-off pending list.
-Setup, hold, slew, capacitance, clock slew, port skew, clock skew, DRC, LVS
-and IR drop pass in that run.
+Setup, hold, slew, capacitance, clock slew, port skew, clock skew, DRC, LVS,
+IR drop and idle power pass in that run.
 
 =====================  ==============================  ==================================================
 Item                   Limit                           Measured

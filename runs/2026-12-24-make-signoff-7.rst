@@ -81,13 +81,15 @@ Own checks
    PASS  skew: lite_clk spread 55.9 ps over 167 sinks, limit 80 ps
    PASS  gating: 9258 of 9589 flops behind a clock gate, 96.5 %
    clock_tree_check: FF PASS (core 239.3 ps and 50.9 ps)
+   idle share 14.0% of full load, limit 15%   (3.888 of 27.802 mW)
+   IDLE POWER PASS
    SCAN PASS: 12 chains, 1055 cycles, 3081 bits compared
    XSIM PASS
    utilization_check: PASS (49.63 %), audit_cells: PASS on every stage
    lef_readback: PASS
 
-The idle power figure of this run is given in the table below from the
-run's log. Every selftest that ran rejected its bad input.
+Every selftest that had run when this record was written rejected its bad
+input. The idle power selftests were still running then.
 
 Where the last 2 ps are
 -----------------------
@@ -137,6 +139,9 @@ Before and after
    * - Port skew, SS
      - 47.0 ps
      - 32.7 ps
+   * - Idle power
+     - 14.0% (3.943 of 28.152 mW)
+     - 14.0% (3.888 of 27.802 mW)
    * - Setup, hold (worst)
      - +21.3 ps, +16.0 ps
      - +10.6 ps, +8.3 ps

@@ -6,7 +6,7 @@ TLBX is a block of server-processor validation silicon that sits beside the MMU 
 
 The picture shows the routed design of the release run make-signoff-7 (route-10): the eight history bank pairs in two rows with their read pins towards the spine, the wider gap between the middle pairs of the south row where the clock enters, the OAT pairs at the west end, the capture pair at the south-east corner and the logic in the spine.
 
-**The design is not signed off.** Release 1.1 rests on make-signoff-7 (runs/2026-12-24-make-signoff-7.rst), one `make signoff` from a clean checkout of c2bafee through every stage to GDS with the ECO stage, the views, the whole sign-off command with --record and every own check. Setup, hold, electrical rules, clock slew, port skew, DRC, LVS, IR drop, the core and lite skew and the lite insertion pass. The core clock insertion at SS (352.0 ps against 350 ps) stays open in signoff/pending, after five structures missed it. The sign-off command's own verdict in that run was SIGNOFF FAIL only because the committed views were those of the run before; they are replaced (see Release 1.1).
+**The design is not signed off.** Release 1.1 rests on make-signoff-7 (runs/2026-12-24-make-signoff-7.rst), one `make signoff` from a clean checkout of c2bafee through every stage to GDS with the ECO stage, the views, the whole sign-off command with --record and every own check. Setup, hold, electrical rules, clock slew, port skew, DRC, LVS, IR drop, idle power, the core and lite skew and the lite insertion pass. The core clock insertion at SS (352.0 ps against 350 ps) stays open in signoff/pending, after five structures missed it. The sign-off command's own verdict in that run was SIGNOFF FAIL only because the committed views were those of the run before; they are replaced (see Release 1.1).
 
 ## Targets and measured results
 
@@ -19,7 +19,7 @@ Each figure names the run that made it and the commit of that run. The runs tabl
 | Clock skew | <= 80 ps | 71.7 ps core and 55.9 ps lite at SS, 50.9 ps core at FF, sign-off parasitics, divider left out; port skew 32.7 ps passes | make-signoff-7, c2bafee | met |
 | Insertion delay | <= 350 ps core, <= 420 ps lite | 352.0 ps core, 380.9 ps lite at SS from the pin; 239.3 ps core at FF | make-signoff-7, c2bafee | open |
 | Clock slew | <= 60 ps at TT | 48.6 ps | make-signoff-7, c2bafee | met |
-| Idle standard-cell power | <= 15% of full load | 14.0% (3.943 of 28.152 mW, TT) on the final netlist with SS parasitics | make-signoff-6, 971e627 | met |
+| Idle standard-cell power | <= 15% of full load | 14.0% (3.888 of 27.802 mW, TT) on the final netlist with SS parasitics | make-signoff-7, c2bafee | met |
 | Static IR drop per rail | <= 3% | 1.78% VDD, 2.06% VSS (14.4 mV) | make-signoff-7, c2bafee | met |
 | Power on the workload | reported | 123.39 mW, the SRAMs from their typical-only view (estimate) | make-signoff-7, c2bafee | reported |
 | DRC, LVS | clean | drc and lvs pass (no ASAP7 device deck for LVS: connectivity traced) | make-signoff-7, c2bafee | met |
