@@ -6,14 +6,14 @@ make-signoff-7 (Release 1.1)
 ============================
 
 ``make THREADS=8 signoff`` ran in a fresh clone of commit c2bafee with an
-empty build folder, from 18:05 UTC on 2026-12-24. It is the first clean run
-with the trunk held to M6 and M7, one level of leaves behind every tap cell
-with a copy of the cell for each group of six leaves, the columns clear of
-the M7 straps, the smaller free tap buffers and the legs down to ``BUFx2``
-(runs/2026-12-24-trunk-and-copies.rst). Every stage ran to GDS, then the
-views, the whole sign-off command with ``--record`` and the own checks. No
-stage was joined by hand. Global route kept the trunk's rule on every net
-(t1 had lost it on six).
+empty build folder, from 18:05 to 21:07 UTC on 2026-12-24 (3 h 2 min). It is
+the first clean run with the trunk held to M6 and M7, one level of leaves
+behind every tap cell with a copy of the cell for each group of six leaves,
+the columns clear of the M7 straps, the smaller free tap buffers and the
+legs down to ``BUFx2`` (runs/2026-12-24-trunk-and-copies.rst). Every stage
+ran to GDS, then the views, the whole sign-off command with ``--record`` and
+the own checks. No stage was joined by hand. Global route kept the trunk's
+rule on every net (t1 had lost it on six).
 
 Stages
 ------
@@ -88,8 +88,8 @@ Own checks
    utilization_check: PASS (49.63 %), audit_cells: PASS on every stage
    lef_readback: PASS
 
-Every selftest that had run when this record was written rejected its bad
-input. The idle power selftests were still running then.
+Every selftest rejected its bad input. make ended with exit code 2, from
+the sign-off verdict and the SS clock check.
 
 Where the last 2 ps are
 -----------------------

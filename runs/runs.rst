@@ -548,7 +548,7 @@ did not produce the figure.
      - \-
    * - make-signoff-7
      - c2bafee
-     - release 1.1 run: make signoff in a clean clone, every stage to GDS with the ECO stage, the views, the whole sign-off run and the own checks; SIGNOFF FAIL only on the views of the run before (rebuilt 5 of 5 once committed); setup +10.6 ps, hold +8.3 ps, clocks 13 of 13, DRC 0, IR 2.06%; core 352.0 ps (open) and 71.7 ps, lite 380.9 ps
+     - release 1.1 run: make signoff in a clean clone, 3 h 2 min, every stage to GDS with the ECO stage, the views, the whole sign-off run and the own checks; SIGNOFF FAIL only on the views of the run before (rebuilt 5 of 5 once committed); setup +10.6 ps, hold +8.3 ps, clocks 13 of 13, DRC 0, IR 2.06%; core 352.0 ps (open) and 71.7 ps, lite 380.9 ps
      - `2026-12-24-make-signoff-7`_
    * - ci-10
      - 6f2cc9f
