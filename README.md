@@ -48,7 +48,7 @@ Every functional flop is a scan flop in one of 12 chains, stitched by location o
 
 ## What is closed and what is open
 
-Closed: the specification and interface documents, the review table, both Murphi models, the full-size RTL of every unit, pipelined until placement meets the period at SS, the self-checking bench with its three figures met, the mutant and coverage checks in CI, the approved cell list and its audit, the SDCs of both modes, synthesis, the floorplan, the power grid, placement with 12 stitched scan chains, the clock trees, global routing with no overflow, detailed routing with no router violation, the scan shift simulation, the four-state reset simulation, the idle power script, `make signoff` from a clean checkout through GDS and the whole sign-off run (make-signoff-2), in which DRC, LVS, IR drop, equivalence, crossings and structure pass, review finding B1 and the capture buffer's stop at 256 records in the RTL, the directed stall case of finding S1, and design.json's flow SDC entry.
+Closed: the specification and interface documents, the review table, both Murphi models, the full-size RTL of every unit, pipelined until placement meets the period at SS, the self-checking bench with its three figures met, the mutant and coverage checks in CI, the approved cell list and its audit, the SDCs of both modes, synthesis, the floorplan, the power grid, placement with 12 stitched scan chains, the clock trees, global routing with no overflow, detailed routing with no router violation, the scan shift simulation, the four-state reset simulation, the idle power script, `make signoff` from a clean checkout through GDS and the whole sign-off run (make-signoff-2), in which DRC, LVS, IR drop, equivalence, crossings and structure pass, review finding B1 and the capture buffer's stop at 256 records in the RTL, the directed stall case of finding S1, design.json's flow SDC entry, and the core clock skew (71.7 ps at SS in make-signoff-7).
 
 Open:
 - Core clock insertion 352.0 ps against 350 ps at SS (make-signoff-7). Five structures have missed it: the first tree (578.0 ps), the first round of the project's structure (about 410 ps), the second round (402.1 ps), the second round with the leaf span (384.7 ps) and the M6 and M7 trunk with tap-cell copies (352.0 ps). The latest sinks are 33 registers of agent 5 in the gap between the middle south pairs, 20 to 35 um from their tap at the south edge; the next latest arrive at 337.3 ps (runs/2026-12-24-make-signoff-7.rst). The extraction rules hold one width per layer, so the trunk's triple width is not credited in the extracted figures.
@@ -57,7 +57,7 @@ Open:
 
 ## Release 1.1
 
-Release 1.1 is the commit that records make-signoff-7. The run built the files of commit c2bafee. The views in views/ are that run's, committed at 3465258, and `signoff run --only rebuilt` on the run's build then passed 5 of 5. The run's own sign-off verdict was SIGNOFF FAIL only on the rebuilt comparison with the views of make-signoff-6. A `make signoff` of a commit that already holds these views has not been run. The design is not signed off, because the core insertion misses its limit by 2.0 ps.
+Release 1.1 is commit 23360cb, which records make-signoff-7; later commits add only the run's idle figure and wording. The run built the files of commit c2bafee. The views in views/ are that run's, committed at 3465258, and `signoff run --only rebuilt` on the run's build then passed 5 of 5. The run's own sign-off verdict was SIGNOFF FAIL only on the rebuilt comparison with the views of make-signoff-6. A `make signoff` of a commit that already holds these views has not been run. The design is not signed off, because the core insertion misses its limit by 2.0 ps.
 
 Release 1.1 supersedes release 1.0 (04761bd, make-signoff-6 built from 971e627), which read 384.7 ps of core insertion and 84.8 ps of skew.
 
