@@ -554,6 +554,10 @@ did not produce the figure.
      - 6f2cc9f
      - CI rehearsal from a clean clone with an empty HOME, beside the global route of make-signoff-7: CI PASS in 988 s
      - \-
+   * - ci-11
+     - 23360cb
+     - CI rehearsal from a clean clone with an empty HOME, beside make-signoff-7's last own checks: CI PASS in 923 s
+     - \-
 
 .. _2026-12-22-synth: 2026-12-22-synth.rst
 .. _2026-12-22-place: 2026-12-22-place.rst
