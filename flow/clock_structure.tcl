@@ -389,7 +389,7 @@ proc tap_cell_output {cell} {
 # ---- Local trees ------------------------------------------------------------
 
 # Each tap cell drives one level of leaf buffers. A tap cell with more than
-# twelve leaves, or leaves spread wider than a tap region, is copied at its
+# six leaves, or leaves spread wider than a tap region, is copied at its
 # tap, one copy for each group of at most six leaves. A macro's clock pin
 # takes 25 fF, as much as 55 flops, so it gets a leaf buffer of its own. The
 # flops are halved along the longer side of their box until each group holds
