@@ -48,11 +48,16 @@ set middle_y [expr {($core_y0 + $core_y1) / 2}]
 # History pairs by bank: the clock pins of the two macros of a pair face
 # each other across the pair's channel, at the die edge.
 set pair_pins   [dict create]
+set macro_boxes [list]
 set history_x0  $core_x1
 set history_x1  $core_x0
 set spine_y0    $core_y0
 set spine_y1    $core_y1
 foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [to_um [$box xMin]] [to_um [$box yMin]] [to_um [$box xMax]] [to_um [$box yMax]]]
+  }
   if {![[$inst getMaster] isBlock] || ![regexp {u_history\.g_bank\\?\[([0-9]+)\\?\]} [$inst getName] -> bank]} {
     continue
   }
@@ -392,9 +397,10 @@ proc tap_cell_output {cell} {
 # six leaves, or leaves spread wider than a tap region, is copied at its
 # tap, one copy for each group of at most six leaves. A macro's clock pin
 # takes 25 fF, as much as 55 flops, so it gets a leaf buffer of its own. The
-# flops are halved along the longer side of their box until each group holds
-# at most 16, or a sixteenth of them, and spans at most 50 um of half
-# perimeter, so the groups are compact and of equal size. Leaf nets route on
+# flops are split at any macro that lies between them, then halved along
+# the longer side of their box until each group holds at most 16, or a
+# sixteenth of them, and spans at most 50 um of half perimeter, so the
+# groups are compact and of equal size. Leaf nets route on
 # M2 to M4, and in make-signoff-5e a lite gate's eleven registers along the
 # south edge shared one leaf over 83 um, whose clock slew was 72 ps at TT.
 # Every buffer and tap cell is sized for its load, about 1.5 fF per unit of
@@ -406,20 +412,52 @@ set load_per_x  1.5
 set leaf_span   50.0
 set branch_span 60.0
 
-proc split_groups {points size {span 1e9}} {
+# A group that a macro separates is first split at the macro, when macros
+# are given: a macro lies between its points across one axis and overlaps
+# them along the other. In make-signoff-7 one leaf of the agent 5 gate at
+# the pair1 south tap drove registers in the pair's channel and in the gap
+# east of it, 24 um apart across a history macro. Its sinks spread over
+# 14.9 ps and the latest, at 352.0 ps, set the core insertion.
+proc split_groups {points size {span 1e9} {macros {}}} {
   set count [llength $points]
   set xs [lmap point $points {lindex $point 1}]
   set ys [lmap point $points {lindex $point 2}]
-  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set x0 [tcl::mathfunc::min {*}$xs]
+  set x1 [tcl::mathfunc::max {*}$xs]
+  set y0 [tcl::mathfunc::min {*}$ys]
+  set y1 [tcl::mathfunc::max {*}$ys]
+  foreach box $macros {
+    lassign $box box_x0 box_y0 box_x1 box_y1
+    if {$box_x0 >= $x0 && $box_x1 <= $x1 && $box_y0 < $y1 && $box_y1 > $y0} {
+      set axis 1
+      set cut [expr {($box_x0 + $box_x1) / 2}]
+    } elseif {$box_y0 >= $y0 && $box_y1 <= $y1 && $box_x0 < $x1 && $box_x1 > $x0} {
+      set axis 2
+      set cut [expr {($box_y0 + $box_y1) / 2}]
+    } else {
+      continue
+    }
+    set low  [list]
+    set high [list]
+    foreach point $points {
+      if {[lindex $point $axis] < $cut} {
+        lappend low $point
+      } else {
+        lappend high $point
+      }
+    }
+    return [concat [split_groups $low $size $span $macros] [split_groups $high $size $span $macros]]
+  }
+  set width  [expr {$x1 - $x0}]
+  set height [expr {$y1 - $y0}]
   if {$count <= $size && $width + $height <= $span} {
     return [list $points]
   }
   set groups [expr {max(2, ($count + $size - 1) / $size)}]
   set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $points]
   set first [expr {round($count * double($groups / 2) / $groups)}]
-  concat [split_groups [lrange $sorted 0 [expr {$first - 1}]] $size $span] \
-         [split_groups [lrange $sorted $first end] $size $span]
+  concat [split_groups [lrange $sorted 0 [expr {$first - 1}]] $size $span $macros] \
+         [split_groups [lrange $sorted $first end] $size $span $macros]
 }
 
 proc centre {points} {
@@ -494,7 +532,7 @@ proc build_leaves {cell output sizes {mode branch}} {
     }
   }
   if {[llength $flops]} {
-    lappend groups {*}[split_groups $flops [expr {max(16, ([llength $flops] + 15) / 16)}] $::leaf_span]
+    lappend groups {*}[split_groups $flops [expr {max(16, ([llength $flops] + 15) / 16)}] $::leaf_span $::macro_boxes]
   }
 
   lassign [$output getAvgXY] found cell_x cell_y
