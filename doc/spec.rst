@@ -697,10 +697,13 @@ and the copies share its input, enable and test enable. An ``ICGx5`` takes
 48 ps into 20 fF at SS, so a gate and a level of branch buffers behind it
 took 56 to 69 ps more than the leaf level alone in make-signoff-6, and the
 largest tree at a tap set the padding of every other tree there. A
-macro's clock pin (25 fF) takes a leaf of its own, and the flops are split
-into compact groups of at most 16, or a sixteenth of the tap cell's flops,
-by halving along the longer side of their box. Each leaf stands at the
-centre of its group. Every leaf, tap cell and leg is sized for the
+macro's clock pin (25 fF) takes a leaf of its own. The flops are first
+split at any macro that lies between them, and then into compact groups of
+at most 16, or a sixteenth of the tap cell's flops, by halving along the
+longer side of their box. Each leaf stands at the centre of its group. A
+leaf net that crosses a macro must route around it or over it, and in
+make-signoff-7 such a leaf, with registers on both sides of a history
+macro 24 um apart, held the latest core sinks. Every leaf, tap cell and leg is sized for the
 load it drives, pins and estimated wire, at about 1.5 fF per unit of drive,
 so that the stages have nearly equal delay. All trees of one tap are then
 brought within 20 ps of the deepest one by delay buffers between a gate and
