@@ -19,7 +19,9 @@ section 16. A bench probe against the RTL found one more, B1. After the
 first clock tree missed insertion, skew and idle power, the clocking section
 was revised and reviewed twice more by a reviewer with only the requirements
 and the plan: C1 to C4 on the revised plan, and C5 to C9 on the structure as
-built (section 12 of the TLBX Specification).
+built (section 12 of the TLBX Specification). The structure with the M6 and
+M7 trunk and tap-cell copies was reviewed in the same way, which gave C10
+to C15.
 
 The table below lists every finding. The cover column names the testbench run
 or flow run that covers it. Whether that run has been made, and its result,
@@ -329,3 +331,81 @@ is recorded in the runs table, not here.
      - The path is timed in both modes and repaired with hold buffers. It
        is now named in the clocking section.
      - sign-off slack, make-signoff-3
+   * - C10
+     - A register in the gap between the middle south pairs takes the pair1
+       south tap, across a history macro that reaches the die edge. Routed
+       around the macro on M1 to M4, the net from the tap to that register
+       is 186 um instead of 34 um, and the plan's latest sinks, at
+       352.0 ps, lie in that gap. Splitting the leaves at the macro moves
+       the crossing from the leaf net to the tap cell's net.
+     - serious
+     - The leaf that crossed the macro held the latest sinks. Its eleven
+       registers on both sides of the macro spread over 14.9 ps, while the
+       gate copy's own net, which can cross the macro on M5 to M7, reached
+       the leaf in the gap 3.8 ps after the leaf in the channel (308.0
+       against 304.2 ps in make-signoff-7). Leaf groups are now split at
+       any macro between their registers. A tap in the gap is not built,
+       and the placer is not held to the planned agent region, so agent 5
+       has registers in the gap.
+     - clock check, make-signoff-8
+   * - C11
+     - A gate copy with six leaves over 60 um drives 13 to 28 fF, against
+       the 7.5 fF that the sizing rule gives an ``ICGx5``, so the gated
+       stage takes more than the 32 ps in the stage table. The 60 um
+       clause seems to have no effect, since leaves are shared among copies
+       by count.
+     - moderate
+     - The largest gate is taken when the load is over the rule. With
+       sign-off parasitics the gate copies took 20 to 48 ps from clock to
+       gated clock at SS in make-signoff-7, and the insertion figure
+       includes them. The leaves are shared among copies by position,
+       halved along the longer side of their box until each part holds at
+       most six and spans at most 60 um, which the specification now
+       states. The stage table of cts-5 is kept as the record of that run.
+     - clock check, make-signoff-7
+   * - C12
+     - The lite tree has no balance step, and a gate with branch buffers
+       behind it takes 56 to 69 ps more than a free leaf, which with wire
+       could reach the 80 ps skew limit.
+     - moderate
+     - Not changed. The lite skew was 55.9 ps at SS in make-signoff-7,
+       and the sign-off command's port skew item passed. The specification
+       now gives the lite skew figure.
+     - clock check, sign-off clocks, make-signoff-7
+   * - C13
+     - The divider is left out of the core skew figure as a sink with one
+       incoming path, yet it has its feedback, its clear and one outgoing
+       path, and it is clocked about 250 to 320 ps before the core
+       registers.
+     - moderate
+     - The wording is corrected. The divider is the source of
+       ``lite_clk``, and every path into and out of it (its feedback, its
+       clear from the reset synchronizer and the ``core_lite_phase``
+       launch) is timed in both modes at SS and FF, so its early clock is
+       judged by their slack. A gated core clock in place of the divider
+       would change the clocking of the plan and was not taken.
+     - sign-off slack, clock check, make-signoff-7
+   * - C14
+     - The extraction rules give the trunk's triple-width wire the
+       resistance of a minimum-width wire, so the legs are balanced to a
+       difference of about 16 ps that is about 5 ps in the drawn wire,
+       and a trunk net that global route takes off its rule is timed the
+       same way.
+     - moderate
+     - Not fixed, and listed as a weakness in the specification. Global
+       route kept the rule on every trunk net in make-signoff-7, which the
+       global-route log shows. The stage does not fail when it gives the
+       rule up.
+     - not covered
+   * - C15
+     - Figures that disagree: the stage table sums to 399 ps, the pair3
+       column is 13.7 um from its half-spine buffer, outside the range
+       given, the trunk rises east of the middle of the south edge, and
+       the group size rule reads two ways.
+     - minor
+     - Corrected in the specification. The stage figures are rounded, the
+       half-spine buffers and the range follow the build, the pin stands
+       below the gap between the middle south pairs, and a group holds at
+       most 16 flops, or a sixteenth of the tap cell's flops where that is
+       more.
+     - none needed

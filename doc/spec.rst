@@ -625,7 +625,9 @@ route on M1 to M7, and M8 and M9 carry power only.
 
 Pins are placed by script on their edges in the order of the bus bits, on M4
 and M6 on the west edge and on M5 and M7 on the north and south edges. The
-clock and reset pins sit at the middle of the south edge. The pin counts are
+clock and reset pins sit near the middle of the south edge, and the clock
+pin lies below the gap between the two middle south bank pairs
+(x = 176.3 um). The pin counts are
 given below.
 
 =====  ==============================================================  ====  ===========
@@ -692,15 +694,18 @@ tap buffer, sized for its load. No register sees a gate below its tap.
 The local trees are built by flow/clock_structure.tcl itself, not by the
 tree builder. Each tap cell drives one level of leaf buffers. Where a tap
 cell would drive more than six leaves, or leaves spread over more than
-60 um, it is copied at its tap once for each group of at most six leaves,
-and the copies share its input, enable and test enable. An ``ICGx5`` takes
+60 um, it is copied at its tap, and the copies share its input, enable and
+test enable. The leaves are shared among the copies by position, halved
+along the longer side of their box until each part holds at most six and
+spans at most 60 um. An ``ICGx5`` takes
 48 ps into 20 fF at SS, so a gate and a level of branch buffers behind it
 took 56 to 69 ps more than the leaf level alone in make-signoff-6, and the
 largest tree at a tap set the padding of every other tree there. A
 macro's clock pin (25 fF) takes a leaf of its own. The flops are first
-split at any macro that lies between them, and then into compact groups of
-at most 16, or a sixteenth of the tap cell's flops, by halving along the
-longer side of their box. Each leaf stands at the centre of its group. A
+split at any macro that lies between them, and then into compact groups by
+halving along the longer side of their box. A group holds at most 16 flops,
+or a sixteenth of the tap cell's flops where that is more, and spans at most
+50 um of half perimeter. Each leaf stands at the centre of its group. A
 leaf net that crosses a macro must route around it or over it, and in
 make-signoff-7 such a leaf, with registers on both sides of a history
 macro 24 um apart, held the latest core sinks. Every leaf, tap cell and leg is sized for the
@@ -739,7 +744,7 @@ Segment                               Length          Driver                    
 ====================================  ==============  ========================  ==========
 pin to spine buffer                   113 um          ``BUFx24`` root           M6 and M7
 spine buffer to half-spine buffers    94 um           ``BUFx24``                M6 and M7
-half-spine to column buffers          16 to 67 um     ``BUFx24``                M6 and M7
+half-spine to column buffers          14 to 67 um     ``BUFx24``                M6 and M7
 column buffer to its legs             15 to 108 um    ``BUFx24``                M6 and M7
 leg to its tap cells                  < 5 um          ``BUFx2`` to ``x24``      M6 and M7
 ====================================  ==============  ========================  ==========
@@ -750,8 +755,9 @@ columns, at the middle of each pair's clock pins) and 293.7 and 327.3 um
 (east end, inner and outer). A column and its taps keep 1.5 um clear of the
 grid's M7 straps, which come in pairs every 10.8 um. The pair3 column's
 pins lie at 254.1 um, on a strap pair, and there global route gave up the
-trunk's rule and its layers in trial t1, so the column stands at 256.1 um. The half-spine buffers stand at x = 81.3 and
-269.8 um, and the spine buffer at x = 175.3 um above the pin. The longest
+trunk's rule and its layers in trial t1, so the column stands at
+256.1 um. The half-spine buffers stand at x = 81.3 and 270.4 um, and the
+spine buffer at x = 175.3 um above the pin. The longest
 trunk path, from the pin to a pair's north clock pins through pair1, is
 about 113 + 94 + 67 + 108 = 382 um. No tap stands at the middle of the
 spine, so a sink there can lie about 42 um from its tap.
@@ -766,14 +772,16 @@ counts from the ``core_clk`` pin. The functional constraints drive every
 input port through a ``BUFx2`` cell, which stands for the top level's
 driver, so the clock check takes the arrival at the pin's loads (39.7 ps at
 SS) off every sink's arrival. The divider flop is the source of
-``lite_clk``. Its only timed paths are its feedback and its clear from the
-core reset synchronizer's release flops, clocked at a tap. It is left out of
-the core skew figure as a clock-source sink with one incoming path, and the
-clock check reports that path's slack and skew at SS and FF.
+``lite_clk``. Its timed paths are its own feedback, its clear from the
+core reset synchronizer's release flops, clocked at a tap, and the launch
+of the ``core_lite_phase`` flop. It is left out of the core skew figure as
+the source of a clock, because every path into and out of it is timed in
+both modes at SS and FF. The clock check reports the clear path's slack and
+skew at SS and FF.
 
 At the clock stage, with wires estimated at M5's resistance, the stages of
-the latest core path take the figures below (run cts-5, on the placed
-database of make-signoff-3).
+the latest core path take the figures below, each rounded (run cts-5, on
+the placed database of make-signoff-3).
 
 ==============================================  ===========
 Stage                                           Delay (ps)
@@ -801,12 +809,14 @@ lite tree.
 With the trunk held to M6 and M7 and one leaf level behind every tap cell,
 the clock stage estimates 316.4 ps and 52.1 ps, with clock wires at the
 trunk's extracted RC (cts-10). Global route reads 340.1 ps and 65.5 ps, and
-sign-off parasitics 352.0 ps and 71.7 ps, with 380.9 ps on the lite tree
-(make-signoff-7). The estimate gives every clock net the trunk's wire, while
+sign-off parasitics 352.0 ps and 71.7 ps, with 380.9 ps and 55.9 ps on the
+lite tree (make-signoff-7). The estimate gives every clock net the trunk's wire, while
 the leaf nets route on M2 to M4, so the clock stage reads about 24 ps low on
-the latest sinks. The latest sinks, 352.0 ps, are registers of agent 5 in
-the gap between the middle south pairs, 20 to 35 um from their tap at the
-south edge. The next latest arrive at 337.3 ps.
+the latest sinks. The latest sinks, 352.0 ps, were registers of agent 5
+in the pair1 channel and in the gap east of it, on one leaf whose net
+crossed a history macro, and its sinks spread over 14.9 ps. The other
+sinks arrived by 344.4 ps. Leaf groups are now split at any macro between
+their registers.
 
 The divider also launches the ``core_lite_phase`` flop, clocked at a tap
 about 300 ps later. That hold path is timed in both modes and repaired with
