@@ -558,6 +558,14 @@ did not produce the figure.
      - 23360cb
      - CI rehearsal from a clean clone with an empty HOME, beside make-signoff-7's last own checks: CI PASS in 923 s
      - \-
+   * - t4
+     - abf7ceb
+     - clock stage at SS on make-signoff-7's placement, leaf groups split at macros: 0 of 709 flop leaves span a macro (27 of 702 before); core 315.2 ps and 50.9 ps estimated
+     - `2026-12-25-make-signoff-8`_
+   * - ci-12
+     - 7579712
+     - CI rehearsal from a clean clone with an empty HOME, beside the clock stage and global route of make-signoff-8: CI PASS in 978 s
+     - \-
 
 .. _2026-12-22-synth: 2026-12-22-synth.rst
 .. _2026-12-22-place: 2026-12-22-place.rst
@@ -583,3 +591,4 @@ did not produce the figure.
 .. _2026-12-24-make-signoff-6: 2026-12-24-make-signoff-6.rst
 .. _2026-12-24-trunk-and-copies: 2026-12-24-trunk-and-copies.rst
 .. _2026-12-24-make-signoff-7: 2026-12-24-make-signoff-7.rst
+.. _2026-12-25-make-signoff-8: 2026-12-25-make-signoff-8.rst
