@@ -373,13 +373,18 @@ lappend trunk_cells $lite_root_buffer
 # spine took 38 ps of wire and reached the spine buffer with a 115 ps slew in
 # make-signoff-5. M5 takes only rectangles, so it stays out (route-4 stopped
 # with 536 Rect Only violations), and a width must be an odd multiple of the
-# minimum (M6.W.3 in the sign-off DRC of make-signoff-4).
+# minimum (M6.W.3 in the sign-off DRC of make-signoff-4). The spacing is
+# the larger of twice the minimum and what the layer's spacing table asks
+# of a wire that wide (0.072 um on M6 and M7). The router keeps a rule's own
+# spacing only, and with 0.064 um the ECO of make-signoff-8 put a signal
+# wire 0.064 um from the trunk, which the sign-off routing check failed.
 set ndr_width   [list]
 set ndr_spacing [list]
 foreach layer_name {M6 M7} {
   set layer [[$db getTech] findLayer $layer_name]
-  lappend ndr_width   $layer_name [expr {3 * [to_um [$layer getWidth]]}]
-  lappend ndr_spacing $layer_name [expr {2 * [to_um [$layer getSpacing]]}]
+  set width [expr {3 * [$layer getWidth]}]
+  lappend ndr_width   $layer_name [to_um $width]
+  lappend ndr_spacing $layer_name [to_um [expr {max(2 * [$layer getSpacing], [$layer getSpacing $width])}]]
 }
 create_ndr -name clock_trunk -width $ndr_width -spacing $ndr_spacing
 foreach cell $trunk_cells {
