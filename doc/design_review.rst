@@ -285,8 +285,10 @@ is recorded in the runs table, not here.
        figures. The routed block read 384.7 ps at SS in make-signoff-6.
        With the trunk held to M6 and M7, one leaf level behind every tap
        cell and the columns clear of the M7 straps it reads 352.0 ps in
-       make-signoff-7, 2.0 ps over the limit.
-     - clock check, cts-5, make-signoff-5, make-signoff-6, make-signoff-7
+       make-signoff-7, 2.0 ps over the limit. With the leaf groups split
+       at macros it reads 334.6 ps in make-signoff-8, within the limit.
+     - clock check, cts-5, make-signoff-5, make-signoff-6, make-signoff-7,
+       make-signoff-8
    * - C6
      - The specification gave one length for both tap columns of an end,
        so the farther column, at about 154 um from the spine buffer, was
@@ -344,7 +346,8 @@ is recorded in the runs table, not here.
        gate copy's own net, which can cross the macro on M5 to M7, reached
        the leaf in the gap 3.8 ps after the leaf in the channel (308.0
        against 304.2 ps in make-signoff-7). Leaf groups are now split at
-       any macro between their registers. A tap in the gap is not built,
+       any macro between their registers, and the core insertion is
+       334.6 ps at SS in make-signoff-8. A tap in the gap is not built,
        and the placer is not held to the planned agent region, so agent 5
        has registers in the gap.
      - clock check, make-signoff-8
@@ -368,10 +371,11 @@ is recorded in the runs table, not here.
        behind it takes 56 to 69 ps more than a free leaf, which with wire
        could reach the 80 ps skew limit.
      - moderate
-     - Not changed. The lite skew was 55.9 ps at SS in make-signoff-7,
-       and the sign-off command's port skew item passed. The specification
-       now gives the lite skew figure.
-     - clock check, sign-off clocks, make-signoff-7
+     - Not changed. The lite skew was 55.9 ps at SS in make-signoff-7
+       and 66.4 ps in make-signoff-8, and the sign-off command's port skew
+       item passed in both (34.5 ps on the lite port registers in
+       make-signoff-8). The specification now gives the lite skew figure.
+     - clock check, sign-off clocks, make-signoff-7, make-signoff-8
    * - C13
      - The divider is left out of the core skew figure as a sink with one
        incoming path, yet it has its feedback, its clear and one outgoing
@@ -393,8 +397,8 @@ is recorded in the runs table, not here.
        same way.
      - moderate
      - Not fixed, and listed as a weakness in the specification. Global
-       route kept the rule on every trunk net in make-signoff-7, which the
-       global-route log shows. The stage does not fail when it gives the
+       route kept the rule on every trunk net in make-signoff-7 and
+       make-signoff-8, which their global-route logs show. The stage does not fail when it gives the
        rule up.
      - not covered
    * - C15

@@ -73,8 +73,9 @@ Ports                                                Clock         Input delay  
 The resets are asynchronous inputs, so they carry a maximum delay of
 1.25 ns from pin to synchronizer and no hold check. ``scan_mode`` is a
 static input. The specification places the port registers within 30 ps of
-the mean clock arrival. In make-signoff-7 the port skew is 32.7 ps at SS,
-within the sign-off limit of 62.5 ps.
+the mean clock arrival. In make-signoff-8 the port skew is 29.9 ps on
+``core_clk`` and 34.5 ps on ``lite_clk`` at SS, within the sign-off limits
+of 62.5 ps and 125 ps.
 
 3. Clocks
 =========
@@ -473,35 +474,37 @@ the SRAM write-data pins. The port arcs of the timing models start or end
 at port registers, which are flops, so no port arc passes through a macro.
 The macros' clock pins load the clock tree with their typical-view
 capacitance, however, so the models' clock insertion is an estimate too.
-The power figures (123.39 mW on the workload in make-signoff-7) and the idle power share rest
-on the same view and are estimates. The IR drop uses the specification's
+The power figures (123.4 mW on the workload in make-signoff-8) and the
+idle power share rest on the same view and are estimates. The IR drop uses the specification's
 macro power figures.
 
 8. Open Misses
 ==============
 
-The design is not signed off. The miss below is from make-signoff-7, the
+The design is not signed off. The miss below is from make-signoff-8, the
 release run, and is listed with its cause in the sign-off pending list.
-Setup, hold, slew, capacitance, clock slew, port skew, clock skew, DRC, LVS,
-IR drop and idle power pass in that run.
+Setup, hold, slew, capacitance, clock slew, port skew, clock insertion and
+skew, DRC, LVS, IR drop and idle power pass in that run.
 
 =====================  ==============================  ==================================================
 Item                   Limit                           Measured
 =====================  ==============================  ==================================================
-core insertion, SS     350 ps                          352.0 ps from the pin
+routing rules          no violation                    one M6 spacing, 0.064 um against 0.072 um
 =====================  ==============================  ==================================================
 
-The core skew is 71.7 ps at SS. The lite tree meets its limits (380.9 ps
-and 55.9 ps at SS), and the core tree meets them at FF (239.3 ps and
-50.9 ps). A top that balances its own
-tree to the block should take the core clock tree path from the timing
-models, which hold this run's insertion.
+The marker lies between the east inner trunk column and a net that the ECO
+stage routed beside it, at (286.3, 22.0) um. The flow's trunk rule now
+keeps the spacing that the layer's table asks, which has not yet been run
+to a routed database. The core tree reads 334.6 ps and 54.4 ps at SS, the
+lite tree 390.1 ps and 66.4 ps, and the core tree 225.4 ps and 38.1 ps at
+FF. A top that balances its own tree to the block should take the core
+clock tree path from the timing models, which hold this run's insertion.
 
 9. What Was Run
 ===============
 
-The views in views/ were built by make-signoff-7 from the files of commit
-c2bafee: the abstract with its read-back (779 pins on their planned
+The views in views/ were built by make-signoff-8 from the files of commit
+abf7ceb: the abstract with its read-back (779 pins on their planned
 edges), the late and early models at SS and FF with their model check (no
 row outside the 2 ps tolerance), the audit (no instance outside the list,
 SLVT 1.2%) and the chain description. The sign-off command compares the

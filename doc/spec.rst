@@ -669,8 +669,11 @@ of its column's taps. Each leg buffer stands at its tap, so that the long
 vertical wire of a column is driven by the column buffer and carries only
 the legs' inputs, while the leg drives the tap cells beside it. The trunk
 nets are clock nets held to M6 and M7, with a non-default rule of three
-times the minimum width and twice the minimum spacing, and all trunk
-buffers are SLVT. M5 is left out because it takes only rectangles, and on
+times the minimum width (0.096 um) and a spacing of 0.072 um, and all trunk
+buffers are SLVT. The spacing is what the layers' spacing table asks beside
+a wire that wide. With twice the minimum spacing (0.064 um) in the rule,
+the ECO stage of make-signoff-8 routed a signal wire 0.064 um from the
+trunk, which the router accepted and the sign-off routing check did not. M5 is left out because it takes only rectangles, and on
 M5 at its minimum width the run from the root buffer to the spine took
 38 ps of wire (make-signoff-5e). Global route may give up the rule on a net
 that does not fit, and it did so on six of the trunk's nets in trial t1.
@@ -810,13 +813,16 @@ With the trunk held to M6 and M7 and one leaf level behind every tap cell,
 the clock stage estimates 316.4 ps and 52.1 ps, with clock wires at the
 trunk's extracted RC (cts-10). Global route reads 340.1 ps and 65.5 ps, and
 sign-off parasitics 352.0 ps and 71.7 ps, with 380.9 ps and 55.9 ps on the
-lite tree (make-signoff-7). The estimate gives every clock net the trunk's wire, while
-the leaf nets route on M2 to M4, so the clock stage reads about 24 ps low on
-the latest sinks. The latest sinks, 352.0 ps, were registers of agent 5
-in the pair1 channel and in the gap east of it, on one leaf whose net
-crossed a history macro, and its sinks spread over 14.9 ps. The other
+lite tree (make-signoff-7). The estimate gives every clock net the trunk's
+wire, while the leaf nets route on M2 to M4, so the clock stage reads 19 to
+36 ps low on the latest sinks. The latest sinks, 352.0 ps, were registers of
+agent 5 in the pair1 channel and in the gap east of it, on one leaf whose
+net crossed a history macro, and its sinks spread over 14.9 ps. The other
 sinks arrived by 344.4 ps. Leaf groups are now split at any macro between
-their registers.
+their registers, and with that rule the clock stage estimates 315.2 ps and
+50.9 ps (cts-11), global route reads 339.6 ps and 64.6 ps, and sign-off
+parasitics 334.6 ps and 54.4 ps, with 390.1 ps and 66.4 ps on the lite tree
+(make-signoff-8). The latest core sinks are now behind unit gate 16.
 
 The divider also launches the ``core_lite_phase`` flop, clocked at a tap
 about 300 ps later. That hold path is timed in both modes and repaired with

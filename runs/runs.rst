@@ -359,6 +359,46 @@ did not produce the figure.
 .. list-table:: Verification runs
    :header-rows: 1
 
+   * - cts-11
+     - abf7ceb
+     - clock stage of make-signoff-8, leaf groups split at macros, 1,179 hold buffers; core 315.2 ps and 50.9 ps estimated
+     - +20.0
+     - 0
+     - +7.2
+     - \-
+     - \-
+     - \-
+     - `2026-12-25-make-signoff-8`_
+   * - grt-11
+     - abf7ceb
+     - global route of make-signoff-8, no net lost the trunk's rule, 6,834 hold buffers; core 339.6 ps and 64.6 ps
+     - +33.9
+     - 0
+     - +27.0
+     - 0
+     - \-
+     - \-
+     - `2026-12-25-make-signoff-8`_
+   * - route-11
+     - abf7ceb
+     - detailed route of make-signoff-8, 33 min 37 s at 8 threads, 17.7 GB
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0 router violations
+     - \-
+     - `2026-12-25-make-signoff-8`_
+   * - eco-7
+     - abf7ceb
+     - ECO stage of make-signoff-8 on extracted wires: 48 cells added, 1 resized, 100 nets routed again; one of them, net15174, lies 0.064 um from the trunk on M6 (sign-off routing check)
+     - +26.0
+     - 0
+     - +9.4
+     - \-
+     - 0 router violations, 1 spacing marker pair at sign-off
+     - 11,761
+     - `2026-12-25-make-signoff-8`_
    * - Run
      - Commit
      - Result
@@ -558,6 +598,18 @@ did not produce the figure.
      - 23360cb
      - CI rehearsal from a clean clone with an empty HOME, beside make-signoff-7's last own checks: CI PASS in 923 s
      - \-
+   * - make-signoff-8
+     - abf7ceb, 2a97d9b
+     - release 1.2 run: make views in a clean clone of abf7ceb (3 h 0 min), views committed at 2a97d9b, then make signoff on that build in the clone at 2a97d9b; SIGNOFF FAIL on routing only (one M6 spacing, ECO net beside the trunk), rebuilt 5 of 5; setup +26.0 ps, hold +9.4 ps, clocks 13 of 13, DRC 0, IR 2.06%; core 334.6 ps and 54.4 ps, lite 390.1 ps and 66.4 ps, idle 13.9%
+     - `2026-12-25-make-signoff-8`_
+   * - make-signoff-8b
+     - 82d1310
+     - make views in a second clean clone beside make-signoff-8, same flow files as abf7ceb: final database byte for byte equal, abstract, four timing models and audit equal to the committed views; sign-off step not run
+     - `2026-12-25-make-signoff-8`_
+   * - t5
+     - c86dc8a
+     - clock stage at SS on make-signoff-8's placement with the trunk rule's spacing from the spacing table: 0.072 um on M6 and M7, core 315.2 ps and 50.9 ps estimated, as cts-11
+     - `2026-12-25-make-signoff-8`_
    * - t4
      - abf7ceb
      - clock stage at SS on make-signoff-7's placement, leaf groups split at macros: 0 of 709 flop leaves span a macro (27 of 702 before); core 315.2 ps and 50.9 ps estimated

@@ -2,11 +2,11 @@
 
 TLBX is a block of server-processor validation silicon that sits beside the MMU of one core cluster. Twelve agents send randomized translation requests and barriers to the MMU over two request lanes. Four mutation generators rewrite tracked page table entries in memory over an AXI4 write master and shoot them down on the MMU's invalidation port. Two check lanes hold every returned translation against the history of its page, kept in eight SRAM banks, and raise the debug cross-trigger within 9 cycles of an illegal return. The block is hardened flat as the level `tlbx` in ASAP7 with the yield-approved cell list, at an 800 MHz core clock, with 22 SRAM macros.
 
-![Routed tlbx, run route-10](runs/img/2026-12-24-route-10.png)
+![Routed tlbx, run route-11](runs/img/2026-12-25-route-11.png)
 
-The picture shows the routed design of the release run make-signoff-7 (route-10): the eight history bank pairs in two rows with their read pins towards the spine, the wider gap between the middle pairs of the south row where the clock enters, the OAT pairs at the west end, the capture pair at the south-east corner and the logic in the spine.
+The picture shows the routed design of the release run make-signoff-8 (route-11): the eight history bank pairs in two rows with their read pins towards the spine, the wider gap between the middle pairs of the south row where the clock enters, the OAT pairs at the west end, the capture pair at the south-east corner and the logic in the spine.
 
-**The design is not signed off.** Release 1.1 rests on make-signoff-7 (runs/2026-12-24-make-signoff-7.rst), one `make signoff` from a clean checkout of c2bafee through every stage to GDS with the ECO stage, the views, the whole sign-off command with --record and every own check. Setup, hold, electrical rules, clock slew, port skew, DRC, LVS, IR drop, idle power, the core and lite skew and the lite insertion pass. The core clock insertion at SS (352.0 ps against 350 ps) stays open in signoff/pending, after five structures missed it. The sign-off command's own verdict in that run was SIGNOFF FAIL only because the committed views were those of the run before; they are replaced (see Release 1.1).
+**The design is not signed off.** Release 1.2 rests on make-signoff-8 (runs/2026-12-25-make-signoff-8.rst): `make views` in a clean clone of abf7ceb through every stage to GDS with the ECO stage, then, with its views committed at 2a97d9b, `make signoff` on that build with the whole sign-off command, --record and every own check. Setup, hold, electrical rules, clocks, DRC, LVS, IR drop, the rebuilt views, idle power and the clock insertion and skew of both trees pass. The sign-off command failed one routing rule: the ECO stage routed one net 0.064 um from an M6 trunk wire, where the layer's spacing table asks 0.072 um. The trunk rule now keeps that spacing (c86dc8a), which has not been run past the clock stage, so the miss stays in signoff/pending.
 
 ## Targets and measured results
 
@@ -14,27 +14,28 @@ Each figure names the run that made it and the commit of that run. The runs tabl
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Setup, both modes, SS, 5% OCV | WNS >= 0 | +10.6 ps (func SS) | make-signoff-7, c2bafee | met |
-| Hold, both modes, SS and FF | WNS >= 0 | +8.3 ps (shift FF, output hold), +12.9 ps (func FF) | make-signoff-7, c2bafee | met |
-| Clock skew | <= 80 ps | 71.7 ps core and 55.9 ps lite at SS, 50.9 ps core at FF, sign-off parasitics, divider left out; port skew 32.7 ps passes | make-signoff-7, c2bafee | met |
-| Insertion delay | <= 350 ps core, <= 420 ps lite | 352.0 ps core, 380.9 ps lite at SS from the pin; 239.3 ps core at FF | make-signoff-7, c2bafee | open |
-| Clock slew | <= 60 ps at TT | 48.6 ps | make-signoff-7, c2bafee | met |
-| Idle standard-cell power | <= 15% of full load | 14.0% (3.888 of 27.802 mW, TT) on the final netlist with SS parasitics | make-signoff-7, c2bafee | met |
-| Static IR drop per rail | <= 3% | 1.78% VDD, 2.06% VSS (14.4 mV) | make-signoff-7, c2bafee | met |
-| Power on the workload | reported | 123.39 mW, the SRAMs from their typical-only view (estimate) | make-signoff-7, c2bafee | reported |
-| DRC, LVS | clean | drc and lvs pass (no ASAP7 device deck for LVS: connectivity traced) | make-signoff-7, c2bafee | met |
-| Flops behind clock gates | >= 90% | 96.5% (9,258 of 9,589), no register behind two gates or behind a gate below its tap | make-signoff-7, c2bafee | met |
-| SLVT share of instances | <= 32% | 1.2% of logic cells | make-signoff-7, c2bafee | met |
-| Instances outside the approved list | none, every saved stage | none in the synthesized netlist or any saved stage database | make-signoff-7, c2bafee | met |
+| Setup, both modes, SS, 5% OCV | WNS >= 0 | +26.0 ps (func SS) | make-signoff-8, abf7ceb | met |
+| Hold, both modes, SS and FF | WNS >= 0 | +9.4 ps (shift FF), +10.5 ps (func FF) | make-signoff-8, abf7ceb | met |
+| Clock skew | <= 80 ps | 54.4 ps core and 66.4 ps lite at SS, 38.1 ps core at FF, sign-off parasitics, divider left out; port skew 29.9 ps core and 34.5 ps lite passes | make-signoff-8, abf7ceb | met |
+| Insertion delay | <= 350 ps core, <= 420 ps lite | 334.6 ps core, 390.1 ps lite at SS from the pin; 225.4 ps core at FF | make-signoff-8, abf7ceb | met |
+| Clock slew | <= 60 ps at TT | 37.7 ps | make-signoff-8, abf7ceb | met |
+| Idle standard-cell power | <= 15% of full load | 13.9% (3.856 of 27.760 mW, TT) on the final netlist with SS parasitics | make-signoff-8, abf7ceb | met |
+| Static IR drop per rail | <= 3% | 1.78% VDD, 2.06% VSS (14.4 mV) | make-signoff-8, abf7ceb | met |
+| Power on the workload | reported | 123.4 mW, the SRAMs from their typical-only view (estimate) | make-signoff-8, abf7ceb | reported |
+| DRC, LVS | clean | drc and lvs pass (no ASAP7 device deck for LVS: connectivity traced) | make-signoff-8, abf7ceb | met |
+| Routing rules | no violation | one M6 spacing of 0.064 um against 0.072 um between a trunk wire and a net routed by the ECO stage; the trunk rule keeps 0.072 um since c86dc8a, not yet routed | make-signoff-8, abf7ceb | open |
+| Flops behind clock gates | >= 90% | 96.5% (9,258 of 9,589), no register behind two gates or behind a gate below its tap | make-signoff-8, abf7ceb | met |
+| SLVT share of instances | <= 32% | 1.2% of logic cells | make-signoff-8, abf7ceb | met |
+| Instances outside the approved list | none, every saved stage | none in the synthesized netlist or any saved stage database | make-signoff-8, abf7ceb | met |
 | Checks per kcycle, uniform workload | >= 1,500 | 1,648 | bench on 10d2419 (test=workload) | met |
 | Checks per kcycle, no bank conflict | >= 2,000 | 2,000 | bench on 10d2419 (test=peak) | met |
 | Trigger latency | <= 9 cycles | 7 | bench on 10d2419 (test=stale) | met |
 | Starting utilization | 46% | 46.01% at the floorplan, 48.7% placed | place-3, bf9450e | met |
 | Outline aspect | 3:2 | 340.42 x 226.80 um core (1.501) | place-3, bf9450e | met |
-| Scan | 12 chains within 5% | 9,579 scan flops in 12 chains of 798 to 799, one lockup latch; shift simulation of the final netlist passes | make-signoff-7, c2bafee | met |
-| Coverage | 90% of lines and branches | 98.9% and 98.3% | mutants-4, 0792e07 | met |
+| Scan | 12 chains within 5% | 9,579 scan flops in 12 chains of 798 to 799, one lockup latch; shift simulation of the final netlist passes | make-signoff-8, abf7ceb | met |
+| Coverage | 90% of lines and branches | 98.9% and 98.4% | make-signoff-8, abf7ceb | met |
 | Size | 77,000 cells at 12 agents (planned) | 77,080 cells with 12 agents | synthesis of 3bc3685 | met |
-| Mutants | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 (survivor 106 changes only the update engine's service order, which the specification leaves free) | make-signoff-7, c2bafee | met |
+| Mutants | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 (survivor 106 changes only the update engine's service order, which the specification leaves free) | make-signoff-8, abf7ceb | met |
 
 Figures that rest on the SRAM macros use their typical-only timing view and are estimates.
 
@@ -48,18 +49,20 @@ Every functional flop is a scan flop in one of 12 chains, stitched by location o
 
 ## What is closed and what is open
 
-Closed: the specification and interface documents, the review table, both Murphi models, the full-size RTL of every unit, pipelined until placement meets the period at SS, the self-checking bench with its three figures met, the mutant and coverage checks in CI, the approved cell list and its audit, the SDCs of both modes, synthesis, the floorplan, the power grid, placement with 12 stitched scan chains, the clock trees, global routing with no overflow, detailed routing with no router violation, the scan shift simulation, the four-state reset simulation, the idle power script, `make signoff` from a clean checkout through GDS and the whole sign-off run (make-signoff-2), in which DRC, LVS, IR drop, equivalence, crossings and structure pass, review finding B1 and the capture buffer's stop at 256 records in the RTL, the directed stall case of finding S1, design.json's flow SDC entry, and the core clock skew (71.7 ps at SS in make-signoff-7).
+Closed: the specification and interface documents, the review table, both Murphi models, the full-size RTL of every unit, pipelined until placement meets the period at SS, the self-checking bench with its three figures met, the mutant and coverage checks in CI, the approved cell list and its audit, the SDCs of both modes, synthesis, the floorplan, the power grid, placement with 12 stitched scan chains, the clock trees, global routing with no overflow, detailed routing with no router violation, the scan shift simulation, the four-state reset simulation, the idle power script, `make signoff` from a clean checkout through GDS and the whole sign-off run (make-signoff-2), in which DRC, LVS, IR drop, equivalence, crossings and structure pass, review finding B1 and the capture buffer's stop at 256 records in the RTL, the directed stall case of finding S1, design.json's flow SDC entry, and the core clock insertion and skew (334.6 ps and 54.4 ps at SS in make-signoff-8).
 
 Open:
-- Core clock insertion 352.0 ps against 350 ps at SS (make-signoff-7). Five structures have missed it: the first tree (578.0 ps), the first round of the project's structure (about 410 ps), the second round (402.1 ps), the second round with the leaf span (384.7 ps) and the M6 and M7 trunk with tap-cell copies (352.0 ps). The latest sinks are 33 registers of agent 5 in the gap between the middle south pairs, 20 to 35 um from their tap at the south edge; the next latest arrive at 337.3 ps (runs/2026-12-24-make-signoff-7.rst). The extraction rules hold one width per layer, so the trunk's triple width is not credited in the extracted figures.
-- Global route of trial t1 returned a failing exit code after writing its database and reports; the cause was not found. make-signoff-7's global route ended normally.
-- The worst setup path of make-signoff-4 (scrubber to a west bank's write data, 1.2 ns across the die) was closed by the ECO's repair and by the margins, not at its cause. In make-signoff-7 it is not the worst path (that is u_lane0.replay_page to a bank's ce_in, +10.6 ps).
+- Routing rules: in make-signoff-8 the ECO stage routed net15174 on M6 0.064 um from the east inner trunk column, where the layer's spacing table asks 0.072 um beside the trunk's 0.096 um wire. The trunk rule gave twice the minimum spacing, which the router keeps as the only spacing. Since c86dc8a the rule takes the table's 0.072 um; trial t5 shows it in the clock-stage database, and no routed run has been made with it (runs/2026-12-25-make-signoff-8.rst).
+- Core clock insertion was missed by five structures before the leaf groups were split at macros (first tree 578.0 ps, then about 410, 402.1, 384.7 and 352.0 ps); make-signoff-8 reads 334.6 ps. The extraction rules hold one width per layer, so the trunk's triple width is not credited in the extracted figures (review finding C14).
+- Global route of trial t1 returned a failing exit code after writing its database and reports; the cause was not found. The global routes of make-signoff-7 and make-signoff-8 ended normally.
+- The worst setup path of make-signoff-4 (scrubber to a west bank's write data, 1.2 ns across the die) was closed by the ECO's repair and by the margins, not at its cause. In make-signoff-8 it is not the worst path (that is u_lane0.replay_page to a bank's ce_in, +26.0 ps).
+- `make signoff` of a commit that already holds its own views has not been run in one invocation from a clean checkout. make-signoff-8 built the views in a clean clone and ran the sign-off step after they were committed.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit 23360cb, which records make-signoff-7; later commits add only the run's idle figure and wording. The run built the files of commit c2bafee. The views in views/ are that run's, committed at 3465258, and `signoff run --only rebuilt` on the run's build then passed 5 of 5. The run's own sign-off verdict was SIGNOFF FAIL only on the rebuilt comparison with the views of make-signoff-6. A `make signoff` of a commit that already holds these views has not been run. The design is not signed off, because the core insertion misses its limit by 2.0 ps.
+Release 1.2 is the commit that records make-signoff-8. The run built the files of commit abf7ceb, and its views are committed at 2a97d9b, against which the sign-off command's rebuilt check passed 5 of 5. The trunk rule's spacing fix (c86dc8a) was committed after the run, so the next run of the release commit will build views that differ from the committed ones, and those are committed with it. The design is not signed off, because the sign-off command failed one routing rule in make-signoff-8.
 
-Release 1.1 supersedes release 1.0 (04761bd, make-signoff-6 built from 971e627), which read 384.7 ps of core insertion and 84.8 ps of skew.
+Release 1.2 supersedes release 1.1 (23360cb, make-signoff-7 built from c2bafee), which read 352.0 ps of core insertion.
 
 ## Using the repository
 
