@@ -94,6 +94,9 @@ Sign-off command
    power                  123.4 mW on the workload (SRAMs from a typical view, estimate)
 
 The lock item was not applicable in the clone, which has no lock beside it.
+``signoff run --only lock`` in the project checkout passed 2 of 2. With the
+routing row in signoff/pending, ``signoff run --only routing`` on this build
+at the record's commit reads ``OPEN  routing  5 of 6 items passed``.
 
 The routing failure
 -------------------

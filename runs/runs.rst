@@ -618,6 +618,10 @@ did not produce the figure.
      - 7579712
      - CI rehearsal from a clean clone with an empty HOME, beside the clock stage and global route of make-signoff-8: CI PASS in 978 s
      - \-
+   * - ci-13
+     - 4986c24
+     - CI rehearsal from a clean clone with an empty HOME, beside the sign-off routing check on make-signoff-8's build: CI PASS in 1,455 s, over the 20 min aim under that load
+     - \-
 
 .. _2026-12-22-synth: 2026-12-22-synth.rst
 .. _2026-12-22-place: 2026-12-22-place.rst

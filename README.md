@@ -60,7 +60,7 @@ Open:
 
 ## Release 1.2
 
-Release 1.2 is the commit that records make-signoff-8. The run built the files of commit abf7ceb, and its views are committed at 2a97d9b, against which the sign-off command's rebuilt check passed 5 of 5. The trunk rule's spacing fix (c86dc8a) was committed after the run, so the next run of the release commit will build views that differ from the committed ones, and those are committed with it. The design is not signed off, because the sign-off command failed one routing rule in make-signoff-8.
+Release 1.2 is commit 4986c24, which records make-signoff-8. The run built the files of commit abf7ceb, and its views are committed at 2a97d9b, against which the sign-off command's rebuilt check passed 5 of 5. The trunk rule's spacing fix (c86dc8a) was committed after the run, so the next run of the release commit will build views that differ from the committed ones, and those are committed with it. The design is not signed off, because the sign-off command failed one routing rule in make-signoff-8.
 
 Release 1.2 supersedes release 1.1 (23360cb, make-signoff-7 built from c2bafee), which read 352.0 ps of core insertion.
 
@@ -70,7 +70,7 @@ Tools needed: the installed `signoff` command (the project's sign-off), OpenROAD
 
     signoff run signoff/tlbx.toml --only lock,design,bench,mutants,coverage
 
-and `.ci/run` runs it, then the flow through placement with its checks. With the function checks running beside the flow, a run from a clean clone with an empty HOME took 14.7 minutes with no other run on the machine (ci-7, 13cf7fe) 15.4 minutes beside the release run (ci-8, de8999d) and 16.5 minutes beside a global route (ci-10, 6f2cc9f), against an aim of 20. Synthesis, placement with its setup repair, the power-grid analysis, the two placement gates and the mutants take most of it.
+and `.ci/run` runs it, then the flow through placement with its checks. With the function checks running beside the flow, a run from a clean clone with an empty HOME took 14.7 minutes with no other run on the machine (ci-7, 13cf7fe) 15.4 minutes beside the release run (ci-8, de8999d) 16.5 minutes beside a global route (ci-10, 6f2cc9f) and 24.3 minutes beside a sign-off routing check (ci-13, 4986c24), against an aim of 20. Synthesis, placement with its setup repair, the power-grid analysis, the two placement gates and the mutants take most of it.
 
 | Target | What it does |
 |---|---|
