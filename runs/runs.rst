@@ -355,10 +355,6 @@ did not produce the figure.
      - 0 router violations; sign-off DRC 0
      - 11,769.6
      - `2026-12-24-make-signoff-7`_
-
-.. list-table:: Verification runs
-   :header-rows: 1
-
    * - cts-11
      - abf7ceb
      - clock stage of make-signoff-8, leaf groups split at macros, 1,179 hold buffers; core 315.2 ps and 50.9 ps estimated
@@ -399,6 +395,10 @@ did not produce the figure.
      - 0 router violations, 1 spacing marker pair at sign-off
      - 11,761
      - `2026-12-25-make-signoff-8`_
+
+.. list-table:: Verification runs
+   :header-rows: 1
+
    * - Run
      - Commit
      - Result
