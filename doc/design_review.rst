@@ -398,8 +398,8 @@ is recorded in the runs table, not here.
      - moderate
      - Not fixed, and listed as a weakness in the specification. Global
        route kept the rule on every trunk net in make-signoff-7 and
-       make-signoff-8, which their global-route logs show. The stage does not fail when it gives the
-       rule up.
+       make-signoff-8, which their global-route logs show. The stage does
+       not fail when it gives the rule up.
      - not covered
    * - C15
      - Figures that disagree: the stage table sums to 399 ps, the pair3

@@ -469,14 +469,14 @@ views-dev-4     0             -0.2     ``xtrig_out`` max       +0.1     ``mmu_rs
 
 The SRAM macros have a typical timing view only. It stands in at SS and FF
 under a 10% derate, so every timing figure that rests on the macros is an
-estimate. That covers the sign-off slack and the functional hold miss on
-the SRAM write-data pins. The port arcs of the timing models start or end
-at port registers, which are flops, so no port arc passes through a macro.
-The macros' clock pins load the clock tree with their typical-view
-capacitance, however, so the models' clock insertion is an estimate too.
-The power figures (123.4 mW on the workload in make-signoff-8) and the
-idle power share rest on the same view and are estimates. The IR drop uses the specification's
-macro power figures.
+estimate. That covers the sign-off slack and the functional hold miss on the
+SRAM write-data pins. The port arcs of the timing models start or end at
+port registers, which are flops, so no port arc passes through a macro. The
+macros' clock pins load the clock tree with their typical-view capacitance,
+however, so the models' clock insertion is an estimate too. The power
+figures (123.4 mW on the workload in make-signoff-8) and the idle power
+share rest on the same view and are estimates. The IR drop uses the
+specification's macro power figures.
 
 8. Open Misses
 ==============

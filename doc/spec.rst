@@ -671,14 +671,15 @@ the legs' inputs, while the leg drives the tap cells beside it. The trunk
 nets are clock nets held to M6 and M7, with a non-default rule of three
 times the minimum width (0.096 um) and a spacing of 0.072 um, and all trunk
 buffers are SLVT. The spacing is what the layers' spacing table asks beside
-a wire that wide. With twice the minimum spacing (0.064 um) in the rule,
-the ECO stage of make-signoff-8 routed a signal wire 0.064 um from the
-trunk, which the router accepted and the sign-off routing check did not. M5 is left out because it takes only rectangles, and on
-M5 at its minimum width the run from the root buffer to the spine took
-38 ps of wire (make-signoff-5e). Global route may give up the rule on a net
-that does not fit, and it did so on six of the trunk's nets in trial t1.
-The extraction rules hold one width per layer, so the extracted figures
-give the wider wire no lower resistance than a minimum-width one.
+a wire that wide. With twice the minimum spacing (0.064 um) in the rule, the
+ECO stage of make-signoff-8 routed a signal wire 0.064 um from the trunk,
+which the router accepted and the sign-off routing check did not. M5 is left
+out because it takes only rectangles, and on M5 at its minimum width the run
+from the root buffer to the spine took 38 ps of wire (make-signoff-5e).
+Global route may give up the rule on a net that does not fit, and it did so
+on six of the trunk's nets in trial t1. The extraction rules hold one width
+per layer, so the extracted figures give the wider wire no lower resistance
+than a minimum-width one.
 
 There are 40 tap points, and each sink takes the nearest. A bank-pair column
 has two taps in the spine, at a quarter and three quarters of its height,

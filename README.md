@@ -53,7 +53,7 @@ Closed: the specification and interface documents, the review table, both Murphi
 
 Open:
 - Routing rules: in make-signoff-8 the ECO stage routed net15174 on M6 0.064 um from the east inner trunk column, where the layer's spacing table asks 0.072 um beside the trunk's 0.096 um wire. The trunk rule gave twice the minimum spacing, which the router keeps as the only spacing. Since c86dc8a the rule takes the table's 0.072 um; trial t5 shows it in the clock-stage database, and no routed run has been made with it (runs/2026-12-25-make-signoff-8.rst).
-- Core clock insertion was missed by five structures before the leaf groups were split at macros (first tree 578.0 ps, then about 410, 402.1, 384.7 and 352.0 ps); make-signoff-8 reads 334.6 ps. The extraction rules hold one width per layer, so the trunk's triple width is not credited in the extracted figures (review finding C14).
+- The extraction rules hold one width per layer, so the trunk's triple width is not credited in the extracted clock figures (review finding C14). The core insertion, missed by five structures before the leaf groups were split at macros (578.0 ps, then about 410, 402.1, 384.7 and 352.0 ps), is met at 334.6 ps in make-signoff-8 on those figures.
 - Global route of trial t1 returned a failing exit code after writing its database and reports; the cause was not found. The global routes of make-signoff-7 and make-signoff-8 ended normally.
 - The worst setup path of make-signoff-4 (scrubber to a west bank's write data, 1.2 ns across the die) was closed by the ECO's repair and by the margins, not at its cause. In make-signoff-8 it is not the worst path (that is u_lane0.replay_page to a bank's ce_in, +26.0 ps).
 - `make signoff` of a commit that already holds its own views has not been run in one invocation from a clean checkout. make-signoff-8 built the views in a clean clone and ran the sign-off step after they were committed.
