@@ -204,7 +204,8 @@ Bits   Field    Meaning
 =====  =======  =====================================================================
 
 The block takes the kind of a return from its own table, not from the
-return. The kind in the return is used only for a stray return.
+return. The kind in the return is used only for a stray return whose tag is
+not outstanding.
 
 3.3 Shootdown and Completion
 ----------------------------
@@ -259,16 +260,23 @@ Bits    Field         Meaning
 3:0     reason        reason code, table below
 4       lane          return lane (0 for records not from a lane)
 14:5    tag           tag of the return or of the timed-out request
-25:15   page          page of the request or of the generator's sequence
+25:15   page          page of the request (0 for a barrier) or of the generator's sequence
 30:26   agent         agent of the request
-31      kind          kind of the request (of the return, for a stray return)
+31      kind          kind of the request (of the return, for a stray return whose tag is
+                      not outstanding)
 33:32   status        status of the return, or ``axi_bresp`` for reasons 6 and 9
 49:34   issue stamp   issue stamp of the request, or start stamp of the shootdown for reason 5
 65:50   return stamp  return stamp, or the stamp of detection for reasons 5, 6, 7 and 9
-93:66   entry         returned entry, or the entry being written for reasons 5 and 6
+93:66   entry         entry field of the return as received, in every lane record, or the
+                      entry being written for reasons 5 and 6
 95:94   generator     generator number for reasons 5, 6 and 9
 127:96  zero
 ======  ============  ========================================================================
+
+The stamp of detection is ``S + 2^13 + 1`` for reason 5, where ``S`` is the
+start stamp, the stamp of the B handshake plus 2 for reason 6 and plus 1 for
+reason 9, and the stamp of the cycle in which the timeout scan reports the
+request for reason 7.
 
 The reason codes are listed below. A failure sets ``xtrig_out`` and counts
 in ``FAILS``. Fields that a reason does not name are zero, and for a
@@ -304,8 +312,9 @@ in ``AGENT_EN`` are set, and while ``STATUS.xtrig_in_seen`` is clear or
 cycle. The issue stamp of a request is the stamp of its handshake cycle.
 Requests of one agent leave on one lane in the order in which the agent
 made them. An agent has at most one barrier outstanding and at most
-``AGENT_CFG.limit`` requests outstanding. A tag is not reused until its
-return has been taken and looked up.
+``AGENT_CFG.limit`` requests outstanding. A request reported as timed out no
+longer counts for its agent, against either bound. A tag is not reused until
+its return has been taken and looked up.
 
 4.2 Returns
 -----------
@@ -313,9 +322,10 @@ return has been taken and looked up.
 ``mmu_rspN_ready`` is 1 while the lane's four-entry intake queue has room, so
 the MMU sees back-pressure only after four returns are waiting on one lane.
 The return stamp is the stamp of the handshake cycle. A failing translation
-sets ``xtrig_out`` on the seventh rising edge after its handshake when it
-meets no bank conflict, and in any case within the limits of the TLBX
-Specification, section 5.2. Each judged return counts in ``CHECKS``.
+that meets no bank conflict sets ``xtrig_out`` at edge 7 of the TLBX
+Specification, section 5.1, so the pin is 1 from the seventh cycle after the
+handshake cycle. In any case it is set within the limits of section 5.2 of
+that document. Each judged return counts in ``CHECKS``.
 
 4.3 Shootdowns
 --------------
@@ -326,10 +336,12 @@ is the stamp of the handshake cycle and the completion stamp ``C`` is the
 stamp of the completion's handshake cycle. ``mmu_inv_done_ready`` is 1
 whenever the core domain is out of reset, so a completion is taken in the
 cycle it is presented. No shootdown is presented until 2^13 cycles after
-``rst_n`` releases (TLBX Specification, section 9.1). A shootdown with no
-completion 2^13 cycles after its handshake is a failure. The generator then
-keeps its id busy and goes on waiting, and a completion that comes later
-still ends the sequence with the retire of step 5.
+``rst_n`` releases (TLBX Specification, section 9.1). A completion with
+``C - S`` below 2^13, where ``S`` is the start stamp, is in time, and one
+with ``C - S`` of 2^13 or more follows a shootdown timeout, which is a
+failure. The generator then keeps its id busy and goes on waiting, and a
+completion that comes later still ends the sequence with the retire of step
+5.
 
 4.4 Page Table Writes
 ---------------------
@@ -359,7 +371,8 @@ returned the data. A write and a read can be in progress together.
 ``CTRL.xtrig_clear``. ``xtrig_in`` is a synchronous ``core_clk`` input, held
 for at least one cycle. Its rising edge sets ``STATUS.xtrig_in_seen``, and
 with ``CTRL.xtrig_stop`` set the agents and generators park while the bit is
-set. ``xtrig_in`` never sets ``xtrig_out``.
+set. ``xtrig_in`` never sets ``xtrig_out``. An ``xtrig_in`` held at 1 through
+``rst_n`` counts as a rising edge at the release.
 
 5. Registers
 ============
@@ -393,7 +406,7 @@ Offset  Name        Access  Content
 0x04C   UNCHECKED   RO      returns for withdrawn pages
 0x050   BERR        RO      B responses with an error
 0x054   TIMEOUTS    RO      request and shootdown timeouts
-0x058   MUTATIONS   RO      completed generator sequences
+0x058   MUTATIONS   RO      sequences that reached step 5, none ended by a B error
 0x05C   ISSUED      RO      requests handshaken on both lanes
 0x060   NOW         RO      current stamp in bits 15:0
 0x080   CAP_COUNT   RO      records written, 0 to 256
@@ -404,7 +417,8 @@ Offset  Name        Access  Content
 0x094   CAP_DATA3   RO      bits 127:96 of record ``CAP_INDEX``, always 0
 ======  ==========  ======  ======================================================
 
-Unused bits of every register read 0.
+Unused bits of every register read 0. ``PT_BASE + 8*2047`` must lie below
+2^40.
 
 5.2 CTRL
 --------
@@ -442,6 +456,9 @@ Bit  Field          Meaning
 7    capture_full   256 records held, later records are dropped
 ===  =============  ==============================================================================
 
+A write of ``CTRL.init_start`` clears ``init_done`` and ``ready`` until the
+new pass ends.
+
 5.4 AGENT_CFG
 -------------
 
@@ -450,8 +467,10 @@ The agent settings have the fields below and apply to every enabled agent.
 =====  =================  ===============================================================================
 Bits   Field              Function
 =====  =================  ===============================================================================
-7:0    issue threshold    an agent wants to issue in a cycle when an LFSR byte is below it, always at 255
-15:8   barrier threshold  a new request is a barrier when another LFSR byte is below it, never at 0
+7:0    issue threshold    an agent wants to issue in a cycle when an LFSR byte is below it, always at
+                          255, and makes at most one request every second cycle
+15:8   barrier threshold  a new request is a barrier when another LFSR byte is below it, never at 0,
+                          and a translation while the agent's barrier is outstanding
 26:16  page mask          page of a translation = LFSR bits AND mask
 30:27  outstanding limit  at most 8 times this many requests outstanding per agent, 128 for 0
 =====  =================  ===============================================================================
@@ -478,14 +497,16 @@ are cleared by ``rst_n`` and by ``CTRL.counters_clear``.
 A write to ``CAP_INDEX`` reads record ``CAP_INDEX`` out of the capture
 buffer. ``CAP_DATA0`` to ``CAP_DATA3`` hold that record no later than 2
 ``core_clk`` cycles after the register file takes the write, so a read
-issued after the write's B handshake returns it. Only indices below ``CAP_COUNT`` hold
-records. Records are written from index 0 in order of arrival and are kept
-until ``rst_n``. A record of a return arrives one cycle after the return's
-verdict (TLBX Specification, sections 5.1 and 7.3), so records of the two
-lanes are written in the order of their verdicts, also when both wait while
-a write to ``CAP_INDEX`` holds the buffer, and two whose verdicts fall in the
-same cycle are written lane 0 first. A record of a generator, the timeout
-scan or the writer is written only when no record of a return waits.
+issued after the write's B handshake returns it. After ``rst_n``,
+``CAP_DATA0`` to ``CAP_DATA2`` are undefined until ``CAP_INDEX`` is written.
+Only indices below ``CAP_COUNT`` hold records. Records are written from
+index 0 in order of arrival and are kept until ``rst_n``. A record of a
+return arrives one cycle after the return's verdict (TLBX Specification,
+sections 5.1 and 7.3), so records of the two lanes are written in the order
+of their verdicts, also when both wait while a write to ``CAP_INDEX`` holds
+the buffer, and two whose verdicts fall in the same cycle are written lane 0
+first. A record of a generator, the timeout scan or the writer is written
+only when no record of a return waits.
 
 ``CAP_COUNT`` stops at 256, and records 0 to 255 are never overwritten. A
 record that is still waiting when the 256th is written is dropped, even a
@@ -500,7 +521,8 @@ nor the page table is initialized. Software then runs the steps below.
 
 1. Write ``PT_BASE_LO``, ``PT_BASE_HI``, ``ASID``, ``VPN_HI`` and ``SEED``.
 2. Write ``CTRL.init_start``. The MMU sees one write and one shootdown per
-   page, 2,048 of each.
+   page, 2,048 of each. Software writes ``init_start`` only with
+   ``STATUS.init_busy`` clear and the agents and generators parked.
 3. Wait for ``STATUS.ready``.
 4. Write ``AGENT_CFG``, ``AGENT_EN`` and ``GEN_CFG``, then set
    ``CTRL.agents_run`` and ``CTRL.gens_run``.
@@ -554,12 +576,11 @@ after the barrier is not counted against it.
 ---------------------------------
 
 The completion port takes one completion per cycle. A completion in the same
-cycle as a return of the page is seen by that return through its issue
-stamp only. A version retired at ``C`` is legal for a request issued before
-``C``, and not for one issued in cycle ``C`` or later. A completion in the
-last cycle of a shootdown's 2^13-cycle limit ends the sequence with no
-timeout. A completion for an id with no shootdown outstanding counts as
-stray and is otherwise ignored.
+cycle as a return of the page is seen by that return through its issue stamp
+only. A version retired at ``C`` is legal for a request issued before ``C``,
+and not for one issued in cycle ``C`` or later. Whether a completion is in
+time follows section 4.3. A completion for an id with no shootdown
+outstanding counts as stray and is otherwise ignored.
 
 7.5 Tag Reuse
 -------------
@@ -588,19 +609,21 @@ captured, and are never failures.
 ----------------------------------
 
 A change of ``agents_run``, ``gens_run``, ``AGENT_EN`` or ``GEN_CFG`` takes
-effect at the next request or sequence. A stopped agent withdraws its waiting
-request, a request already at the port stays valid until its handshake, and
-every outstanding request is still judged. A generator finishes its current
-sequence before it parks. A clear of ``xtrig_out`` in the same cycle as a new
-failure leaves ``xtrig_out`` set, and a clear of ``STATUS.xtrig_in_seen`` in
-the same cycle as a rising edge of ``xtrig_in`` leaves the bit set. A counter
-event in the cycle of ``counters_clear`` may be counted or lost, so the order
-is free. A write of ``CAP_INDEX`` goes before a capture write in the same
-cycle, and the record is written one cycle later. Records of the two lanes
-that wait together behind such writes are still written in order of arrival
-(section 5.6). A write and a read of the same register that are in progress
-together are served in either order, and a read that must see a write is
-issued after the write's B handshake.
+effect at the next request or sequence. A change of ``AGENT_CFG`` applies to
+requests made after it, and requests already made are still issued, also
+above a lowered limit. A stopped agent withdraws its waiting request, a
+request already at the port stays valid until its handshake, and every
+outstanding request is still judged. A generator finishes its current
+sequence before it parks. A clear of ``xtrig_out`` in the same cycle as a
+new failure leaves ``xtrig_out`` set, and a clear of
+``STATUS.xtrig_in_seen`` in the same cycle as a rising edge of ``xtrig_in``
+leaves the bit set. A counter event in the cycle of ``counters_clear`` may
+be counted or lost, so the order is free. A write of ``CAP_INDEX`` goes
+before a capture write in the same cycle, and the record is written one
+cycle later. Records of the two lanes that wait together behind such writes
+are still written in order of arrival (section 5.6). A write and a read of
+the same register that are in progress together are served in either order,
+and a read that must see a write is issued after the write's B handshake.
 
 7.8 Reset between AW and W
 --------------------------
@@ -644,13 +667,15 @@ took before the reset.
 The MMU is not reset with the block and must meet the requirements below.
 
 1. It returns every request that it took exactly once, with the request's
-   tag, on either return lane, within 2^14 cycles of the request handshake.
+   tag, on either return lane, with ``R - I`` below 2^14, where ``I`` is the
+   issue stamp and ``R`` the return stamp. A return with ``R - I`` of 2^14 or
+   more may be judged or reported as a timeout.
 2. It translates ``vpn`` in address space ``asid`` through the page table
    entry of ``page`` at ``PT_BASE + 8*page``, as memory holds it.
 3. It returns a barrier only after every earlier request of the same agent,
    in the order of the agent's lane, has returned, or in the same cycle.
-4. It completes every shootdown exactly once, within 2^13 cycles of its
-   handshake, and one completion per cycle at most. A request handshaken in
+4. It completes every shootdown exactly once, in time by the rule of
+   section 4.3, and one completion per cycle at most. A request handshaken in
    the completion cycle or later must not return the invalidated entry.
 5. It may return any request in any order otherwise, and it may hold
    ``mmu_reqN_ready``, ``mmu_inv_ready`` and ``mmu_rspN_valid`` low for any

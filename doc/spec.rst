@@ -412,8 +412,8 @@ at the step while the other lane holds a return, not yet past the step, with
 an earlier return stamp, or with the same return stamp if that return is a
 translation. A translation likewise waits while the other lane holds a
 waiting barrier and an earlier return, so that it is never counted ahead of
-an earlier barrier. A barrier with status ERROR fails, and a barrier's entry
-is ignored.
+an earlier barrier. A barrier fails on status ERROR, and with OK or FAULT it
+is judged by order alone. Its entry is not judged.
 
 8.7 Stray Returns
 -----------------
@@ -438,7 +438,8 @@ initialization. Its returns count in ``UNCHECKED``, and the error is counted in
 8.9 Timeouts
 ------------
 
-A request still outstanding 2^14 cycles after its issue is a failure. The
+A request must return with ``R - I`` below 2^14 (TLBX Interface, section
+9.1), and one still outstanding 2^14 cycles after its issue is a failure. The
 table counts outstanding requests per 4,096-cycle window of issue (issue stamp
 bits 14:12). At the start of each window, a nonzero count in the window five
 windows back starts a scan of the table, which reports every request at least
@@ -447,12 +448,12 @@ reported between 2^14 and 2^14 + 2^12 cycles after its issue, plus the time
 of the scan. Its tag stays quarantined until its late return, which is then a
 stray return, or until ``rst_n``.
 
-A shootdown with no completion within 2^13 cycles of its handshake is a
-failure and is reported by its generator. The generator then keeps its id
-busy and goes on waiting until the late completion arrives or ``rst_n`` is
-asserted, so a late completion is never taken for a later shootdown of the
-same generator. A late completion ends the sequence with the retire of
-step 5 (section 9.2).
+A shootdown whose completion is not in time by the rule of the TLBX
+Interface, section 4.3, is a failure and is reported by its generator. The
+generator then keeps its id busy and goes on waiting until the late
+completion arrives or ``rst_n`` is asserted, so a late completion is never
+taken for a later shootdown of the same generator. A late completion ends
+the sequence with the retire of step 5 (section 9.2).
 
 9. Generators and Initialization
 ================================
@@ -461,23 +462,25 @@ step 5 (section 9.2).
 ------------------
 
 Software starts initialization by writing ``CTRL.init_start`` after setting
-``PT_BASE``, ``ASID``, ``VPN_HI`` and ``SEED``. The pass runs through the four
-generators. Generator ``g`` owns the pages with ``page[1:0] = g``, 512 pages,
-and for each page it rewrites the history row, writes the entry to memory,
-shoots the page down and waits for the completion. The row gets version 0 in
-slot 0 as current, with write stamp ``now``, and slots 1 to 3 empty. Version
-0 has ppn ``{13'b0, page}``, permissions read and write, and the valid bit set.
-The shootdown of every page clears any translation that the MMU still caches
-from before a reset, since the MMU is not reset with the block. No
-shootdown, initialization's included, is issued until 2^13 cycles after
-``rst_n`` releases. A shootdown issued before the reset has completed by
-then (TLBX Interface, section 9.1), and its completion finds no shootdown
-outstanding under its id, so it counts as a stray and cannot be taken for
-a shootdown of initialization. Each generator writes its first page during
-the wait and then holds its shootdown.
-``STATUS.init_done`` is set when all 2,048 pages are done. ``STATUS.ready`` is
-set when initialization is done and 2^14 cycles have passed since ``rst_n``
-released, and agents and generators start only then.
+``PT_BASE``, ``ASID``, ``VPN_HI`` and ``SEED``. The pass runs through the
+four generators. Generator ``g`` owns the pages with ``page[1:0] = g``, 512
+pages, and for each page it rewrites the history row, writes the entry to
+memory, shoots the page down and waits for the completion. The row gets
+version 0 in slot 0 as current, with write stamp ``now``, and slots 1 to 3
+empty. Version 0 has ppn ``{13'b0, page}``, permissions read and write, and
+the valid bit set. The shootdown of every page clears any translation that
+the MMU still caches from before a reset, since the MMU is not reset with
+the block. No shootdown, initialization's included, is issued until 2^13
+cycles after ``rst_n`` releases. A shootdown issued before the reset has
+completed by then (TLBX Interface, section 9.1), and its completion finds no
+shootdown outstanding under its id, so it counts as a stray and cannot be
+taken for a shootdown of initialization. Each generator writes its first
+page during the wait and then holds its shootdown. An error response to an
+initialization write withdraws the page as in section 8.8, and the page
+counts as done for ``init_done``. ``STATUS.init_done`` is set when all 2,048
+pages are done. ``STATUS.ready`` is set when initialization is done and 2^14
+cycles have passed since ``rst_n`` released, and agents and generators start
+only then.
 
 9.2 Mutation Sequence
 ---------------------
