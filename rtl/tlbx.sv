@@ -448,7 +448,10 @@ module tlbx
   logic [NUM_LANES-1:0]                 oldest_valid;
   logic [NUM_LANES-1:0][STAMP_BITS-1:0] oldest_stamp;
   logic [NUM_LANES-1:0]                 oldest_is_translation;
-  logic [NUM_LANES-1:0]                 barrier_waiting;
+  logic [NUM_LANES-1:0]                 barrier_valid;
+  logic [NUM_LANES-1:0][STAMP_BITS-1:0] barrier_stamp;
+  logic [NUM_LANES-1:0]                 queued_valid;
+  logic [NUM_LANES-1:0][STAMP_BITS-1:0] queued_stamp;
   logic [NUM_LANES-1:0]                 fail_now;
   logic [NUM_LANES-1:0]                 lane_cap_next;
   logic [NUM_LANES-1:0]                 lane_cap_valid;
@@ -492,11 +495,17 @@ module tlbx
     .oldest_valid                (oldest_valid[0]),
     .oldest_stamp                (oldest_stamp[0]),
     .oldest_is_translation       (oldest_is_translation[0]),
-    .barrier_waiting             (barrier_waiting[0]),
+    .barrier_valid               (barrier_valid[0]),
+    .barrier_stamp               (barrier_stamp[0]),
+    .queued_valid                (queued_valid[0]),
+    .queued_stamp                (queued_stamp[0]),
     .other_oldest_valid          (oldest_valid[1]),
     .other_oldest_stamp          (oldest_stamp[1]),
     .other_oldest_is_translation (oldest_is_translation[1]),
-    .other_barrier_waiting       (barrier_waiting[1]),
+    .other_barrier_valid         (barrier_valid[1]),
+    .other_barrier_stamp         (barrier_stamp[1]),
+    .other_queued_valid          (queued_valid[1]),
+    .other_queued_stamp          (queued_stamp[1]),
     .fail_now                    (fail_now[0]),
     .cap_next                    (lane_cap_next[0]),
     .cap_valid                   (lane_cap_valid[0]),
@@ -541,11 +550,17 @@ module tlbx
     .oldest_valid                (oldest_valid[1]),
     .oldest_stamp                (oldest_stamp[1]),
     .oldest_is_translation       (oldest_is_translation[1]),
-    .barrier_waiting             (barrier_waiting[1]),
+    .barrier_valid               (barrier_valid[1]),
+    .barrier_stamp               (barrier_stamp[1]),
+    .queued_valid                (queued_valid[1]),
+    .queued_stamp                (queued_stamp[1]),
     .other_oldest_valid          (oldest_valid[0]),
     .other_oldest_stamp          (oldest_stamp[0]),
     .other_oldest_is_translation (oldest_is_translation[0]),
-    .other_barrier_waiting       (barrier_waiting[0]),
+    .other_barrier_valid         (barrier_valid[0]),
+    .other_barrier_stamp         (barrier_stamp[0]),
+    .other_queued_valid          (queued_valid[0]),
+    .other_queued_stamp          (queued_stamp[0]),
     .fail_now                    (fail_now[1]),
     .cap_next                    (lane_cap_next[1]),
     .cap_valid                   (lane_cap_valid[1]),

@@ -49,11 +49,17 @@ module tlbx_check_lane
   output logic                                      oldest_valid,
   output logic [STAMP_BITS-1:0]                     oldest_stamp,
   output logic                                      oldest_is_translation,
-  output logic                                      barrier_waiting,
+  output logic                                      barrier_valid,
+  output logic [STAMP_BITS-1:0]                     barrier_stamp,
+  output logic                                      queued_valid,
+  output logic [STAMP_BITS-1:0]                     queued_stamp,
   input  logic                                      other_oldest_valid,
   input  logic [STAMP_BITS-1:0]                     other_oldest_stamp,
   input  logic                                      other_oldest_is_translation,
-  input  logic                                      other_barrier_waiting,
+  input  logic                                      other_barrier_valid,
+  input  logic [STAMP_BITS-1:0]                     other_barrier_stamp,
+  input  logic                                      other_queued_valid,
+  input  logic [STAMP_BITS-1:0]                     other_queued_stamp,
 
   // Verdict and events
   output logic                                      fail_now,
@@ -115,7 +121,6 @@ module tlbx_check_lane
   // ==========================================================================
 
   intake_t [QUEUE_DEPTH-1:0] queue;
-  logic    [QUEUE_DEPTH-1:0] queue_full;
   logic    [1:0]             queue_head;
   logic    [1:0]             queue_tail;
   logic    [2:0]             queue_count;
@@ -151,19 +156,16 @@ module tlbx_check_lane
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      queue_full    <= '0;
       queue_head    <= '0;
       queue_tail    <= '0;
       queue_count   <= '0;
       mmu_rsp_ready <= 1'b0;
     end else begin
       if (queue_push) begin
-        queue_full[queue_tail] <= 1'b1;
-        queue_tail             <= queue_tail + 2'd1;
+        queue_tail <= queue_tail + 2'd1;
       end
       if (queue_pop) begin
-        queue_full[queue_head] <= 1'b0;
-        queue_head             <= queue_head + 2'd1;
+        queue_head <= queue_head + 2'd1;
       end
       queue_count   <= queue_count_next;
       mmu_rsp_ready <= (queue_count_next != 3'(QUEUE_DEPTH));
@@ -253,6 +255,7 @@ module tlbx_check_lane
   assign arriving_needs_row   = oat_rd_outstanding && !oat_rd_late && (oat_rd_entry.kind == KIND_TRANSLATION);
 
   logic                      head_wait;
+  logic                      wait_translation;
   logic                      take;
   logic                      replay;
   logic   [BUFFER_DEPTH-1:0] buffer_needs_row;
@@ -270,8 +273,10 @@ module tlbx_check_lane
   // A row read leaves the buffer whether or not the history grants it, and a
   // refused read is offered again from the read stage in the next cycle. The
   // buffer and the read stage then move on flops alone, never on the grant.
+  // A row read is always a translation's, so it uses that wait flag directly
+  // and keeps the kind select off the bank request.
   assign take          = !replay && buffer_valid[0] && !head_wait;
-  assign hist_rd_valid = replay || (take && buffer_needs_row[0]);
+  assign hist_rd_valid = replay || (buffer_valid[0] && buffer_needs_row[0] && !wait_translation);
   assign hist_rd_page  = replay ? replay_page : buffer[0].page;
 
   always_comb begin
@@ -312,99 +317,125 @@ module tlbx_check_lane
 
   // ---- Return order --------------------------------------------------------
 
-  // A barrier passes the accounting step only when the other lane holds no
-  // earlier return, and no same-cycle translation. A translation waits while
-  // the other lane holds a barrier and an earlier return, so that it is never
-  // counted ahead of an earlier barrier. The flag is computed a cycle ahead from
-  // the other lane's registers. Being one cycle stale only delays a pass. A
-  // late return is not counted, but before its table read ends it is not yet
-  // known to be late and may wait without need.
-  function automatic logic must_wait(input logic                  counted,
-                                     input logic                  kind,
-                                     input logic [STAMP_BITS-1:0] stamp);
-    logic other_earlier;
-    logic other_same;
-    logic wait_barrier;
-    logic wait_translation;
+  // Waits use the table's kind, known from the lookup buffer on, and never
+  // the kind bit of the return. A barrier waits while the other lane holds an
+  // earlier return, or a same-cycle one that may be a translation, and a
+  // return not yet read from the table counts as one. A translation waits
+  // while the other lane holds an earlier barrier in its buffer or an earlier
+  // return in its queue. Both flags are computed a cycle ahead for either kind
+  // of the next head, and its table kind picks one.
+  function automatic logic barrier_before(input logic [STAMP_BITS-1:0] stamp);
+    return other_barrier_valid && stamp_earlier(other_barrier_stamp, stamp);
+  endfunction
 
-    other_earlier    = stamp_earlier(other_oldest_stamp, stamp);
-    other_same       = (other_oldest_stamp == stamp);
-    wait_barrier     = other_earlier || (other_same && other_oldest_is_translation);
-    wait_translation = other_earlier && other_barrier_waiting;
+  function automatic logic barrier_must_wait(input logic [STAMP_BITS-1:0] stamp);
+    return other_oldest_valid
+        && (stamp_earlier(other_oldest_stamp, stamp)
+            || ((other_oldest_stamp == stamp) && other_oldest_is_translation));
+  endfunction
 
-    if (!counted || !other_oldest_valid) begin
-      return 1'b0;
-    end else if (kind == KIND_BARRIER) begin
-      return wait_barrier;
-    end else begin
-      return wait_translation;
-    end
+  function automatic logic translation_must_wait(input logic [STAMP_BITS-1:0] stamp);
+    return barrier_before(stamp) || (other_queued_valid && stamp_earlier(other_queued_stamp, stamp));
   endfunction
 
   logic                  head_counted;
+  logic                  head_as_translation;
+  logic                  head_as_barrier;
   logic                  next_counted;
-  logic                  next_kind;
   logic [STAMP_BITS-1:0] next_stamp;
-  logic                  wait_head;
-  logic                  wait_successor;
+  logic                  next_as_translation;
+  logic                  next_as_barrier;
+  logic                  follow;
+  logic                  wait_barrier;
 
-  assign next_counted   = buffer_valid[1] ? (buffer[1].look.owned && !buffer[1].late) : oat_rd_outstanding;
-  assign next_kind      = buffer_valid[1] ? buffer[1].look.rsp.kind         : lookup.kind;
-  assign next_stamp     = buffer_valid[1] ? buffer[1].look.rsp.return_stamp : lookup.return_stamp;
-  assign head_counted   = buffer[0].look.owned && !buffer[0].late;
-  assign wait_head      = must_wait(head_counted, buffer[0].look.rsp.kind, buffer[0].look.rsp.return_stamp);
-  assign wait_successor = must_wait(next_counted, next_kind, next_stamp);
+  assign head_counted        = buffer[0].look.owned && !buffer[0].late;
+  assign head_as_translation = head_counted && translation_must_wait(buffer[0].look.rsp.return_stamp);
+  assign head_as_barrier     = head_counted && barrier_must_wait(buffer[0].look.rsp.return_stamp);
+  assign next_counted        = buffer_valid[1] ? (buffer[1].look.owned && !buffer[1].late) : oat_rd_outstanding;
+  assign next_stamp          = buffer_valid[1] ? buffer[1].look.rsp.return_stamp : lookup.return_stamp;
+  assign next_as_translation = next_counted && translation_must_wait(next_stamp);
+  assign next_as_barrier     = next_counted && barrier_must_wait(next_stamp);
+  assign follow              = take || !buffer_valid[0];
+
+  // Held count
+  // A translation does not wait for the return in the other lane's lookup
+  // stage, which would tie each lane to the other's table conflicts. That
+  // return is in the other lane's buffer by the next edge, so a row read that
+  // then finds an earlier barrier there keeps its count in the read stage until
+  // the barrier has passed. The lane takes nothing meanwhile, while the history
+  // read and the verdict go ahead.
+  logic                  count_held;
+  logic [STAMP_BITS-1:0] step_stamp;
+  logic                  defer;
+  logic                  defer_read;
+  logic                  hold_step;
+
+  assign step_stamp = (replay || count_held) ? read_stage.look.rsp.return_stamp : buffer[0].look.rsp.return_stamp;
+  assign defer      = barrier_before(step_stamp);
+  assign defer_read = hist_rd_valid && defer;
+  assign hold_step  = defer_read || (count_held && defer);
 
   always_ff @(posedge gclk) begin
     if (reset) begin
-      head_wait <= 1'b0;
-    end else if (take || !buffer_valid[0]) begin
-      head_wait <= wait_successor;
+      wait_translation <= 1'b0;
+      wait_barrier     <= 1'b0;
+      count_held       <= 1'b0;
     end else begin
-      head_wait <= wait_head;
+      wait_translation <= hold_step || (follow ? next_as_translation : head_as_translation);
+      wait_barrier     <= hold_step || (follow ? next_as_barrier     : head_as_barrier);
+      count_held       <= (count_held && defer) || (defer_read && hist_rd_grant);
     end
   end
+
+  assign head_wait = (buffer[0].kind == KIND_BARRIER) ? wait_barrier : wait_translation;
 
   // Oldest return not yet past the step
   always_comb begin
-    if (replay) begin
+    if (replay || count_held) begin
       oldest_stamp          = read_stage.look.rsp.return_stamp;
-      oldest_is_translation = (read_stage.look.rsp.kind == KIND_TRANSLATION);
+      oldest_is_translation = 1'b1;
     end else if (buffer_valid[0]) begin
       oldest_stamp          = buffer[0].look.rsp.return_stamp;
-      oldest_is_translation = (buffer[0].look.rsp.kind == KIND_TRANSLATION);
+      oldest_is_translation = buffer_needs_row[0];
     end else if (lookup_valid) begin
       oldest_stamp          = lookup.return_stamp;
-      oldest_is_translation = (lookup.kind == KIND_TRANSLATION);
+      oldest_is_translation = 1'b1;
     end else begin
       oldest_stamp          = head.return_stamp;
-      oldest_is_translation = (head.kind == KIND_TRANSLATION);
+      oldest_is_translation = 1'b1;
     end
   end
 
-  assign oldest_valid = replay || buffer_valid[0] || lookup_valid || (queue_count != 3'd0);
+  assign oldest_valid = replay || count_held || buffer_valid[0] || lookup_valid || (queue_count != 3'd0);
 
+  // Earliest counted barrier in the buffer, and earliest return in the queue
   logic [BUFFER_DEPTH-1:0] buffer_barrier;
-  logic [QUEUE_DEPTH-1:0]  queue_barrier;
 
   for (genvar i = 0; i < BUFFER_DEPTH; i++) begin : g_buffer_barrier
-    assign buffer_barrier[i] = buffer_valid[i] && (buffer[i].look.rsp.kind == KIND_BARRIER);
+    assign buffer_barrier[i] = buffer_valid[i] && buffer[i].look.owned && !buffer[i].late
+                            && (buffer[i].kind == KIND_BARRIER);
   end
 
-  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_queue_barrier
-    assign queue_barrier[i] = queue_full[i] && (queue[i].kind == KIND_BARRIER);
+  always_comb begin
+    if (buffer_barrier[0]) begin
+      barrier_stamp = buffer[0].look.rsp.return_stamp;
+    end else if (buffer_barrier[1]) begin
+      barrier_stamp = buffer[1].look.rsp.return_stamp;
+    end else begin
+      barrier_stamp = buffer[2].look.rsp.return_stamp;
+    end
   end
 
-  assign barrier_waiting = (replay && (read_stage.look.rsp.kind == KIND_BARRIER))
-                        || (lookup_valid && (lookup.kind == KIND_BARRIER))
-                        || (|buffer_barrier)
-                        || (|queue_barrier);
+  assign barrier_valid = |buffer_barrier;
+  assign queued_valid  = (queue_count != 3'd0);
+  assign queued_stamp  = head.return_stamp;
 
   // ---- Accounting step and row read ----------------------------------------
 
   // A late return was already taken off its agent's counts at the timeout,
   // and a stray has no agent, so neither is counted. A row read is always
-  // counted. The flag has its own flop because it crosses the die.
+  // counted, at once or when its held count is let go. The flag has its own
+  // flop because it crosses the die.
   always_ff @(posedge gclk) begin
     if (reset) begin
       read_valid <= 1'b0;
@@ -413,7 +444,9 @@ module tlbx_check_lane
     end else begin
       read_valid <= (hist_rd_valid && hist_rd_grant) || (take && !buffer_needs_row[0]);
       replay     <= hist_rd_valid && !hist_rd_grant;
-      acct_valid <= (hist_rd_valid && hist_rd_grant) || (take && !buffer_needs_row[0] && head_counted);
+      acct_valid <= (hist_rd_valid && !defer && hist_rd_grant)
+                 || (take && !buffer_needs_row[0] && head_counted)
+                 || (count_held && !defer);
     end
   end
 
@@ -634,6 +667,7 @@ module tlbx_check_lane
              || lookup_valid
              || buffer_valid[0]
              || replay
+             || count_held
              || read_valid
              || row_valid
              || match_valid;
