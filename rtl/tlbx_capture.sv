@@ -44,13 +44,17 @@ module tlbx_capture
 
   // ---- Lane holding slots --------------------------------------------------
 
-  // A lane gives no back-pressure. Each lane has one slot, and a record that
-  // finds its slot still occupied is dropped. Bits 127:96 of a record are zero
-  // and are neither held nor stored. Records are written in order of arrival.
-  // slot1_first marks lane 1's record as the older of two that wait together,
-  // and records that enter their slots in the same cycle go lane 0 first.
+  // A lane gives no back-pressure. Each lane has one slot, which takes a new
+  // record at the edge that writes its previous one, so a lane can deliver a
+  // record in every cycle. A record that finds its slot still occupied, held
+  // by a CAP_INDEX write or by the other lane's older record, is dropped. Bits
+  // 127:96 of a record are zero and are neither held nor stored. Records are
+  // written in order of arrival. slot1_first marks lane 1's record as the
+  // older of two that wait together, and records that enter their slots in
+  // the same cycle go lane 0 first.
   logic [NUM_LANES-1:0]                  slot_valid;
   logic [NUM_LANES-1:0][RECORD_BITS-1:0] slot;
+  logic [NUM_LANES-1:0]                  slot_free;
   logic [NUM_LANES-1:0]                  slot_load;
   logic [NUM_LANES-1:0]                  slot_write;
   logic                                  slot1_first;
@@ -63,7 +67,8 @@ module tlbx_capture
 
   for (genvar l = 0; l < NUM_LANES; l++) begin : g_lane
     assign lane_record[l] = lane_cap_record[l][RECORD_BITS-1:0];
-    assign slot_load[l]   = lane_cap_valid[l] && !slot_valid[l] && !cap_full && wanted(lane_cap_record[l].reason);
+    assign slot_free[l]   = !slot_valid[l] || slot_write[l];
+    assign slot_load[l]   = lane_cap_valid[l] && slot_free[l] && !cap_full && wanted(lane_cap_record[l].reason);
   end
 
   // Register reads take the macros first, and every write waits for them
@@ -187,8 +192,13 @@ module tlbx_capture
 
   // ---- Clock request -------------------------------------------------------
 
+  // The gate enable is registered, so each term opens the edge at the end of
+  // the next cycle. A verdict opens the edge that loads its slot, and the load
+  // opens the edge that writes the record. A lane record that is not loaded
+  // opens no edge, which keeps the gate shut after the buffer fills.
   assign wake = reset
              || (|lane_cap_next)
+             || (|slot_load)
              || (|slot_valid)
              || other_cap_valid;
 
