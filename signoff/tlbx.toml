@@ -30,7 +30,8 @@ files     = [
   "tb/tlbx_tb_mmu.sv", "tb/tlbx_tb_reference.sv", "tb/tlbx_tb.sv",
 ]
 timescale = "1ns/1ps"
-plusargs  = ["+test=stall", "+test=capture_order", "+test=capture_full"]
+plusargs  = ["+test=stall", "+test=capture_order", "+test=capture_full",
+             "+test=barrier_kind", "+test=rate_kind"]
 
 # ---- Ports outside the locked prefixes -------------------------------------
 

@@ -1799,6 +1799,118 @@ module tlbx_tb;
     require(first_read.size() == FULL_RECORDS, "every record read as it arrived");
   endtask
 
+  // ---- Kind bits of the returns ------------------------------------------------
+
+  // Shares of returns with the other kind bit
+  localparam int          KIND_FLIP_PERCENT          = 10;
+  localparam int          KIND_FLIP_SCENARIO_PERCENT = 50;
+  localparam int          RATE_FLIP_PERCENT          = 5;
+  localparam int          PEAK_WINDOW                = 8192;
+  localparam int          RATE_WINDOW                = 4096;
+
+  // Barrier slots of the late translations, in cycles after the first return
+  localparam int          LATE_OFFSET_FIRST          = 3;
+  localparam int          LATE_OFFSET_LAST           = 7;
+
+  // Barriers that return with kind bit 0 ahead of a translation of their
+  // agent, each of which must fail, then the barrier scenarios with the other
+  // kind bit on half of their returns and on a tenth of the rest. The order
+  // and the verdicts follow the kinds in the table.
+  task automatic run_barrier_kind();
+    workload_t   load;
+    logic [31:0] fails;
+    logic [31:0] fails_before;
+    load = default_workload();
+    load.issue      = 40;
+    load.barrier    = 64;
+    load.limit      = 1;
+    load.gap        = 8;
+    mmu.latency_max = 12;
+    bring_up(load);
+    set_run(1, 1);
+    wait_cycles(1000);
+
+    // Late translations, every barrier slot and delay on both lanes
+    read_register(REG_FAILS, fails_before);
+    for (int lane = 0; lane < 2; lane++)
+      for (int offset = LATE_OFFSET_FIRST; offset <= LATE_OFFSET_LAST; offset++)
+        for (int delay = 1; delay <= 2; delay++) begin
+          mmu.arm_late(cycle + 16, lane, offset, delay);
+          do
+            wait_cycles(1);
+          while (mmu.late_busy());
+          wait_cycles(16);
+        end
+    read_register(REG_FAILS, fails);
+    $display("%0d barriers returned ahead of a translation of their agent, FAILS rose by %0d",
+             mmu.late_barriers, fails - fails_before);
+    require(mmu.late_barriers >= 16, "barriers returned ahead of a translation of their agent");
+    if (fails - fails_before != mmu.late_barriers)
+      bench_error($sformatf("FAILS rose by %0d over %0d barriers with kind bit 0 that returned ahead of a translation of their agent",
+                            fails - fails_before, mmu.late_barriers));
+    reference.check_counter(COUNT_FAILS, "FAILS after the late translations", fails);
+
+    // Scenarios
+    mmu.policy                     = POLICY_BARRIER;
+    mmu.kind_flip_percent          = KIND_FLIP_PERCENT;
+    mmu.kind_flip_scenario_percent = KIND_FLIP_SCENARIO_PERCENT;
+    wait_cycles(2000);
+    quiesce();
+    $display("barrier scenarios %0d %0d %0d %0d, returns with the other kind bit %0d, %0d of them in scenarios",
+             mmu.scenario_counts[0], mmu.scenario_counts[1], mmu.scenario_counts[2], mmu.scenario_counts[3],
+             mmu.kind_flips, mmu.kind_flips_in_scenarios);
+    for (int kind = 0; kind < 4; kind++)
+      require(mmu.scenario_counts[kind] >= 5, $sformatf("five barrier scenarios of kind %0d", kind));
+    require(mmu.kind_flips_in_scenarios >= 20, "scenario returns with the other kind bit");
+    final_checks();
+  endtask
+
+  // Both rates of the throughput requirement with a share of the returns
+  // carrying the other kind bit, first with no bank conflict and then on the
+  // uniform workload with the generators at gap 12
+  task automatic run_rate_kind();
+    workload_t load;
+    int        rate;
+    load = default_workload();
+    load.barrier            = 0;
+    load.gen_enable         = 0;
+    mmu.policy              = POLICY_PEAK;
+    mmu.latency_min         = 12;
+    mmu.latency_max         = 12;
+    mmu.kind_flip_percent   = RATE_FLIP_PERCENT;
+    bring_up(load);
+    set_run(1, 0);
+    wait_cycles(1000);
+    measure_checks(PEAK_WINDOW, rate);
+    $display("FIGURE peak_kind_checks_per_kcycle %0d", rate);
+    if (rate < 2000)
+      bench_error($sformatf("%0d checks per kcycle with no bank conflict and %0d%% other kind bits, below 2000",
+                            rate, RATE_FLIP_PERCENT));
+
+    // Uniform workload
+    load = default_workload();
+    load.gap                     = 8'd12;
+    memory.address_ready_percent = 80;
+    memory.data_ready_percent    = 80;
+    memory.response_delay_max    = 8;
+    mmu.policy                   = POLICY_RANDOM;
+    mmu.latency_min              = 2;
+    mmu.latency_max              = 40;
+    mmu.completion_delay_max     = 40;
+    write_register(REG_AGENT_CFG, {1'b0, load.limit, load.page_mask, load.barrier, load.issue});
+    write_register(REG_GEN_CFG, {9'b0, load.gen_page_mask, load.gap, load.gen_enable});
+    set_run(1, 1);
+    wait_cycles(1000);
+    measure_checks(RATE_WINDOW, rate);
+    $display("FIGURE workload_kind_checks_per_kcycle %0d", rate);
+    if (rate < 1500)
+      bench_error($sformatf("%0d checks per kcycle on the random workload with %0d%% other kind bits, below 1500",
+                            rate, RATE_FLIP_PERCENT));
+    quiesce();
+    require(mmu.kind_flips > 500, "returns with the other kind bit");
+    final_checks();
+  endtask
+
   // ---- Sequencer ---------------------------------------------------------------
 
   initial begin
@@ -1825,6 +1937,8 @@ module tlbx_tb;
       "dropped": watchdog_cycles = 80000;
       "stall":   watchdog_cycles = 120000;
       "capture_full": watchdog_cycles = 120000;
+      "barrier_kind":  watchdog_cycles = 60000;
+      "rate_kind":     watchdog_cycles = 70000;
       default:   watchdog_cycles = 70000;
     endcase
 
@@ -1844,6 +1958,8 @@ module tlbx_tb;
       "stall":    run_stall();
       "capture_order": run_capture_order();
       "capture_full":  run_capture_full();
+      "barrier_kind":  run_barrier_kind();
+      "rate_kind":     run_rate_kind();
       default:    bench_error({"unknown test ", test_name});
     endcase
     finish_run();

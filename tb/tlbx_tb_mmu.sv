@@ -272,11 +272,13 @@ package tlbx_tb_mmu_pkg;
       claimed = '{presenting[0], presenting[1]};
       drive_injection(s, claimed);
       drive_order(claimed);
+      drive_late(claimed);
       if (policy == POLICY_BARRIER)
         drive_scenario(s, claimed);
       drive_scheduled(claimed);
       drive_strays(claimed);
-      if ((injection_state == INJECTION_IDLE || injection_state == INJECTION_WAIT) && order_state == ORDER_IDLE)
+      if ((injection_state == INJECTION_IDLE || injection_state == INJECTION_WAIT) && order_state == ORDER_IDLE
+          && late_state == ORDER_IDLE)
         for (int lane = 0; lane < 2; lane++)
           if (!claimed[lane])
             claimed[lane] = pick_and_present(lane);
@@ -323,7 +325,7 @@ package tlbx_tb_mmu_pkg;
       // Fields that the block must ignore carry noise
       if (held[tag].kind == KIND_BARRIER || held[tag].status == STATUS_FAULT)
         entry = entry_t'($urandom());
-      present(lane, tag, 0, held[tag].status, entry, held[tag].kind, held[tag].reason);
+      present(lane, tag, 0, held[tag].status, entry, held[tag].kind ^ kind_flipped(tag), held[tag].reason);
     endfunction
 
     // ---- Ordinary returns ------------------------------------------------------
@@ -1065,6 +1067,128 @@ package tlbx_tb_mmu_pkg;
           held[tag].status = memory_entry[page].valid ? STATUS_OK : STATUS_FAULT;
         end
         break;
+      end
+    endfunction
+
+    // ---- Kind bits of the returns ------------------------------------------------
+
+    // The block takes the kind from its own table, so a return may carry the
+    // other kind bit. Chosen tags always do, the returns of the barrier
+    // scenarios and the others each at their own rate.
+    int                 kind_flip_percent          = 0;
+    int                 kind_flip_scenario_percent = 0;
+    bit                 kind_flip_tags[int];
+    int                 kind_flips                 = 0;
+    int                 kind_flips_in_scenarios    = 0;
+
+    function bit kind_flipped(int tag);
+      bit flip;
+      if (held[tag].hold == HOLD_SCENARIO)
+        flip = chance(kind_flip_scenario_percent);
+      else
+        flip = chance(kind_flip_percent);
+      if (kind_flip_tags.exists(tag))
+        flip = 1;
+      kind_flips += flip;
+      if (held[tag].hold == HOLD_SCENARIO)
+        kind_flips_in_scenarios += flip;
+      return flip;
+    endfunction
+
+    // ---- Barrier ahead of its translation, with the other kind bits ----------------
+
+    // A barrier returns on the first lane with kind bit 0, and the last
+    // translation that its agent issued before it returns on the other lane
+    // one or two cycles later. Ahead of them the other lane lags behind translations
+    // that carry kind bit 1, one of them waiting beside a translation of the
+    // same cycle. Translations of the agent issued before the barrier fill
+    // the first slots, so the late one is the only one left.
+    order_state_t       late_state = ORDER_IDLE;
+    longint             late_start;
+    int                 late_tags[$];
+    int                 late_lanes[$];
+    int                 late_offsets[$];
+    bit                 late_presented[7];
+    int                 late_barriers = 0;
+
+    function void arm_late(longint start, int first_lane, int barrier_offset, int translation_delay);
+      late_state   = ORDER_QUIET;
+      late_start   = start;
+      late_tags.delete();
+      late_lanes   = '{first_lane, 1 - first_lane, first_lane, 1 - first_lane, 1 - first_lane,
+                       first_lane, 1 - first_lane};
+      late_offsets = '{0, 0, 1, 1, 2, barrier_offset, barrier_offset + translation_delay};
+      late_presented = '{default: 0};
+    endfunction
+
+    function bit late_busy();
+      return late_state != ORDER_IDLE;
+    endfunction
+
+    // Slots 1 and 4 carry kind bit 1, slot 5 is the barrier and slot 6 its
+    // late translation
+    function bit pick_late_tags();
+      int earlier[$];
+      int fillers[$];
+      foreach (order[i]) begin
+        int barrier;
+        int agent;
+        barrier = order[i];
+        if (!order_valid(i) || held[barrier].hold != HOLD_NONE || held[barrier].kind != KIND_BARRIER)
+          continue;
+        agent = held[barrier].agent;
+        earlier.delete();
+        foreach (agent_translations[agent][j])
+          if (held[agent_translations[agent][j]].order_number < held[barrier].order_number
+              && held[agent_translations[agent][j]].hold == HOLD_NONE)
+            earlier.push_back(agent_translations[agent][j]);
+        if (earlier.size() == 0 || earlier.size() > 6)
+          continue;
+        fillers.delete();
+        for (int j = 0; j < earlier.size() - 1; j++)
+          fillers.push_back(earlier[j]);
+        foreach (order[j])
+          if (fillers.size() < 5 && order_valid(j) && held[order[j]].hold == HOLD_NONE
+              && held[order[j]].kind == KIND_TRANSLATION && held[order[j]].agent != agent)
+            fillers.push_back(order[j]);
+        if (fillers.size() < 5)
+          return 0;
+        late_tags = '{fillers[0], fillers[1], fillers[2], fillers[3], fillers[4], barrier, earlier[$]};
+        foreach (late_tags[j])
+          held[late_tags[j]].hold = HOLD_SCENARIO;
+        held[barrier].reason = REASON_BARRIER_ORDER;
+        kind_flip_tags[fillers[1]] = 1;
+        kind_flip_tags[fillers[4]] = 1;
+        kind_flip_tags[barrier]    = 1;
+        return 1;
+      end
+      return 0;
+    endfunction
+
+    function void drive_late(ref bit claimed[2]);
+      if (late_state == ORDER_QUIET) begin
+        if (cycle < late_start)
+          return;
+        if (claimed[0] || claimed[1] || !pick_late_tags()) begin
+          late_state = ORDER_IDLE;
+          return;
+        end
+        late_state = ORDER_PRESENTING;
+      end
+      if (late_state != ORDER_PRESENTING)
+        return;
+
+      foreach (late_tags[step])
+        if (cycle >= late_start + late_offsets[step] && !late_presented[step] && !claimed[late_lanes[step]]) begin
+          claimed[late_lanes[step]] = 1;
+          late_presented[step]      = 1;
+          present_item(late_lanes[step], late_tags[step]);
+        end
+      if (cycle >= late_start + late_offsets[6] + 19 && late_presented[6] && !presenting[0] && !presenting[1]) begin
+        foreach (late_tags[step])
+          kind_flip_tags.delete(late_tags[step]);
+        late_barriers++;
+        late_state = ORDER_IDLE;
       end
     endfunction
 

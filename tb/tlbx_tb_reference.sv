@@ -294,6 +294,7 @@ package tlbx_tb_reference_pkg;
     // ---- Sample --------------------------------------------------------------
 
     function void sample(port_sample_t s);
+      bit barrier_now[2];
       if (!s.rst_n) begin
         if (!in_reset)
           reset_state();
@@ -324,12 +325,15 @@ package tlbx_tb_reference_pkg;
       if (s.bvalid && s.bready)
         write_response(int'(s.bid), s.bresp);
 
-      // Translations of a cycle count as returned before its barriers
+      // Translations of a cycle count as returned before its barriers, by the
+      // kind in the table rather than the kind bit of the return
       for (int lane = 0; lane < 2; lane++)
-        if (s.rsp_valid[lane] && s.rsp_ready[lane] && !s.rsp_data[lane][10])
+        barrier_now[lane] = returns_barrier(s.rsp_data[lane]);
+      for (int lane = 0; lane < 2; lane++)
+        if (s.rsp_valid[lane] && s.rsp_ready[lane] && !barrier_now[lane])
           returned(lane, s.rsp_data[lane]);
       for (int lane = 0; lane < 2; lane++)
-        if (s.rsp_valid[lane] && s.rsp_ready[lane] && s.rsp_data[lane][10])
+        if (s.rsp_valid[lane] && s.rsp_ready[lane] && barrier_now[lane])
           returned(lane, s.rsp_data[lane]);
 
       // Requests
@@ -624,6 +628,14 @@ package tlbx_tb_reference_pkg;
     endfunction
 
     // ---- Returns ---------------------------------------------------------------
+
+    function bit returns_barrier(logic [79:0] data);
+      int tag;
+      tag = int'(data[9:0]);
+      if (oat[tag].live && !oat[tag].timed_out)
+        return oat[tag].kind == KIND_BARRIER;
+      return data[10];
+    endfunction
 
     function void release_tag(int tag);
       if (!oat[tag].live)
