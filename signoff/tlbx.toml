@@ -31,7 +31,7 @@ files     = [
 ]
 timescale = "1ns/1ps"
 plusargs  = ["+test=stall", "+test=capture_order", "+test=capture_full",
-             "+test=barrier_kind", "+test=rate_kind"]
+             "+test=barrier_kind", "+test=rate_kind", "+test=stop_withdraw"]
 
 # ---- Ports outside the locked prefixes -------------------------------------
 

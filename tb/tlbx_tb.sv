@@ -1911,6 +1911,116 @@ module tlbx_tb;
     final_checks();
   endtask
 
+  // ---- Stopped agents ----------------------------------------------------------
+
+  // Stops of test=stop_withdraw, in cycles
+  localparam int          STOP_TRAFFIC               = 300;
+  localparam int          STOP_HOLD                  = 50;
+  localparam int          STOP_SETTLE                = 20;
+  localparam int          STOP_AFTER                 = 100;
+  localparam int          STOP_WATCH                 = 300;
+
+  // Handshakes on both request lanes over a number of cycles. Only the
+  // request shown at a port before the stop may be taken, once.
+  task automatic watch_withdrawn(longint cycles, logic [95:0] shown[2], string way);
+    int taken[2];
+    taken = '{0, 0};
+    repeat (cycles) begin
+      wait_cycles(1);
+      #(period_ns * 0.5);
+      for (int lane = 0; lane < 2; lane++)
+        if ((lane == 0 ? mmu_req0_valid && mmu_req0_ready : mmu_req1_valid && mmu_req1_ready) === 1'b1) begin
+          logic [95:0] data;
+          data = lane == 0 ? mmu_req0_data : mmu_req1_data;
+          taken[lane]++;
+          if (data !== shown[lane] || taken[lane] > 1)
+            bench_error($sformatf("stop by %s: lane %0d handshook tag %0d agent %0d after the stop, only tag %0d was at the port",
+                                  way, lane, data[9:0], data[15:11], shown[lane][9:0]));
+        end
+    end
+  endtask
+
+  // The ports are held until each shows a request, the agents are stopped
+  // one of three ways, and the ports are held for a while longer
+  task automatic stop_round(int way);
+    string       names[3];
+    logic [95:0] shown[2];
+    logic [31:0] status;
+    longint      stopped;
+    names = '{"CTRL.agents_run", "AGENT_EN", "xtrig_stop"};
+    if (way == 2) begin
+      ctrl_shadow |= CTRL_XTRIG_STOP;
+      write_ctrl(0);
+    end
+    wait_cycles(STOP_TRAFFIC);
+
+    mmu.port_held = '{1, 1};
+    wait_cycles(STOP_HOLD);
+    #(period_ns * 0.5);
+    require(mmu_req0_valid === 1'b1 && mmu_req1_valid === 1'b1, {"a request at both ports before the stop by ", names[way]});
+    shown = '{mmu_req0_data, mmu_req1_data};
+
+    case (way)
+      0: set_run(0, 0);
+      1: begin
+        reference.agent_enable_changed(0);
+        write_register(REG_AGENT_EN, 0);
+      end
+      default: begin
+        pulse_xtrig_in();
+        reference.agents_running(0);
+      end
+    endcase
+    stopped = cycle;
+
+    // The shown requests wait at the ports, so the agents are not parked
+    wait_cycles(STOP_SETTLE);
+    #(period_ns * 0.5);
+    if (mmu_req0_valid !== 1'b1 || mmu_req1_valid !== 1'b1 || mmu_req0_data !== shown[0] || mmu_req1_data !== shown[1])
+      bench_error($sformatf("stop by %s: a held request left its port before its handshake", names[way]));
+    read_status(status);
+    if (status[STATUS_AGENTS_PARKED] !== 1'b0)
+      bench_error($sformatf("stop by %s: STATUS.agents_parked set while both ports still show a request", names[way]));
+    wait_cycles(STOP_AFTER - (cycle - stopped));
+    read_status(status);
+    if (status[STATUS_AGENTS_PARKED] !== 1'b0)
+      bench_error($sformatf("stop by %s: STATUS.agents_parked set %0d cycles after the stop with both requests at the ports",
+                            names[way], cycle - stopped));
+
+    mmu.port_held = '{0, 0};
+    watch_withdrawn(STOP_WATCH, shown, names[way]);
+    wait_status(STATUS_AGENTS_PARKED, 1, 2000, {"agents_parked after the stop by ", names[way]});
+
+    // Running again
+    case (way)
+      0: set_run(1, 0);
+      1: begin
+        reference.agent_enable_changed((1 << NUM_AGENTS) - 1);
+        write_register(REG_AGENT_EN, (1 << NUM_AGENTS) - 1);
+      end
+      default: begin
+        ctrl_shadow &= ~CTRL_XTRIG_STOP;
+        write_ctrl(0);
+        reference.agents_running(1);
+        clear_trigger();
+      end
+    endcase
+  endtask
+
+  task automatic run_stop_withdraw();
+    workload_t load;
+    load = default_workload();
+    load.barrier    = 0;
+    load.gen_enable = 0;
+    mmu.latency_max = 20;
+    bring_up(load);
+    set_run(1, 0);
+    for (int way = 0; way < 3; way++)
+      stop_round(way);
+    quiesce(0);
+    final_checks();
+  endtask
+
   // ---- Sequencer ---------------------------------------------------------------
 
   initial begin
@@ -1939,6 +2049,7 @@ module tlbx_tb;
       "capture_full": watchdog_cycles = 120000;
       "barrier_kind":  watchdog_cycles = 60000;
       "rate_kind":     watchdog_cycles = 70000;
+      "stop_withdraw": watchdog_cycles = 50000;
       default:   watchdog_cycles = 70000;
     endcase
 
@@ -1960,6 +2071,7 @@ module tlbx_tb;
       "capture_full":  run_capture_full();
       "barrier_kind":  run_barrier_kind();
       "rate_kind":     run_rate_kind();
+      "stop_withdraw": run_stop_withdraw();
       default:    bench_error({"unknown test ", test_name});
     endcase
     finish_run();
