@@ -31,7 +31,8 @@ files     = [
 ]
 timescale = "1ns/1ps"
 plusargs  = ["+test=stall", "+test=capture_order", "+test=capture_full",
-             "+test=barrier_kind", "+test=rate_kind", "+test=stop_withdraw"]
+             "+test=barrier_kind", "+test=rate_kind", "+test=stop_withdraw",
+             "+test=capture_lane"]
 
 # ---- Ports outside the locked prefixes -------------------------------------
 

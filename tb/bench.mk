@@ -5,7 +5,7 @@
 BENCH_DIR      = $(BUILD)/bench
 BENCH_RUNS    ?= workload peak stale parked resets aging bypass barrier stray berr dropped regs \
                  stall capture_order capture_full \
-                 barrier_kind rate_kind stop_withdraw
+                 barrier_kind rate_kind stop_withdraw capture_lane
 BENCH_PERIOD  ?= 1.25
 BENCH_JOBS    ?= $(THREADS)
 

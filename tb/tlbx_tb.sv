@@ -2021,6 +2021,74 @@ module tlbx_tb;
     final_checks();
   endtask
 
+  // ---- Records of one lane -------------------------------------------------------
+
+  // Bursts of test=capture_lane
+  localparam int          BURST_SIZE                 = 4;
+  localparam int          BURST_GAP_LAST             = 3;
+
+  // Failing returns on one lane, BURST_SIZE of them at each gap, with the
+  // other lane quiet and no CAP_INDEX write near them. Every record must be
+  // kept, in the order of the returns.
+  task automatic run_capture_lane();
+    workload_t   load;
+    capture_t    records[$];
+    logic [31:0] fails;
+    logic [31:0] fails_before;
+    int          count;
+    int          count_before;
+    load = default_workload();
+    load.issue      = 64;
+    load.barrier    = 0;
+    load.page_mask  = 11'h0FF;
+    mmu.latency_max = 20;
+    bring_up(load);
+    set_run(1, 0);
+    wait_cycles(1000);
+
+    read_register(REG_FAILS, fails);
+    read_count(count);
+    for (int lane = 0; lane < 2; lane++)
+      for (int gap = 1; gap <= BURST_GAP_LAST; gap++) begin
+        fails_before = fails;
+        count_before = count;
+        mmu.arm_burst(cycle + 8, lane, gap, BURST_SIZE);
+        do
+          wait_cycles(1);
+        while (mmu.burst_busy());
+        wait_cycles(16);
+        require(mmu.burst_tags.size() == BURST_SIZE, $sformatf("a burst of %0d on lane %0d at gap %0d", BURST_SIZE, lane, gap));
+        for (int i = 1; i < mmu.burst_returned.size(); i++)
+          require(mmu.burst_returned[i] == mmu.burst_returned[i - 1] + gap,
+                  $sformatf("burst returns on lane %0d taken %0d cycles apart", lane, gap));
+
+        read_register(REG_FAILS, fails);
+        read_count(count);
+        if (fails - fails_before != BURST_SIZE)
+          bench_error($sformatf("FAILS rose by %0d in a burst of %0d failures on lane %0d at gap %0d",
+                                fails - fails_before, BURST_SIZE, lane, gap));
+        if (count - count_before != BURST_SIZE)
+          bench_error($sformatf("CAP_COUNT rose by %0d in a burst of %0d failures on lane %0d at gap %0d",
+                                count - count_before, BURST_SIZE, lane, gap));
+        read_records(count_before, count - 1, records);
+        foreach (records[i])
+          if (i < mmu.burst_tags.size()
+              && (records[i].tag != mmu.burst_tags[i] || records[i].lane != lane
+                  || records[i].return_stamp != 16'(reference.stamp(mmu.burst_returned[i]))))
+            bench_error($sformatf("capture record %0d is tag %0d lane %0d stamp %04h, expected return %0d of the burst on lane %0d at gap %0d (tag %0d stamp %04h)",
+                                  count_before + i, records[i].tag, records[i].lane, records[i].return_stamp, i, lane, gap,
+                                  mmu.burst_tags[i], 16'(reference.stamp(mmu.burst_returned[i]))));
+        for (int i = 1; i < mmu.burst_tags.size(); i++)
+          reference.expect_order(mmu.burst_tags[i - 1], lane, mmu.burst_returned[i - 1],
+                                 mmu.burst_tags[i], lane, mmu.burst_returned[i]);
+      end
+    clear_trigger();
+
+    quiesce(0);
+    final_checks();
+    require(reference.orders_seen >= 2 * BURST_GAP_LAST * (BURST_SIZE - 1), "records of every burst in the buffer");
+  endtask
+
   // ---- Sequencer ---------------------------------------------------------------
 
   initial begin
@@ -2050,6 +2118,7 @@ module tlbx_tb;
       "barrier_kind":  watchdog_cycles = 60000;
       "rate_kind":     watchdog_cycles = 70000;
       "stop_withdraw": watchdog_cycles = 50000;
+      "capture_lane":  watchdog_cycles = 50000;
       default:   watchdog_cycles = 70000;
     endcase
 
@@ -2072,6 +2141,7 @@ module tlbx_tb;
       "barrier_kind":  run_barrier_kind();
       "rate_kind":     run_rate_kind();
       "stop_withdraw": run_stop_withdraw();
+      "capture_lane":  run_capture_lane();
       default:    bench_error({"unknown test ", test_name});
     endcase
     finish_run();

@@ -272,13 +272,14 @@ package tlbx_tb_mmu_pkg;
       claimed = '{presenting[0], presenting[1]};
       drive_injection(s, claimed);
       drive_order(claimed);
+      drive_burst(claimed);
       drive_late(claimed);
       if (policy == POLICY_BARRIER)
         drive_scenario(s, claimed);
       drive_scheduled(claimed);
       drive_strays(claimed);
       if ((injection_state == INJECTION_IDLE || injection_state == INJECTION_WAIT) && order_state == ORDER_IDLE
-          && late_state == ORDER_IDLE)
+          && burst_state == ORDER_IDLE && late_state == ORDER_IDLE)
         for (int lane = 0; lane < 2; lane++)
           if (!claimed[lane])
             claimed[lane] = pick_and_present(lane);
@@ -492,6 +493,9 @@ package tlbx_tb_mmu_pkg;
       foreach (order_tags[i])
         if (order_state != ORDER_IDLE && order_tags[i] == tag)
           order_returned[i] = cycle;
+      foreach (burst_tags[i])
+        if (burst_state != ORDER_IDLE && burst_tags[i] == tag)
+          burst_returned[i] = cycle;
       if (injection_state == INJECTION_PRESENTED) begin
         injection_state = INJECTION_TAIL;
         injection_until = cycle + 12;
@@ -1093,6 +1097,73 @@ package tlbx_tb_mmu_pkg;
       if (held[tag].hold == HOLD_SCENARIO)
         kind_flips_in_scenarios += flip;
       return flip;
+    endfunction
+
+    // ---- Bursts on one lane ------------------------------------------------------
+
+    // Failing returns on one lane, one every gap cycles, with the other lane
+    // quiet. Each is presented in its own cycle, so the lane takes them as
+    // they come, whatever the bank of each.
+    order_state_t       burst_state = ORDER_IDLE;
+    longint             burst_start;
+    int                 burst_lane;
+    int                 burst_gap;
+    int                 burst_size;
+    int                 burst_tags[$];
+    longint             burst_returned[$];
+
+    function void arm_burst(longint start, int lane, int gap, int size);
+      burst_state    = ORDER_QUIET;
+      burst_start    = start;
+      burst_lane     = lane;
+      burst_gap      = gap;
+      burst_size     = size;
+      burst_tags.delete();
+      burst_returned.delete();
+      injection_kind = INJECT_BOGUS;
+    endfunction
+
+    function bit burst_busy();
+      return burst_state != ORDER_IDLE;
+    endfunction
+
+    function bit pick_burst_tags();
+      foreach (order[i]) begin
+        int tag;
+        tag = order[i];
+        if (burst_tags.size() == burst_size)
+          break;
+        if (!order_valid(i) || held[tag].hold != HOLD_NONE || held[tag].kind != KIND_TRANSLATION)
+          continue;
+        if (!make_injection(tag))
+          continue;
+        burst_tags.push_back(tag);
+        burst_returned.push_back(-1);
+      end
+      return burst_tags.size() == burst_size;
+    endfunction
+
+    function void drive_burst(ref bit claimed[2]);
+      int step;
+      if (burst_state == ORDER_QUIET) begin
+        if (cycle < burst_start)
+          return;
+        if (claimed[0] || claimed[1] || !pick_burst_tags()) begin
+          burst_state = ORDER_IDLE;
+          return;
+        end
+        burst_state = ORDER_PRESENTING;
+      end
+      if (burst_state != ORDER_PRESENTING)
+        return;
+
+      step = int'(cycle - burst_start) / burst_gap;
+      if (cycle == burst_start + step * burst_gap && step < burst_size && !claimed[burst_lane]) begin
+        claimed[burst_lane] = 1;
+        present_item(burst_lane, burst_tags[step]);
+      end
+      if (cycle >= burst_start + burst_size * burst_gap + 19 && !presenting[0] && !presenting[1])
+        burst_state = ORDER_IDLE;
     endfunction
 
     // ---- Barrier ahead of its translation, with the other kind bits ----------------
