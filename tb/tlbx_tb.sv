@@ -1799,6 +1799,296 @@ module tlbx_tb;
     require(first_read.size() == FULL_RECORDS, "every record read as it arrived");
   endtask
 
+  // ---- Kind bits of the returns ------------------------------------------------
+
+  // Shares of returns with the other kind bit
+  localparam int          KIND_FLIP_PERCENT          = 10;
+  localparam int          KIND_FLIP_SCENARIO_PERCENT = 50;
+  localparam int          RATE_FLIP_PERCENT          = 5;
+  localparam int          PEAK_WINDOW                = 8192;
+  localparam int          RATE_WINDOW                = 4096;
+
+  // Barrier slots of the late translations, in cycles after the first return
+  localparam int          LATE_OFFSET_FIRST          = 3;
+  localparam int          LATE_OFFSET_LAST           = 7;
+
+  // Barriers that return with kind bit 0 ahead of a translation of their
+  // agent, each of which must fail, then the barrier scenarios with the other
+  // kind bit on half of their returns and on a tenth of the rest. The order
+  // and the verdicts follow the kinds in the table.
+  task automatic run_barrier_kind();
+    workload_t   load;
+    logic [31:0] fails;
+    logic [31:0] fails_before;
+    load = default_workload();
+    load.issue      = 40;
+    load.barrier    = 64;
+    load.limit      = 1;
+    load.gap        = 8;
+    mmu.latency_max = 12;
+    bring_up(load);
+    set_run(1, 1);
+    wait_cycles(1000);
+
+    // Late translations, every barrier slot and delay on both lanes
+    read_register(REG_FAILS, fails_before);
+    for (int lane = 0; lane < 2; lane++)
+      for (int offset = LATE_OFFSET_FIRST; offset <= LATE_OFFSET_LAST; offset++)
+        for (int delay = 1; delay <= 2; delay++) begin
+          mmu.arm_late(cycle + 16, lane, offset, delay);
+          do
+            wait_cycles(1);
+          while (mmu.late_busy());
+          wait_cycles(16);
+        end
+    read_register(REG_FAILS, fails);
+    $display("%0d barriers returned ahead of a translation of their agent, FAILS rose by %0d",
+             mmu.late_barriers, fails - fails_before);
+    require(mmu.late_barriers >= 16, "barriers returned ahead of a translation of their agent");
+    if (fails - fails_before != mmu.late_barriers)
+      bench_error($sformatf("FAILS rose by %0d over %0d barriers with kind bit 0 that returned ahead of a translation of their agent",
+                            fails - fails_before, mmu.late_barriers));
+    reference.check_counter(COUNT_FAILS, "FAILS after the late translations", fails);
+
+    // Scenarios
+    mmu.policy                     = POLICY_BARRIER;
+    mmu.kind_flip_percent          = KIND_FLIP_PERCENT;
+    mmu.kind_flip_scenario_percent = KIND_FLIP_SCENARIO_PERCENT;
+    wait_cycles(2000);
+    quiesce();
+    $display("barrier scenarios %0d %0d %0d %0d, returns with the other kind bit %0d, %0d of them in scenarios",
+             mmu.scenario_counts[0], mmu.scenario_counts[1], mmu.scenario_counts[2], mmu.scenario_counts[3],
+             mmu.kind_flips, mmu.kind_flips_in_scenarios);
+    for (int kind = 0; kind < 4; kind++)
+      require(mmu.scenario_counts[kind] >= 5, $sformatf("five barrier scenarios of kind %0d", kind));
+    require(mmu.kind_flips_in_scenarios >= 20, "scenario returns with the other kind bit");
+    final_checks();
+  endtask
+
+  // Both rates of the throughput requirement with a share of the returns
+  // carrying the other kind bit, first with no bank conflict and then on the
+  // uniform workload with the generators at gap 12
+  task automatic run_rate_kind();
+    workload_t load;
+    int        rate;
+    load = default_workload();
+    load.barrier            = 0;
+    load.gen_enable         = 0;
+    mmu.policy              = POLICY_PEAK;
+    mmu.latency_min         = 12;
+    mmu.latency_max         = 12;
+    mmu.kind_flip_percent   = RATE_FLIP_PERCENT;
+    bring_up(load);
+    set_run(1, 0);
+    wait_cycles(1000);
+    measure_checks(PEAK_WINDOW, rate);
+    $display("FIGURE peak_kind_checks_per_kcycle %0d", rate);
+    if (rate < 2000)
+      bench_error($sformatf("%0d checks per kcycle with no bank conflict and %0d%% other kind bits, below 2000",
+                            rate, RATE_FLIP_PERCENT));
+
+    // Uniform workload
+    load = default_workload();
+    load.gap                     = 8'd12;
+    memory.address_ready_percent = 80;
+    memory.data_ready_percent    = 80;
+    memory.response_delay_max    = 8;
+    mmu.policy                   = POLICY_RANDOM;
+    mmu.latency_min              = 2;
+    mmu.latency_max              = 40;
+    mmu.completion_delay_max     = 40;
+    write_register(REG_AGENT_CFG, {1'b0, load.limit, load.page_mask, load.barrier, load.issue});
+    write_register(REG_GEN_CFG, {9'b0, load.gen_page_mask, load.gap, load.gen_enable});
+    set_run(1, 1);
+    wait_cycles(1000);
+    measure_checks(RATE_WINDOW, rate);
+    $display("FIGURE workload_kind_checks_per_kcycle %0d", rate);
+    if (rate < 1500)
+      bench_error($sformatf("%0d checks per kcycle on the random workload with %0d%% other kind bits, below 1500",
+                            rate, RATE_FLIP_PERCENT));
+    quiesce();
+    require(mmu.kind_flips > 500, "returns with the other kind bit");
+    final_checks();
+  endtask
+
+  // ---- Stopped agents ----------------------------------------------------------
+
+  // Stops of test=stop_withdraw, in cycles
+  localparam int          STOP_TRAFFIC               = 300;
+  localparam int          STOP_HOLD                  = 50;
+  localparam int          STOP_SETTLE                = 20;
+  localparam int          STOP_AFTER                 = 100;
+  localparam int          STOP_WATCH                 = 300;
+
+  // Handshakes on both request lanes over a number of cycles. Only the
+  // request shown at a port before the stop may be taken, once.
+  task automatic watch_withdrawn(longint cycles, logic [95:0] shown[2], string way);
+    int taken[2];
+    taken = '{0, 0};
+    repeat (cycles) begin
+      wait_cycles(1);
+      #(period_ns * 0.5);
+      for (int lane = 0; lane < 2; lane++)
+        if ((lane == 0 ? mmu_req0_valid && mmu_req0_ready : mmu_req1_valid && mmu_req1_ready) === 1'b1) begin
+          logic [95:0] data;
+          data = lane == 0 ? mmu_req0_data : mmu_req1_data;
+          taken[lane]++;
+          if (data !== shown[lane] || taken[lane] > 1)
+            bench_error($sformatf("stop by %s: lane %0d handshook tag %0d agent %0d after the stop, only tag %0d was at the port",
+                                  way, lane, data[9:0], data[15:11], shown[lane][9:0]));
+        end
+    end
+  endtask
+
+  // The ports are held until each shows a request, the agents are stopped
+  // one of three ways, and the ports are held for a while longer
+  task automatic stop_round(int way);
+    string       names[3];
+    logic [95:0] shown[2];
+    logic [31:0] status;
+    longint      stopped;
+    names = '{"CTRL.agents_run", "AGENT_EN", "xtrig_stop"};
+    if (way == 2) begin
+      ctrl_shadow |= CTRL_XTRIG_STOP;
+      write_ctrl(0);
+    end
+    wait_cycles(STOP_TRAFFIC);
+
+    mmu.port_held = '{1, 1};
+    wait_cycles(STOP_HOLD);
+    #(period_ns * 0.5);
+    require(mmu_req0_valid === 1'b1 && mmu_req1_valid === 1'b1, {"a request at both ports before the stop by ", names[way]});
+    shown = '{mmu_req0_data, mmu_req1_data};
+
+    case (way)
+      0: set_run(0, 0);
+      1: begin
+        reference.agent_enable_changed(0);
+        write_register(REG_AGENT_EN, 0);
+      end
+      default: begin
+        pulse_xtrig_in();
+        reference.agents_running(0);
+      end
+    endcase
+    stopped = cycle;
+
+    // The shown requests wait at the ports, so the agents are not parked
+    wait_cycles(STOP_SETTLE);
+    #(period_ns * 0.5);
+    if (mmu_req0_valid !== 1'b1 || mmu_req1_valid !== 1'b1 || mmu_req0_data !== shown[0] || mmu_req1_data !== shown[1])
+      bench_error($sformatf("stop by %s: a held request left its port before its handshake", names[way]));
+    read_status(status);
+    if (status[STATUS_AGENTS_PARKED] !== 1'b0)
+      bench_error($sformatf("stop by %s: STATUS.agents_parked set while both ports still show a request", names[way]));
+    wait_cycles(STOP_AFTER - (cycle - stopped));
+    read_status(status);
+    if (status[STATUS_AGENTS_PARKED] !== 1'b0)
+      bench_error($sformatf("stop by %s: STATUS.agents_parked set %0d cycles after the stop with both requests at the ports",
+                            names[way], cycle - stopped));
+
+    mmu.port_held = '{0, 0};
+    watch_withdrawn(STOP_WATCH, shown, names[way]);
+    wait_status(STATUS_AGENTS_PARKED, 1, 2000, {"agents_parked after the stop by ", names[way]});
+
+    // Running again
+    case (way)
+      0: set_run(1, 0);
+      1: begin
+        reference.agent_enable_changed((1 << NUM_AGENTS) - 1);
+        write_register(REG_AGENT_EN, (1 << NUM_AGENTS) - 1);
+      end
+      default: begin
+        ctrl_shadow &= ~CTRL_XTRIG_STOP;
+        write_ctrl(0);
+        reference.agents_running(1);
+        clear_trigger();
+      end
+    endcase
+  endtask
+
+  task automatic run_stop_withdraw();
+    workload_t load;
+    load = default_workload();
+    load.barrier    = 0;
+    load.gen_enable = 0;
+    mmu.latency_max = 20;
+    bring_up(load);
+    set_run(1, 0);
+    for (int way = 0; way < 3; way++)
+      stop_round(way);
+    quiesce(0);
+    final_checks();
+  endtask
+
+  // ---- Records of one lane -------------------------------------------------------
+
+  // Bursts of test=capture_lane
+  localparam int          BURST_SIZE                 = 4;
+  localparam int          BURST_GAP_LAST             = 3;
+
+  // Failing returns on one lane, BURST_SIZE of them at each gap, with the
+  // other lane quiet and no CAP_INDEX write near them. Every record must be
+  // kept, in the order of the returns.
+  task automatic run_capture_lane();
+    workload_t   load;
+    capture_t    records[$];
+    logic [31:0] fails;
+    logic [31:0] fails_before;
+    int          count;
+    int          count_before;
+    load = default_workload();
+    load.issue      = 64;
+    load.barrier    = 0;
+    load.page_mask  = 11'h0FF;
+    mmu.latency_max = 20;
+    bring_up(load);
+    set_run(1, 0);
+    wait_cycles(1000);
+
+    read_register(REG_FAILS, fails);
+    read_count(count);
+    for (int lane = 0; lane < 2; lane++)
+      for (int gap = 1; gap <= BURST_GAP_LAST; gap++) begin
+        fails_before = fails;
+        count_before = count;
+        mmu.arm_burst(cycle + 8, lane, gap, BURST_SIZE);
+        do
+          wait_cycles(1);
+        while (mmu.burst_busy());
+        wait_cycles(16);
+        require(mmu.burst_tags.size() == BURST_SIZE, $sformatf("a burst of %0d on lane %0d at gap %0d", BURST_SIZE, lane, gap));
+        for (int i = 1; i < mmu.burst_returned.size(); i++)
+          require(mmu.burst_returned[i] == mmu.burst_returned[i - 1] + gap,
+                  $sformatf("burst returns on lane %0d taken %0d cycles apart", lane, gap));
+
+        read_register(REG_FAILS, fails);
+        read_count(count);
+        if (fails - fails_before != BURST_SIZE)
+          bench_error($sformatf("FAILS rose by %0d in a burst of %0d failures on lane %0d at gap %0d",
+                                fails - fails_before, BURST_SIZE, lane, gap));
+        if (count - count_before != BURST_SIZE)
+          bench_error($sformatf("CAP_COUNT rose by %0d in a burst of %0d failures on lane %0d at gap %0d",
+                                count - count_before, BURST_SIZE, lane, gap));
+        read_records(count_before, count - 1, records);
+        foreach (records[i])
+          if (i < mmu.burst_tags.size()
+              && (records[i].tag != mmu.burst_tags[i] || records[i].lane != lane
+                  || records[i].return_stamp != 16'(reference.stamp(mmu.burst_returned[i]))))
+            bench_error($sformatf("capture record %0d is tag %0d lane %0d stamp %04h, expected return %0d of the burst on lane %0d at gap %0d (tag %0d stamp %04h)",
+                                  count_before + i, records[i].tag, records[i].lane, records[i].return_stamp, i, lane, gap,
+                                  mmu.burst_tags[i], 16'(reference.stamp(mmu.burst_returned[i]))));
+        for (int i = 1; i < mmu.burst_tags.size(); i++)
+          reference.expect_order(mmu.burst_tags[i - 1], lane, mmu.burst_returned[i - 1],
+                                 mmu.burst_tags[i], lane, mmu.burst_returned[i]);
+      end
+    clear_trigger();
+
+    quiesce(0);
+    final_checks();
+    require(reference.orders_seen >= 2 * BURST_GAP_LAST * (BURST_SIZE - 1), "records of every burst in the buffer");
+  endtask
+
   // ---- Sequencer ---------------------------------------------------------------
 
   initial begin
@@ -1825,6 +2115,10 @@ module tlbx_tb;
       "dropped": watchdog_cycles = 80000;
       "stall":   watchdog_cycles = 120000;
       "capture_full": watchdog_cycles = 120000;
+      "barrier_kind":  watchdog_cycles = 60000;
+      "rate_kind":     watchdog_cycles = 70000;
+      "stop_withdraw": watchdog_cycles = 50000;
+      "capture_lane":  watchdog_cycles = 50000;
       default:   watchdog_cycles = 70000;
     endcase
 
@@ -1844,6 +2138,10 @@ module tlbx_tb;
       "stall":    run_stall();
       "capture_order": run_capture_order();
       "capture_full":  run_capture_full();
+      "barrier_kind":  run_barrier_kind();
+      "rate_kind":     run_rate_kind();
+      "stop_withdraw": run_stop_withdraw();
+      "capture_lane":  run_capture_lane();
       default:    bench_error({"unknown test ", test_name});
     endcase
     finish_run();
