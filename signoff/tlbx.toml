@@ -30,7 +30,9 @@ files     = [
   "tb/tlbx_tb_mmu.sv", "tb/tlbx_tb_reference.sv", "tb/tlbx_tb.sv",
 ]
 timescale = "1ns/1ps"
-plusargs  = ["+test=stall", "+test=capture_order", "+test=capture_full"]
+plusargs  = ["+test=stall", "+test=capture_order", "+test=capture_full",
+             "+test=cap_high_word +verilator+rand+reset+2 +verilator+seed+6", "+test=expiry_bound",
+             "+test=scrub_load", "+test=lite_cut"]
 
 # ---- Ports outside the locked prefixes -------------------------------------
 

@@ -4,9 +4,14 @@
 
 BENCH_DIR      = $(BUILD)/bench
 BENCH_RUNS    ?= workload peak stale parked resets aging bypass barrier stray berr dropped regs \
+                 cap_high_word expiry_bound scrub_load lite_cut \
                  stall capture_order capture_full
 BENCH_PERIOD  ?= 1.25
 BENCH_JOBS    ?= $(THREADS)
+
+# Plusargs of single runs, as run:plusarg. test=cap_high_word powers up from
+# a random state in which the capture readout was not loaded at the first edge.
+BENCH_ARGS    ?= cap_high_word:+verilator+seed+6
 
 # The package goes first, then the rest of the RTL and the cell and macro models
 BENCH_RTL     ?= rtl/tlbx_pkg.sv $(filter-out rtl/tlbx_pkg.sv,$(wildcard rtl/*.sv))
@@ -36,7 +41,8 @@ bench: bench-build
 	@rm -f $(BENCH_DIR)/*.result
 	@printf '%s\n' $(BENCH_RUNS) | xargs -P $(BENCH_JOBS) -I{} bash -c ' \
 	  dir=$(BENCH_DIR); start=$$(date +%s%N); \
-	  $$dir/obj/tlbx_tb +test={} +verilator+rand+reset+2 +period_ns=$(BENCH_PERIOD) > $$dir/{}.log 2>&1; \
+	  args=$$(printf "%s\n" $(BENCH_ARGS) | sed -n "s/^{}://p"); \
+	  $$dir/obj/tlbx_tb +test={} +verilator+rand+reset+2 +period_ns=$(BENCH_PERIOD) $$args > $$dir/{}.log 2>&1; \
 	  ms=$$(( ($$(date +%s%N) - start) / 1000000 )); \
 	  last=$$(grep -v "^- \|^FIGURE " $$dir/{}.log | grep -v "^\s*$$" | tail -n 1); \
 	  if [ "$$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL\|%Error\|%Fatal" $$dir/{}.log; \

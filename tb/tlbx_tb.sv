@@ -856,6 +856,235 @@ module tlbx_tb;
 
   // ---- Runs ------------------------------------------------------------------
 
+  // CAP_DATA3 from a random power-up state, after each reset and around
+  // CAP_INDEX writes. The run's seed gives a start in which the capture
+  // readout is not loaded at the first edge.
+  task automatic run_cap_high_word();
+    logic [11:0] cap_data3;
+    int          indices[4];
+    cap_data3 = REG_CAP_DATA0 + 12'h00C;
+    indices   = '{0, 1, 255, 128};
+    power_on_reset();
+    expect_register(cap_data3, 0, '1, "CAP_DATA3 after power-up");
+    core_reset();
+    expect_register(cap_data3, 0, '1, "CAP_DATA3 after rst_n");
+    lite_reset();
+    expect_register(cap_data3, 0, '1, "CAP_DATA3 after rst_lite_n");
+    foreach (indices[i]) begin
+      write_register(REG_CAP_INDEX, indices[i]);
+      expect_register(cap_data3, 0, '1, "CAP_DATA3 after a CAP_INDEX write");
+    end
+    core_reset();
+    expect_register(cap_data3, 0, '1, "CAP_DATA3 after rst_n following CAP_INDEX writes");
+  endtask
+
+  // A translation of page 0 returns 2^14 - 1 cycles after its request, with
+  // the version that a completion retired in the cycle after the request.
+  // The version is 2^14 - 2 cycles retired at the return and must pass,
+  // however soon the scrubber visits the row after the return. Sweeps start
+  // on 2,048-cycle boundaries of NOW, every third one when nothing waits, so
+  // a probe returns one cycle after each of three boundaries in a row, with
+  // its lane's history read held back by clashes on bank 1.
+  task automatic run_expiry_bound();
+    workload_t load;
+    longint    first;
+    load = default_workload();
+    load.issue         = 8'd8;
+    load.barrier       = 8'd0;
+    load.page_mask     = 11'h009;
+    load.gen_enable    = 4'h1;
+    load.gap           = 8'd0;
+    load.gen_page_mask = 11'h000;
+    mmu.latency_max           = 20;
+    mmu.completion_delay_min  = 1;
+    mmu.completion_delay_max  = 2;
+    memory.response_delay_max = 1;
+    bring_up(load);
+    set_run(1, 0);
+
+    // First boundary far enough ahead for the generator's first sequence
+    first = cycle - reference.origin() + REQUEST_TIMEOUT + 800;
+    first = (first / 2048 + 1) * 2048 + reference.origin();
+    for (int k = 0; k < 3; k++)
+      mmu.arm_bound_probe(0, first + 2048 * k - REQUEST_TIMEOUT + 2);
+    wait_cycles(mmu.bound_probes[0].issue_at - 600 - cycle);
+    set_run(1, 1);
+
+    // The generator parks after the third completion, and the agents with it
+    foreach (mmu.bound_probes[k]) begin
+      wait_cycles(mmu.bound_probes[k].issue_at + 4 - cycle);
+      if (mmu.bound_probes[k].tag >= 0)
+        reference.return_in_bound[mmu.bound_probes[k].tag] = 1;
+    end
+    set_run(0, 0);
+
+    // Agents stay parked until shortly before the first return, which only
+    // wants translations of bank 1 from the last 1,000 cycles
+    wait_cycles(mmu.bound_probes[0].return_at - 1000 - cycle);
+    set_run(1, 0);
+    wait_cycles(mmu.bound_probes[2].return_at + 64 - cycle);
+    quiesce();
+    final_checks();
+    foreach (mmu.bound_probes[k])
+      require(mmu.bound_probes[k].issued == mmu.bound_probes[k].issue_at
+              && mmu.bound_probes[k].completed == mmu.bound_probes[k].issue_at + 1
+              && mmu.bound_probes[k].returned == mmu.bound_probes[k].return_at
+              && mmu.bound_probes[k].filler_count == mmu_model::BOUND_FILLERS,
+              $sformatf("probe %0d issued at %0d, completed at %0d, returned at %0d with %0d fillers",
+                        k, mmu.bound_probes[k].issued, mmu.bound_probes[k].completed,
+                        mmu.bound_probes[k].returned, mmu.bound_probes[k].filler_count));
+  endtask
+
+  // Every translation lands in history bank 0, and the generator's updates
+  // wait there for the lanes. Initialization writes the versions of bank 0
+  // from about 8,000 cycles on, so they pass 2^15 cycles of age from about
+  // 41,000 cycles, and each must have been settled by a visit before then.
+  // The MMU and memory answer fast, so initialization ends before
+  // STATUS.ready and the load starts with it, and the load runs to 46,000
+  // cycles.
+  task automatic run_scrub_load();
+    workload_t load;
+    load = default_workload();
+    load.issue         = 8'd255;
+    load.barrier       = 8'd0;
+    load.page_mask     = 11'h7F8;
+    load.gen_enable    = 4'h1;
+    load.gap           = 8'd0;
+    load.gen_page_mask = 11'h078;
+    mmu.latency_min           = 1;
+    mmu.latency_max           = 4;
+    mmu.completion_delay_min  = 1;
+    mmu.completion_delay_max  = 2;
+    memory.response_delay_max = 1;
+    power_on_reset();
+    configure(load);
+    initialize();
+    set_run(1, 1);
+    wait_status(STATUS_READY, 1, 40000, "ready");
+    wait_cycles(46000 - cycle);
+    quiesce();
+    final_checks();
+  endtask
+
+  // A write cut by rst_lite_n, which falls at the given fraction of the core
+  // cycle that starts offset edges after the edge taking the later of AW and
+  // W. Without a cut the edge that raises lite_bvalid is returned instead.
+  task automatic lite_cut_write(logic [11:0] address, logic [31:0] data, int offset, real position,
+                                bit cut, output int answer_offset);
+    int     id;
+    bit     address_taken;
+    bit     data_taken;
+    longint taken_edge;
+    address_taken = 0;
+    data_taken    = 0;
+    answer_offset = -1;
+    id = lite.push(1, address, data);
+
+    // Handshakes count in the core cycle that ends on a lite_clk edge
+    do begin
+      @(posedge core_clk);
+      #(period_ns * 0.7);
+      if (core_lite_phase === 1'b1) begin
+        address_taken |= lite_awvalid && lite_awready;
+        data_taken    |= lite_wvalid && lite_wready;
+      end
+    end while (!(address_taken && data_taken));
+    taken_edge = cycle + 1;
+
+    if (!cut) begin
+      while (lite_bvalid !== 1'b1 && cycle - taken_edge < 64) begin
+        @(posedge core_clk);
+        #(period_ns * 0.7);
+      end
+      answer_offset = int'(cycle - taken_edge);
+      while (!lite.finished(id))
+        @(posedge core_clk);
+      return;
+    end
+
+    repeat (offset + 1) @(posedge core_clk);
+    #(period_ns * position);
+    rst_lite_n = 0;
+    repeat (RESET_LITE_CYCLES + 1) reset_edge();
+    rst_lite_n = 1;
+    if (!lite.finished(id))
+      bench_error("write cut by rst_lite_n neither finished nor aborted");
+  endtask
+
+  // rst_lite_n falls in each core cycle from the edge that takes a write to
+  // past its B response, early and late in the cycle. The front end hands a
+  // write over on a lite_clk edge, the register file answers at the next
+  // core edge and lite_bvalid rises on a later lite_clk edge, so the write
+  // has gone to the register file two core edges before lite_bvalid rises.
+  // A reset after that edge must leave the write in effect. An earlier one
+  // may drop it, but only whole, pulse included.
+  task automatic run_lite_cut();
+    logic [11:0] addresses[3];
+    logic [31:0] written[3];
+    logic [31:0] masks[3];
+    string       names[3];
+    real         positions[2];
+    logic [31:0] value;
+    logic [31:0] strays;
+    int          answer;
+    int          unused;
+    int          passed;
+    bit          whole;
+    bit          absent;
+    addresses = '{REG_AGENT_EN, REG_AGENT_CFG, REG_CTRL};
+    written   = '{32'h0000_0FFF, 32'h7FFF_FFFF, CTRL_XTRIG_STOP | CTRL_CAPTURE_STRAY | CTRL_COUNTERS_CLEAR};
+    masks     = '{32'h0000_0FFF, 32'h7FFF_FFFF, 32'h0000_001E};
+    names     = '{"AGENT_EN", "AGENT_CFG", "CTRL"};
+    positions = '{0.4, 0.9};
+    power_on_reset();
+
+    foreach (addresses[i]) begin
+      // Edge of lite_bvalid after an uncut write, the same for every write
+      answer = -1;
+      for (int round = 0; round < 3; round++) begin
+        int measured;
+        lite_cut_write(addresses[i], written[i], 0, 0.0, 0, measured);
+        write_register(addresses[i], 0);
+        if (round > 0 && measured != answer)
+          bench_error($sformatf("%s: lite_bvalid rose %0d and %0d edges after the write was taken",
+                                names[i], answer, measured));
+        answer = measured;
+      end
+      require(answer >= 2 && answer < 64, $sformatf("%s: lite_bvalid after an uncut write", names[i]));
+      passed = answer - 2;
+
+      for (int offset = 0; offset <= answer + 2; offset++)
+        foreach (positions[p]) begin
+          strays = 0;
+          if (addresses[i] == REG_CTRL) begin
+            mmu.queue_stray(10'h2A5);
+            wait_cycles(24);
+            read_register(REG_STRAYS, strays);
+            require(strays != 0, "a stray counted before the CTRL write");
+          end
+
+          lite_cut_write(addresses[i], written[i], offset, positions[p], 1, unused);
+          read_register(addresses[i], value);
+          whole  = (value & masks[i]) == (written[i] & masks[i]);
+          absent = (value & masks[i]) == 0;
+          if (addresses[i] == REG_CTRL) begin
+            logic [31:0] after;
+            read_register(REG_STRAYS, after);
+            whole  &= after == 0;
+            absent &= after == strays;
+          end
+
+          if (!whole && !absent)
+            bench_error($sformatf("%s write cut %0d edges after AW and W (at %0.1f of the cycle) took part effect: reads %08h",
+                                  names[i], offset, positions[p], value));
+          else if (!whole && offset >= passed)
+            bench_error($sformatf("%s write lost to rst_lite_n %0d edges after AW and W (at %0.1f of the cycle), though it went to the register file by edge %0d",
+                                  names[i], offset, positions[p], passed));
+          write_register(addresses[i], 0);
+        end
+    end
+  endtask
+
   task automatic run_workload();
     workload_t load;
     int        rate;
@@ -1821,6 +2050,8 @@ module tlbx_tb;
 
     case (test_name)
       "aging":   watchdog_cycles = 150000;
+      "expiry_bound":  watchdog_cycles = 60000;
+      "scrub_load":    watchdog_cycles = 80000;
       "resets":  watchdog_cycles = 120000;
       "dropped": watchdog_cycles = 80000;
       "stall":   watchdog_cycles = 120000;
@@ -1829,6 +2060,10 @@ module tlbx_tb;
     endcase
 
     case (test_name)
+      "cap_high_word": run_cap_high_word();
+      "expiry_bound":  run_expiry_bound();
+      "scrub_load":    run_scrub_load();
+      "lite_cut":      run_lite_cut();
       "workload": run_workload();
       "peak":     run_peak();
       "stale":    run_stale();

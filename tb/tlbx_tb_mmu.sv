@@ -98,6 +98,150 @@ package tlbx_tb_mmu_pkg;
 
   class mmu_model;
 
+    // ---- Returns at the bound ------------------------------------------------
+
+    // A request of the probe page is held at its port until its issue cycle,
+    // the page's shootdown completes in the next cycle, and the request
+    // returns the version retired by that completion 2^14 - 1 cycles after
+    // its issue. In the three cycles before, both lanes return translations
+    // of one other history bank, so the lanes clash at every history read and
+    // the probe reaches its row read several cycles after its handshake.
+    typedef struct {
+      int         page;
+      longint     issue_at;
+      longint     return_at;
+      int         lane;
+      int         tag;
+      longint     issued;
+      longint     completed;
+      longint     returned;
+      entry_t     entry;
+      int         filler_count;
+    } bound_probe_t;
+
+    localparam int BOUND_FILLERS     = 6;
+    localparam int BOUND_FILLER_BANK = 1;
+    localparam int BOUND_HOLD_CYCLES = 512;
+    localparam int BOUND_QUIET       = 40;
+
+    bound_probe_t  bound_probes[$];
+    int            bound_fillers[int];
+
+    function void arm_bound_probe(int page, longint issue_at);
+      bound_probe_t probe;
+      probe.page         = page;
+      probe.issue_at     = issue_at;
+      probe.return_at    = issue_at + REQUEST_TIMEOUT - 1;
+      probe.lane         = -1;
+      probe.tag          = -1;
+      probe.issued       = -1;
+      probe.completed    = -1;
+      probe.returned     = -1;
+      probe.entry        = '0;
+      probe.filler_count = 0;
+      bound_probes.push_back(probe);
+    endfunction
+
+    // The first request of the page to reach a port in the hold window waits
+    // there until the issue cycle
+    function void bound_hold_requests(port_sample_t s);
+      foreach (bound_probes[i]) begin
+        if (bound_probes[i].issued >= 0 || cycle > bound_probes[i].issue_at
+            || cycle < bound_probes[i].issue_at - BOUND_HOLD_CYCLES)
+          continue;
+        if (bound_probes[i].lane >= 0 && !s.req_valid[bound_probes[i].lane])
+          bound_probes[i].lane = -1;
+        for (int lane = 0; lane < 2 && bound_probes[i].lane < 0; lane++)
+          if (s.req_valid[lane] && s.req_data[lane][10] == KIND_TRANSLATION
+              && int'(s.req_data[lane][44:34]) == bound_probes[i].page)
+            bound_probes[i].lane = lane;
+        if (bound_probes[i].lane >= 0)
+          req_ready[bound_probes[i].lane] = cycle == bound_probes[i].issue_at;
+      end
+    endfunction
+
+    // The probe takes the version that memory no longer holds and that the
+    // pending shootdown will retire. Translations of the filler bank taken
+    // shortly before a probe returns are kept for its lead-in. Both leave the
+    // issue order, which they were just put at the end of, because the
+    // ordinary returns scan it every cycle and a probe would hold it for 2^14
+    // cycles.
+    function void bound_request(int lane, int tag);
+      int index;
+      foreach (bound_probes[i]) begin
+        if (bound_probes[i].issued < 0 && cycle == bound_probes[i].issue_at && lane == bound_probes[i].lane) begin
+          int page;
+          page = bound_probes[i].page;
+          bound_probes[i].tag    = tag;
+          bound_probes[i].issued = cycle;
+          if (stale_list[page].size() > 0 && stale_list[page][$].shootdown >= 0
+              && stale_list[page][$].invalidated < 0)
+            bound_probes[i].entry = stale_list[page][$].entry;
+          held[tag].hold   = HOLD_SCENARIO;
+          held[tag].entry  = bound_probes[i].entry;
+          held[tag].status = bound_probes[i].entry.valid ? STATUS_OK : STATUS_FAULT;
+          void'(order.pop_back());
+          void'(order_numbers.pop_back());
+          return;
+        end
+        if (held[tag].kind == KIND_TRANSLATION && held[tag].page[2:0] == BOUND_FILLER_BANK
+            && held[tag].hold == HOLD_NONE && bound_probes[i].filler_count < BOUND_FILLERS
+            && cycle < bound_probes[i].return_at - 8 && cycle > bound_probes[i].return_at - 1000) begin
+          held[tag].hold = HOLD_SCENARIO;
+          index = bound_probes[i].filler_count;
+          bound_fillers[8 * i + index] = tag;
+          bound_probes[i].filler_count = index + 1;
+          void'(order.pop_back());
+          void'(order_numbers.pop_back());
+          return;
+        end
+      end
+    endfunction
+
+    // The completion of the page waits for the cycle after the issue of the
+    // next probe that has not seen its completion
+    function bit bound_completion_held(int page);
+      foreach (bound_probes[i])
+        if (bound_probes[i].page == page && bound_probes[i].completed < 0)
+          return cycle <= bound_probes[i].issue_at;
+      return 0;
+    endfunction
+
+    function void bound_completed(int page);
+      foreach (bound_probes[i])
+        if (bound_probes[i].page == page && bound_probes[i].completed < 0) begin
+          if (cycle >= bound_probes[i].issue_at)
+            bound_probes[i].completed = cycle;
+          return;
+        end
+    endfunction
+
+    function void bound_returned(int lane, int tag);
+      foreach (bound_probes[i])
+        if (bound_probes[i].tag == tag && bound_probes[i].returned < 0 && lane == 0)
+          bound_probes[i].returned = cycle;
+    endfunction
+
+    // Fillers on both lanes in the three cycles before the probe, which
+    // returns alone on lane 0. Nothing else returns around them.
+    function void drive_bound(ref bit claimed[2]);
+      foreach (bound_probes[i]) begin
+        longint offset;
+        offset = cycle - bound_probes[i].return_at;
+        if (offset < -BOUND_QUIET || offset > BOUND_QUIET)
+          continue;
+        for (int lane = 0; lane < 2; lane++) begin
+          int index;
+          index = 2 * int'(offset + 3) + lane;
+          if (offset >= -3 && offset < 0 && !presenting[lane] && bound_fillers.exists(8 * i + index))
+            present_item(lane, bound_fillers[8 * i + index]);
+        end
+        if (offset == 0 && !presenting[0] && bound_probes[i].tag >= 0)
+          present_item(0, bound_probes[i].tag);
+        claimed = '{1, 1};
+      end
+    endfunction
+
     // ---- Outputs -------------------------------------------------------------
 
     logic [1:0]        req_ready  = 0;
@@ -265,11 +409,13 @@ package tlbx_tb_mmu_pkg;
       for (int lane = 0; lane < 2; lane++)
         req_ready[lane] = !port_held[lane] && chance(request_ready_percent);
       inv_ready = chance(inv_ready_percent);
+      bound_hold_requests(s);
 
       drive_completion();
 
       // Return lanes, most urgent first
       claimed = '{presenting[0], presenting[1]};
+      drive_bound(claimed);
       drive_injection(s, claimed);
       drive_order(claimed);
       if (policy == POLICY_BARRIER)
@@ -289,7 +435,7 @@ package tlbx_tb_mmu_pkg;
       if (presenting_done)
         return;
       for (int i = 0; i < shootdowns.size(); i++) begin
-        if (shootdowns[i].due > cycle)
+        if (shootdowns[i].due > cycle || bound_completion_held(shootdowns[i].page))
           continue;
         if (shootdowns[i].drop) begin
           invalidate(shootdowns[i].page, shootdowns[i].serial, cycle);
@@ -449,6 +595,7 @@ package tlbx_tb_mmu_pkg;
             break;
           end
         invalidate(done_page, done_serial, cycle);
+        bound_completed(done_page);
         presenting_done = 0;
         done_valid      = 0;
       end
@@ -490,6 +637,7 @@ package tlbx_tb_mmu_pkg;
       foreach (order_tags[i])
         if (order_state != ORDER_IDLE && order_tags[i] == tag)
           order_returned[i] = cycle;
+      bound_returned(lane, tag);
       if (injection_state == INJECTION_PRESENTED) begin
         injection_state = INJECTION_TAIL;
         injection_until = cycle + 12;
@@ -609,6 +757,7 @@ package tlbx_tb_mmu_pkg;
       end
       if (tag == pinned_tag)
         answer_pinned(tag);
+      bound_request(lane, tag);
     endfunction
 
     function void hold_for(int tag, int cycles);

@@ -111,6 +111,12 @@ package tlbx_tb_reference_pkg;
 
   class reference_model;
 
+    // ---- Returns close to the timeout ------------------------------------------
+
+    // A tag that the MMU returns within its bound of 2^14 cycles is not
+    // reported early as a timeout
+    bit                 return_in_bound[1024];
+
     // ---- Register view, kept up to date by the sequencer -----------------------
 
     logic [39:0]  pt_base;
@@ -182,8 +188,10 @@ package tlbx_tb_reference_pkg;
     endfunction
 
     function void reset_state();
-      foreach (oat[tag])
-        oat[tag] = '{default: 0};
+      foreach (oat[tag]) begin
+        oat[tag]             = '{default: 0};
+        return_in_bound[tag] = 0;
+      end
       foreach (agent_live[agent]) begin
         agent_live[agent]     = 0;
         agent_barriers[agent] = 0;
@@ -628,7 +636,8 @@ package tlbx_tb_reference_pkg;
     function void release_tag(int tag);
       if (!oat[tag].live)
         return;
-      oat[tag].live = 0;
+      oat[tag].live        = 0;
+      return_in_bound[tag] = 0;
       if (oat[tag].timed_out)
         return;
       agent_live[oat[tag].agent]--;
@@ -778,6 +787,8 @@ package tlbx_tb_reference_pkg;
         if (!scan_requests)
           break;
         if (!oat[tag].live || oat[tag].timed_out || cycle - oat[tag].issued < REQUEST_TIMEOUT - 32)
+          continue;
+        if (return_in_bound[tag] && cycle - oat[tag].issued < REQUEST_TIMEOUT)
           continue;
         agent_live[oat[tag].agent]--;
         if (oat[tag].kind == KIND_BARRIER)
