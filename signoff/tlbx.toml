@@ -32,7 +32,8 @@ files     = [
 timescale = "1ns/1ps"
 plusargs  = ["+test=stall", "+test=capture_order", "+test=capture_full",
              "+test=barrier_kind", "+test=rate_kind", "+test=stop_withdraw",
-             "+test=capture_lane"]
+             "+test=capture_lane", "+test=cap_high_word +verilator+rand+reset+2 +verilator+seed+6",
+             "+test=expiry_bound", "+test=scrub_load", "+test=lite_cut"]
 
 # ---- Ports outside the locked prefixes -------------------------------------
 
