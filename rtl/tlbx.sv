@@ -601,6 +601,7 @@ module tlbx
   logic                                 scrub_write;
   history_row_t                         scrub_row;
   logic [7:0]                           scrub_hold;
+  logic                                 scrub_late;
   logic                                 scrub_urgent;
   logic                                 scrub_grant;
   history_row_t                         scrub_rd_row;
@@ -625,6 +626,7 @@ module tlbx
     .scrub_write   (scrub_write),
     .scrub_row     (scrub_row),
     .scrub_hold    (scrub_hold),
+    .scrub_late    (scrub_late),
     .scrub_urgent  (scrub_urgent),
     .scrub_grant   (scrub_grant),
     .scrub_rd_row  (scrub_rd_row)
@@ -673,11 +675,13 @@ module tlbx
     .clk          (scrub_gclk),
     .reset        (reset),
     .now          (now),
+    .rows_known   (init_done),
     .scrub_valid  (scrub_valid),
     .scrub_page   (scrub_page),
     .scrub_write  (scrub_write),
     .scrub_row    (scrub_row),
     .scrub_hold   (scrub_hold),
+    .scrub_late   (scrub_late),
     .scrub_urgent (scrub_urgent),
     .scrub_grant  (scrub_grant),
     .scrub_rd_row (scrub_rd_row),

@@ -30,6 +30,7 @@ module tlbx_history
   input  logic                                scrub_write,
   input  history_row_t                        scrub_row,
   input  logic         [7:0]                  scrub_hold,
+  input  logic                                scrub_late,
   input  logic                                scrub_urgent,
   output logic                                scrub_grant,
   output history_row_t                        scrub_rd_row
@@ -62,12 +63,20 @@ module tlbx_history
 
   // The two engines share one bank access per cycle, so one write-data bus and
   // one read bus serve both. A bank held by one engine between its read and its
-  // write is closed to the other.
+  // write is closed to the other. The pick between them uses no lane signal.
+  // The update engine goes first while the scrubber keeps its pace, but never
+  // in place of a scrubber write-back, because a refused write-back costs the
+  // scrubber a second read. A late scrubber goes first, and the engine then
+  // displaces only a scrubber read, with its own write-back at once, since it
+  // holds a bank until then, or with a read once it has waited eight cycles.
+  // A scrubber behind its pace is never displaced, and the engine then starts
+  // no read-modify-write, so that it holds no new bank against the scrubber.
   logic [2:0]          upd_bank;
   logic [2:0]          scrub_bank;
   logic                upd_allowed;
   logic                scrub_allowed;
-  logic                rmw_pick_update;
+  logic                upd_picked;
+  logic                scrub_picked;
   logic [2:0]          rmw_bank;
   logic [7:0]          rmw_row;
   logic                rmw_write;
@@ -76,25 +85,52 @@ module tlbx_history
   logic                scrub_clear;
   logic                rmw_take;
 
-  assign upd_bank        = upd_page[2:0];
-  assign scrub_bank      = scrub_page[2:0];
-  assign upd_allowed     = upd_valid && !scrub_hold[upd_bank];
-  assign scrub_allowed   = scrub_valid && !upd_hold[scrub_bank];
-  assign rmw_pick_update = upd_allowed;
+  assign upd_bank      = upd_page[2:0];
+  assign scrub_bank    = scrub_page[2:0];
+  assign upd_allowed   = upd_valid && !scrub_hold[upd_bank];
+  assign scrub_allowed = scrub_valid && !upd_hold[scrub_bank];
+  assign upd_picked    = upd_allowed && (upd_write || !scrub_urgent)
+                      && (!scrub_allowed || (!scrub_write && !scrub_urgent && (upd_urgent || upd_write || !scrub_late)));
+  assign scrub_picked  = scrub_allowed && !upd_picked;
 
-  assign rmw_bank   = rmw_pick_update ? upd_bank          : scrub_bank;
-  assign rmw_row    = rmw_pick_update ? upd_page[10:3]    : scrub_page[10:3];
-  assign rmw_write  = rmw_pick_update ? upd_write         : scrub_write;
-  assign rmw_wdata  = rmw_pick_update ? upd_row           : scrub_row;
+  assign rmw_bank   = upd_picked ? upd_bank          : scrub_bank;
+  assign rmw_row    = upd_picked ? upd_page[10:3]    : scrub_page[10:3];
+  assign rmw_write  = upd_picked ? upd_write         : scrub_write;
+  assign rmw_wdata  = upd_picked ? upd_row           : scrub_row;
 
-  // Lanes go first. An engine that has waited eight cycles takes the bank
-  // anyway. Both engines' banks are checked against the lanes side by side,
-  // so the pick between them comes last.
-  assign upd_clear   = !lane_any[upd_bank] || upd_urgent;
-  assign scrub_clear = !lane_any[scrub_bank] || scrub_urgent;
+  // Lanes go first. An engine that lanes have refused for eight cycles, or
+  // a scrubber behind its pace, takes the bank anyway.
+  logic [3:0] upd_refusals;
+  logic [3:0] scrub_refusals;
+  logic       upd_forced;
+  logic       scrub_forced;
 
-  assign upd_grant   = upd_allowed && upd_clear;
-  assign scrub_grant = !upd_allowed && scrub_allowed && scrub_clear;
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      upd_refusals   <= '0;
+      scrub_refusals <= '0;
+    end else begin
+      if (!upd_valid || upd_grant) begin
+        upd_refusals <= '0;
+      end else if (upd_picked && (upd_refusals != 4'd8)) begin
+        upd_refusals <= upd_refusals + 4'd1;
+      end
+      if (!scrub_valid || scrub_grant) begin
+        scrub_refusals <= '0;
+      end else if (scrub_picked && (scrub_refusals != 4'd8)) begin
+        scrub_refusals <= scrub_refusals + 4'd1;
+      end
+    end
+  end
+
+  assign upd_forced   = upd_picked && (upd_refusals == 4'd8);
+  assign scrub_forced = scrub_picked && ((scrub_refusals == 4'd8) || scrub_urgent);
+
+  assign upd_clear   = !lane_any[upd_bank] || upd_forced;
+  assign scrub_clear = !lane_any[scrub_bank] || scrub_forced;
+
+  assign upd_grant   = upd_picked && upd_clear;
+  assign scrub_grant = scrub_picked && scrub_clear;
   assign rmw_take    = upd_grant || scrub_grant;
 
   // ---- Lane arbitration ----------------------------------------------------
@@ -104,14 +140,7 @@ module tlbx_history
 
   assign lane_clash = lane_rd_valid[0] && lane_rd_valid[1] && (lane_bank[0] == lane_bank[1]);
 
-  // An engine takes a bank that a lane wants only when it is urgent, so the
-  // lane's grant needs the urgent flag and not the full engine grant.
-  logic upd_forced;
-  logic scrub_forced;
-
-  assign upd_forced   = upd_allowed && upd_urgent;
-  assign scrub_forced = !upd_allowed && scrub_allowed && scrub_urgent;
-
+  // A lane's grant needs the forced flags and not the full engine grants
   always_comb begin
     for (int l = 0; l < NUM_LANES; l++) begin
       lane_rd_grant[l] = lane_rd_valid[l]

@@ -23,9 +23,11 @@ package tlbx_pkg;
   localparam int INV_BITS       = 64;
   localparam int CAPTURE_BITS   = 128;
 
-  // Stamp ages in core_clk cycles
+  // Stamp ages in core_clk cycles. A retire stamp expires only after the
+  // return bound of the MMU plus the longest wait of a return for its row.
+  localparam int RETURN_DELAY      = 1 << 10;
   localparam int STAMP_SETTLE_AGE  = 1 << 14;
-  localparam int STAMP_EXPIRE_AGE  = 1 << 14;
+  localparam int STAMP_EXPIRE_AGE  = (1 << 14) + RETURN_DELAY;
   localparam int SCRUB_PERIOD      = 1 << 13;
   localparam int REQUEST_TIMEOUT   = 1 << 14;
   localparam int SHOOTDOWN_TIMEOUT = 1 << 13;

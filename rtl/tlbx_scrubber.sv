@@ -8,6 +8,7 @@ module tlbx_scrubber
   input  logic                  clk,
   input  logic                  reset,
   input  logic [STAMP_BITS-1:0] now,
+  input  logic                  rows_known,
 
   // History port
   output logic                  scrub_valid,
@@ -15,6 +16,7 @@ module tlbx_scrubber
   output logic                  scrub_write,
   output history_row_t          scrub_row,
   output logic [7:0]            scrub_hold,
+  output logic                  scrub_late,
   output logic                  scrub_urgent,
   input  logic                  scrub_grant,
   input  history_row_t          scrub_rd_row,
@@ -22,15 +24,18 @@ module tlbx_scrubber
   output logic                  wake
 );
 
-  // A sweep reads one row every two cycles and starts on a 2048-cycle boundary
-  // of the stamp, so a row is visited every 6144 cycles when nothing waits.
-  localparam int START_BITS = 11;
-  localparam int WAIT_LIMIT = 8;
+  // The scrubber sweeps the rows in a loop and reads row p no earlier than
+  // its slot, one every three cycles, so a row is visited every 6144 cycles
+  // when nothing waits. Each slot leaves a cycle for waits. A scrubber
+  // LATE_LIMIT cycles behind its slots goes first at the port, and one
+  // LAG_LIMIT cycles behind also takes every bank, until it is back.
+  localparam int PACE_BITS  = 12;
+  localparam int SLOT       = 3;
+  localparam int LATE_LIMIT = 64;
+  localparam int LAG_LIMIT  = 512;
 
   // ---- State ---------------------------------------------------------------
 
-  logic                 sweeping;
-  logic                 reads_done;
   logic [PAGE_BITS-1:0] read_page;
 
   logic                 fetch_valid;
@@ -38,26 +43,32 @@ module tlbx_scrubber
 
   logic                 row_valid;
   logic                 row_fresh;
+  logic                 row_dirty;
   logic [PAGE_BITS-1:0] row_page;
   history_row_t         row;
 
-  logic [3:0]           wait_count;
+  logic [PACE_BITS-1:0] pace;
+  logic                 late;
+  logic                 behind;
 
   // ---- Requests ------------------------------------------------------------
 
-  // The next read goes out while the held row is still being aged. If the
-  // write-back of that row cannot go in time, the fetched row is dropped and
-  // read again. Every row is written back, changed or not, so that no request
-  // depends on row contents, which are unknown before initialization.
+  // The next read goes out while the held row is being aged, and again in
+  // each later cycle until it is granted. A changed row is written back in
+  // the cycle in which the next row arrives. If the write cannot go then,
+  // the fetched row is dropped and read again. A row that aging left
+  // unchanged is released without a write, but only once initialization
+  // has written every row, so that no request depends on the unknown
+  // contents of a row before then.
   logic read_request;
   logic write_request;
   logic read_granted;
   logic write_granted;
+  logic row_release;
   logic fetch_accept;
-  logic sweep_start;
 
-  assign read_request  = sweeping && !reads_done && !fetch_valid && (!row_valid || row_fresh);
-  assign write_request = row_valid && !row_fresh;
+  assign read_request  = !fetch_valid && !pace[PACE_BITS-1];
+  assign write_request = row_valid && !row_fresh && row_dirty && fetch_valid;
 
   assign scrub_valid = read_request || write_request;
   assign scrub_write = write_request;
@@ -66,8 +77,8 @@ module tlbx_scrubber
 
   assign read_granted  = read_request && scrub_grant;
   assign write_granted = write_request && scrub_grant;
-  assign fetch_accept  = fetch_valid && (!row_valid || write_granted);
-  assign sweep_start   = !sweeping && (now[START_BITS-1:0] == '0);
+  assign row_release   = row_valid && !row_fresh && (!row_dirty || write_granted);
+  assign fetch_accept  = fetch_valid && (!row_valid || row_release);
 
   always_comb begin
     scrub_hold = '0;
@@ -83,26 +94,14 @@ module tlbx_scrubber
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      sweeping    <= 1'b0;
-      reads_done  <= 1'b0;
       read_page   <= '0;
       fetch_valid <= 1'b0;
     end else begin
-      if (sweep_start) begin
-        sweeping   <= 1'b1;
-        reads_done <= 1'b0;
-      end else if (reads_done && !fetch_valid && !row_valid) begin
-        sweeping <= 1'b0;
-      end
-
       if (read_granted) begin
-        read_page  <= read_page + 1'b1;
-        reads_done <= (read_page == '1);
+        read_page <= read_page + 1'b1;
       end else if (fetch_valid && !fetch_accept) begin
-        read_page  <= fetch_page;
-        reads_done <= 1'b0;
+        read_page <= fetch_page;
       end
-
       fetch_valid <= read_granted;
     end
   end
@@ -116,6 +115,7 @@ module tlbx_scrubber
   // ---- Aging ---------------------------------------------------------------
 
   history_row_t aged_row;
+  logic [3:0]   aged_change;
 
   for (genvar v = 0; v < 4; v++) begin : g_age
     version_t              version;
@@ -145,7 +145,8 @@ module tlbx_scrubber
       end
     end
 
-    assign aged_row[v] = aged;
+    assign aged_row[v]    = aged;
+    assign aged_change[v] = settle || expire;
   end
 
   // ---- Row register --------------------------------------------------------
@@ -159,7 +160,7 @@ module tlbx_scrubber
       row_fresh <= 1'b1;
     end else if (row_fresh) begin
       row_fresh <= 1'b0;
-    end else if (write_granted) begin
+    end else if (row_release) begin
       row_valid <= 1'b0;
     end
   end
@@ -169,30 +170,44 @@ module tlbx_scrubber
       row      <= scrub_rd_row;
       row_page <= fetch_page;
     end else if (row_fresh) begin
-      row      <= aged_row;
+      row       <= aged_row;
+      row_dirty <= (|aged_change) || !rows_known;
     end
   end
 
-  // ---- Starvation guard ----------------------------------------------------
+  // ---- Pace ----------------------------------------------------------------
+
+  // Cycles by which the next read is late, one more each cycle and a slot
+  // less for each row read. A negative value holds the read back.
+  logic [PACE_BITS-1:0] pace_step;
+
+  always_comb begin
+    pace_step = PACE_BITS'(1);
+    if (read_granted) begin
+      pace_step = PACE_BITS'(1 - SLOT);
+    end else if (fetch_valid && !fetch_accept) begin
+      pace_step = PACE_BITS'(1 + SLOT);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      wait_count <= '0;
-    end else if (!scrub_valid || scrub_grant) begin
-      wait_count <= '0;
-    end else if (!scrub_urgent) begin
-      wait_count <= wait_count + 1'b1;
+      pace   <= '0;
+      late   <= 1'b0;
+      behind <= 1'b0;
+    end else begin
+      pace   <= pace + pace_step;
+      late   <= !pace[PACE_BITS-1] && (pace >= PACE_BITS'(LATE_LIMIT));
+      behind <= !pace[PACE_BITS-1] && (pace >= PACE_BITS'(LAG_LIMIT));
     end
   end
 
-  assign scrub_urgent = (wait_count == 4'(WAIT_LIMIT));
+  assign scrub_late   = late;
+  assign scrub_urgent = behind;
 
   // ---- Clock request -------------------------------------------------------
 
-  assign wake = reset
-             || sweeping
-             || fetch_valid
-             || row_valid
-             || (now[START_BITS-1:0] == '1);
+  // The sweep never stops, so the clock runs whenever the block does
+  assign wake = 1'b1;
 
 endmodule
