@@ -181,7 +181,8 @@ end;
 -- A return reaches edge 3 with its OAT entry. A return whose issue follows a
 -- completion needs at least four cycles after it: one to issue, one to
 -- return and three to reach the history arbiter. Age AGE_MAX stands for the
--- expiry age, by which every request issued before the retire has returned.
+-- expiry age, by which every request issued before the retire has returned
+-- and read its row.
 ruleset l : Lane do
 ruleset s : Slot do
 ruleset older : boolean do
@@ -241,6 +242,8 @@ end;
 
 ruleset expire : boolean do
 ruleset settle : boolean do
+ruleset forced : boolean do
+ruleset scrub_first : boolean do
 rule "edge"
   true
 ==>
@@ -253,35 +256,42 @@ var
   old_stored   : Row;
   pass         : boolean;
 begin
-  -- Bank arbitration, lanes first
-  for l : Lane do
-    lane_grant[l] := waiting[l].valid;
-  end;
-  if lane_grant[0] & lane_grant[1] then
-    lane_grant[lane_loser] := false;
-    lane_loser := 1 - lane_loser;
-  end;
-  bank_used := lane_grant[0] | lane_grant[1];
-  old_stored := stored;
-
+  -- Read-modify-write port, which takes no lane signal. A scrubber
+  -- write-back goes first, then an engine write-back, then the two reads
+  -- in either order, since a late scrubber reads before the engine.
   engine_grant := false;
   scrub_grant := false;
   retire_write := false;
 
-  -- Read-modify-write ports
-  if !bank_used & engine = EngineWrite & (owner = Update | !BANK_OWNERSHIP) then
-    engine_grant := true;
-    bank_used := true;
-  elsif !bank_used & scrubber = ScrubWrite & (owner = Scrub | !BANK_OWNERSHIP) then
+  if scrubber = ScrubWrite & (owner = Scrub | !BANK_OWNERSHIP) then
     scrub_grant := true;
-    bank_used := true;
-  elsif !bank_used & engine = EngineRead & (owner = Nobody | !BANK_OWNERSHIP) then
+  elsif engine = EngineWrite & (owner = Update | !BANK_OWNERSHIP) then
     engine_grant := true;
-    bank_used := true;
-  elsif !bank_used & scrubber = ScrubRead & (owner = Nobody | !BANK_OWNERSHIP) then
+  elsif scrub_first & scrubber = ScrubRead & (owner = Nobody | !BANK_OWNERSHIP) then
     scrub_grant := true;
-    bank_used := true;
+  elsif engine = EngineRead & (owner = Nobody | !BANK_OWNERSHIP) then
+    engine_grant := true;
+  elsif scrubber = ScrubRead & (owner = Nobody | !BANK_OWNERSHIP) then
+    scrub_grant := true;
   end;
+
+  -- Bank arbitration, lanes first, except that a forced access (an engine
+  -- refused eight times, or a scrubber behind its pace) takes the bank
+  for l : Lane do
+    lane_grant[l] := waiting[l].valid & !(forced & (engine_grant | scrub_grant));
+  end;
+  if lane_grant[0] & lane_grant[1] then
+    lane_grant[lane_loser] := false;
+  end;
+  if waiting[0].valid & waiting[1].valid then
+    lane_loser := 1 - lane_loser;
+  end;
+  bank_used := lane_grant[0] | lane_grant[1];
+  if bank_used then
+    engine_grant := false;
+    scrub_grant := false;
+  end;
+  old_stored := stored;
 
   -- Edge 6: compare with the pending retire applied
   for l : Lane do
@@ -379,7 +389,17 @@ begin
         scrub_row[s].settled := true;
       end;
     end;
-    scrubber := ScrubWrite;
+    -- A row that aging left unchanged is not written back
+    if scrub_row = scrub_seen then
+      undefine scrub_row;
+      undefine scrub_seen;
+      scrubber := ScrubIdle;
+      if owner = Scrub then
+        owner := Nobody;
+      end;
+    else
+      scrubber := ScrubWrite;
+    end;
   case ScrubWrite:
     if scrub_grant then
       for s : Slot do
@@ -470,6 +490,8 @@ begin
   for l : Lane do
     arrived[l] := false;
   end;
+end;
+end;
 end;
 end;
 end;

@@ -90,7 +90,8 @@ module tlbx_history
   assign upd_allowed   = upd_valid && !scrub_hold[upd_bank];
   assign scrub_allowed = scrub_valid && !upd_hold[scrub_bank];
   assign upd_picked    = upd_allowed && (upd_write || !scrub_urgent)
-                      && (!scrub_allowed || (!scrub_write && !scrub_urgent && (upd_urgent || upd_write || !scrub_late)));
+                      && (!scrub_allowed
+                          || (!scrub_write && !scrub_urgent && (upd_urgent || upd_write || !scrub_late)));
   assign scrub_picked  = scrub_allowed && !upd_picked;
 
   assign rmw_bank   = upd_picked ? upd_bank          : scrub_bank;
