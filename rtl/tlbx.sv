@@ -331,6 +331,9 @@ module tlbx
   logic [NUM_AGENTS-1:0][PAGE_BITS-1:0] agent_req_page;
   logic [NUM_AGENTS-1:0][1:0]           agent_req_access;
   logic [NUM_AGENTS-1:0]                agent_req_grant;
+  logic [NUM_AGENTS-1:0]                agent_req_waiting;
+  logic [NUM_AGENTS-1:0][2:0]           agent_withdrawn;
+  logic [NUM_AGENTS-1:0]                agent_withdrawn_barrier;
   logic [NUM_AGENTS-1:0]                agent_older_nonzero;
 
   // The agents' claim on a tag goes straight to the check gate's wake, not
@@ -376,6 +379,9 @@ module tlbx
       .req_page            (agent_req_page[a]),
       .req_access          (agent_req_access[a]),
       .req_grant           (agent_req_grant[a]),
+      .req_waiting         (agent_req_waiting[a]),
+      .withdrawn           (agent_withdrawn[a]),
+      .withdrawn_barrier   (agent_withdrawn_barrier[a]),
       .issued_valid        (own_issue),
       .issued_kind         (issued_entry[a % 2].kind),
       .issued_stamp        (issued_entry[a % 2].issue_stamp),
@@ -396,6 +402,8 @@ module tlbx
   logic [NUM_LANES-1:0]               alloc_req;
   logic [NUM_LANES-1:0]               alloc_grant;
   logic [NUM_LANES-1:0][TAG_BITS-1:0] alloc_tag;
+  logic [NUM_LANES-1:0]               refund_req;
+  logic [NUM_LANES-1:0]               refund_grant;
   logic [3:0]                         bank_room;
   logic [3:0]                         bank_empty;
   logic                               mmu_req0_valid_q;
@@ -407,14 +415,21 @@ module tlbx
     .now              (now),
     .asid             (asid),
     .vpn_hi           (vpn_hi),
+    .run              (agents_go),
+    .agent_enable     (agent_enable),
     .agent_req_valid  (agent_req_valid),
     .agent_req_kind   (agent_req_kind),
     .agent_req_page   (agent_req_page),
     .agent_req_access (agent_req_access),
     .agent_req_grant  (agent_req_grant),
+    .agent_waiting    (agent_req_waiting),
+    .agent_withdrawn  (agent_withdrawn),
+    .agent_withdrawn_barrier (agent_withdrawn_barrier),
     .alloc_req        (alloc_req),
     .alloc_grant      (alloc_grant),
     .alloc_tag        (alloc_tag),
+    .refund_req       (refund_req),
+    .refund_grant     (refund_grant),
     .bank_room        (bank_room),
     .bank_empty       (bank_empty),
     .requests_pending (requests_pending),
@@ -575,6 +590,8 @@ module tlbx
     .alloc_req           (alloc_req),
     .alloc_grant         (alloc_grant),
     .alloc_tag           (alloc_tag),
+    .refund_req          (refund_req),
+    .refund_grant        (refund_grant),
     .issue_valid         (issued_valid),
     .issue_tag           (issued_tag),
     .issue_entry         (issued_entry),

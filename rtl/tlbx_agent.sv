@@ -23,6 +23,9 @@ module tlbx_agent
   output logic [PAGE_BITS-1:0]        req_page,
   output logic [1:0]                  req_access,
   input  logic                        req_grant,
+  input  logic                        req_waiting,
+  input  logic [2:0]                  withdrawn,
+  input  logic                        withdrawn_barrier,
 
   input  logic                        issued_valid,
   input  logic                        issued_kind,
@@ -123,6 +126,8 @@ module tlbx_agent
   logic       barrier_returned;
   logic       issued_translation;
   logic       issued_barrier;
+  logic [2:0] withdrawn_count;
+  logic       barrier_withdrawn;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -132,6 +137,8 @@ module tlbx_agent
       barrier_returned   <= 1'b0;
       issued_translation <= 1'b0;
       issued_barrier     <= 1'b0;
+      withdrawn_count    <= '0;
+      barrier_withdrawn  <= 1'b0;
     end else begin
       return_count       <= 2'(mine[0]) + 2'(mine[1]) + 2'(mine[2]);
       translation_count  <= 2'(mine_translation[0]) + 2'(mine_translation[1]) + 2'(mine_translation[2]);
@@ -139,6 +146,8 @@ module tlbx_agent
       barrier_returned   <= |(mine & kind);
       issued_translation <= issued_valid & (issued_kind == KIND_TRANSLATION);
       issued_barrier     <= issued_valid & (issued_kind == KIND_BARRIER);
+      withdrawn_count    <= withdrawn;
+      barrier_withdrawn  <= withdrawn_barrier;
     end
   end
 
@@ -172,9 +181,10 @@ module tlbx_agent
   assign make_barrier        = ~barrier_open & (lfsr[15:8] < barrier_threshold);
   assign make_request        = running & slot_free & under_limit & wants_issue;
 
-  // A stopped agent withdraws its waiting request, so nothing waits while
-  // parked. A request taken at that same edge still arrives as a grant and
-  // is counted.
+  // A stopped agent withdraws its waiting request. A request taken at that
+  // same edge still arrives as a grant and is counted, and the arbiter
+  // withdraws it with the agent's other requests that the port does not
+  // yet present, and reports them back.
   always_ff @(posedge clk) begin
     if (reset) begin
       req_valid <= 1'b0;
@@ -201,7 +211,7 @@ module tlbx_agent
     if (reset) begin
       outstanding <= '0;
     end else begin
-      outstanding <= outstanding + 8'(req_grant) - 8'(return_count);
+      outstanding <= outstanding + 8'(req_grant) - 8'(return_count) - 8'(withdrawn_count);
     end
   end
 
@@ -223,7 +233,7 @@ module tlbx_agent
       barrier_busy <= 1'b0;
     end else if (req_grant & req_kind) begin
       barrier_busy <= 1'b1;
-    end else if (barrier_returned) begin
+    end else if (barrier_returned | barrier_withdrawn) begin
       barrier_busy <= 1'b0;
     end
   end
@@ -267,7 +277,17 @@ module tlbx_agent
 
   // ---- Status ----------------------------------------------------------------
 
-  assign parked = ~req_valid & (~running | (outstanding == 8'd0));
+  // A request waits from its grant to its handshake, shown by the grant
+  // while it is in the slice and by req_waiting after that. The flag is
+  // registered because req_waiting comes from the port end of the die.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      parked <= 1'b1;
+    end else begin
+      parked <= ~req_valid & ~req_grant & ~req_waiting & (~running | (outstanding == 8'd0));
+    end
+  end
+
   assign wake   = reset | seed_load | running | req_valid | (outstanding != 8'd0);
 
 endmodule

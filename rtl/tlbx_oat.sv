@@ -21,6 +21,8 @@ module tlbx_oat
   input  logic [1:0]                      alloc_req,
   output logic [1:0]                      alloc_grant,
   output logic [1:0][TAG_BITS-1:0]        alloc_tag,
+  input  logic [1:0]                      refund_req,
+  output logic [1:0]                      refund_grant,
 
   input  logic [1:0]                      issue_valid,
   input  logic [1:0][TAG_BITS-1:0]        issue_tag,
@@ -72,22 +74,32 @@ module tlbx_oat
   logic [1:0][TAG_BITS-1:0]        release_tag_q;
 
   // Reads granted in one cycle name different banks, so each bank sees at
-  // most one release per cycle. A claim yields to it, which leaves a single
-  // predecoded write port per bank.
+  // most one release per cycle. A claim yields to it, and a refund yields to
+  // both, which leaves a single predecoded write port per bank.
+  logic [BANKS-1:0]                read_release_bank;
   logic [BANKS-1:0]                release_bank;
   logic [BANKS-1:0][ROW_BITS-1:0]  release_row;
   logic [BANKS-1:0][ROW_BITS-1:0]  update_row;
   logic [BANKS-1:0][15:0]          update_high;
   logic [BANKS-1:0][15:0]          update_low;
+  logic [1:0]                      refund;
+  logic [1:0][TAG_BITS-1:0]        refund_tag;
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      release_bank[b] = 1'b0;
-      release_row[b]  = release_tag_q[0][TAG_BITS-1:2];
+      read_release_bank[b] = 1'b0;
+      release_row[b]       = release_tag_q[0][TAG_BITS-1:2];
       for (int lane = 0; lane < 2; lane++) begin
         if (release_q[lane] & (release_tag_q[lane][1:0] == 2'(b))) begin
+          read_release_bank[b] = 1'b1;
+          release_row[b]       = release_tag_q[lane][TAG_BITS-1:2];
+        end
+      end
+      release_bank[b] = read_release_bank[b];
+      for (int lane = 0; lane < 2; lane++) begin
+        if (refund[lane] & (refund_tag[lane][1:0] == 2'(b))) begin
           release_bank[b] = 1'b1;
-          release_row[b]  = release_tag_q[lane][TAG_BITS-1:2];
+          release_row[b]  = refund_tag[lane][TAG_BITS-1:2];
         end
       end
     end
@@ -236,10 +248,30 @@ module tlbx_oat
       if (reset) begin
         inflight_count[lane] <= '0;
       end else begin
-        inflight_count[lane] <= inflight_count[lane] + 3'(consume[lane]) - 3'(issue_valid[lane]);
+        inflight_count[lane] <= inflight_count[lane] + 3'(consume[lane]) - 3'(issue_valid[lane]) - 3'(refund[lane]);
       end
     end
   end
+
+  // ---- Refunds ---------------------------------------------------------------
+
+  // A lane refunds the tags of withdrawn requests from the tail of its
+  // in-flight list, never in a cycle in which it takes one. The tag stays
+  // held until the edge that clears its busy bit, so neither a stray return
+  // nor the timeout scan can see it as outstanding in between.
+  always_comb begin
+    for (int lane = 0; lane < 2; lane++) begin
+      refund_tag[lane] = inflight_tag[lane][0];
+      for (int i = 1; i < INFLIGHT_DEPTH; i++) begin
+        if (inflight_count[lane] == 3'(i + 1)) begin
+          refund_tag[lane] = inflight_tag[lane][i];
+        end
+      end
+      refund[lane] = refund_req[lane] & ~read_release_bank[refund_tag[lane][1:0]] & ~claim[refund_tag[lane][1:0]];
+    end
+  end
+
+  assign refund_grant = refund;
 
   always_ff @(posedge gclk) begin
     for (int lane = 0; lane < 2; lane++) begin
@@ -601,7 +633,7 @@ module tlbx_oat
           found_row[b] = {search_quarter_q, 3'(g), group_first_q[b][g]};
         end
       end
-      claim[b]     = search_valid_q & ~search_scan_q & found[b] & ~(&pool_valid[b]) & ~release_bank[b];
+      claim[b]     = search_valid_q & ~search_scan_q & found[b] & ~(&pool_valid[b]) & ~read_release_bank[b];
       claim_row[b] = found_row[b];
     end
   end
@@ -664,6 +696,8 @@ module tlbx_oat
   logic                     scan_tag_lost;
   logic [1:0]               look_release_q;
   logic [1:0][TAG_BITS-1:0] look_release_tag_q;
+  logic [1:0]               refund_q;
+  logic [1:0][TAG_BITS-1:0] refund_tag_q;
   logic                     scan_old;
   word_t                    scan_rdata;
 
@@ -677,9 +711,9 @@ module tlbx_oat
 
   // A lane that reads the candidate first owns it, and the scan moves on.
   // The search saw the busy bits of the previous cycle, which leave out the
-  // releases of the three reads before, so a pick compares with all three.
-  // The held tag has its own compare, which keeps the search results out of
-  // the macro port.
+  // releases of the three reads before and the refund of the cycle before,
+  // so a pick compares with all of them. The held tag has its own compare,
+  // which keeps the search results out of the macro port.
   always_comb begin
     candidate_lost = 1'b0;
     scan_tag_lost  = 1'b0;
@@ -687,7 +721,8 @@ module tlbx_oat
       candidate_lost = candidate_lost |
                        (release_now[lane] & (read_tag_q[lane] == candidate_tag)) |
                        (release_q[lane] & (release_tag_q[lane] == candidate_tag)) |
-                       (look_release_q[lane] & (look_release_tag_q[lane] == candidate_tag));
+                       (look_release_q[lane] & (look_release_tag_q[lane] == candidate_tag)) |
+                       (refund_q[lane] & (refund_tag_q[lane] == candidate_tag));
       scan_tag_lost  = scan_tag_lost | (release_now[lane] & (read_tag_q[lane] == scan_tag));
     end
   end
@@ -706,6 +741,15 @@ module tlbx_oat
   always_ff @(posedge gclk) begin
     look_release_q     <= release_q;
     look_release_tag_q <= release_tag_q;
+    refund_tag_q       <= refund_tag;
+  end
+
+  always_ff @(posedge gclk) begin
+    if (reset) begin
+      refund_q <= '0;
+    end else begin
+      refund_q <= refund;
+    end
   end
 
   always_ff @(posedge gclk) begin
