@@ -506,7 +506,10 @@ sections 5.1 and 7.3), so records of the two lanes are written in the order
 of their verdicts, also when both wait while a write to ``CAP_INDEX`` holds
 the buffer, and two whose verdicts fall in the same cycle are written lane 0
 first. A record of a generator, the timeout scan or the writer is written
-only when no record of a return waits.
+only when no record of a return waits. A record of a return is dropped only
+when 256 records are held, or when its lane's previous record still waits
+behind a write to ``CAP_INDEX`` or a record of the other lane, so records of
+one lane that arrive in consecutive cycles are all kept.
 
 ``CAP_COUNT`` stops at 256, and records 0 to 255 are never overwritten. A
 record that is still waiting when the 256th is written is dropped, even a
@@ -551,16 +554,17 @@ other. The order is free.
 ----------------------------------------
 
 A bank serves one access per cycle, and lane reads go before the update
-engine and the scrubber, except that an engine that has waited 8 cycles
-takes the bank for one cycle. The verdict does not depend on whether the
+engine and the scrubber, except that an engine that the lanes have refused
+8 times, or a scrubber 512 cycles behind its slots, takes the bank for one
+cycle. The verdict does not depend on whether the
 lane reads the row before or after a write of the update engine or the
 scrubber, so the order is free. A new version has a write stamp later than
 the return stamp of every return already taken, so it cannot change their
 verdict. A retire is seen through the pending register until every read
 issued before its write has sampled it. Settling changes only write stamps
 that are already earlier than every return stamp in flight. Expiry changes
-only versions that are legal for no request younger than 2^14 cycles, and an
-older request is a failure in any case, with reason 1 or 7.
+only versions retired at least 2^14 + 2^10 cycles ago, which no return still
+to be checked can legally match (TLBX Specification, section 8.4).
 
 7.3 A Barrier Racing Translations of Its Agent
 ----------------------------------------------
@@ -570,7 +574,9 @@ return stamp is earlier than the barrier's or equal to it, whichever lanes
 the two returns use. Returns in the same cycle on the two lanes thus count with the
 translation first. The barrier's verdict waits until the other lane holds no
 earlier return, so neither lane stall changes it. A translation issued
-after the barrier is not counted against it.
+after the barrier is not counted against it. The kind bit of a return plays
+no part in this order, so a wrong kind bit changes neither a verdict nor the
+check rate.
 
 7.4 Completions in the Same Cycle
 ---------------------------------
@@ -611,19 +617,21 @@ captured, and are never failures.
 A change of ``agents_run``, ``gens_run``, ``AGENT_EN`` or ``GEN_CFG`` takes
 effect at the next request or sequence. A change of ``AGENT_CFG`` applies to
 requests made after it, and requests already made are still issued, also
-above a lowered limit. A stopped agent withdraws its waiting request, a
-request already at the port stays valid until its handshake, and every
-outstanding request is still judged. A generator finishes its current
-sequence before it parks. A clear of ``xtrig_out`` in the same cycle as a
-new failure leaves ``xtrig_out`` set, and a clear of
-``STATUS.xtrig_in_seen`` in the same cycle as a rising edge of ``xtrig_in``
-leaves the bit set. A counter event in the cycle of ``counters_clear`` may
-be counted or lost, so the order is free. A write of ``CAP_INDEX`` goes
-before a capture write in the same cycle, and the record is written one
-cycle later. Records of the two lanes that wait together behind such writes
-are still written in order of arrival (section 5.6). A write and a read of
-the same register that are in progress together are served in either order,
-and a read that must see a write is issued after the write's B handshake.
+above a lowered limit. A stopped agent withdraws every request that a
+request port does not yet present, and a withdrawn request is never issued.
+A request that a port presents no later than one cycle after the agent stops
+stays valid until its handshake, and every outstanding request is still
+judged. A generator finishes its current sequence before it parks. A clear
+of ``xtrig_out`` in the same cycle as a new failure leaves ``xtrig_out``
+set, and a clear of ``STATUS.xtrig_in_seen`` in the same cycle as a rising
+edge of ``xtrig_in`` leaves the bit set. A counter event in the cycle of
+``counters_clear`` may be counted or lost, so the order is free. A write of
+``CAP_INDEX`` goes before a capture write in the same cycle, and the record
+is written one cycle later. Records of the two lanes that wait together
+behind such writes are still written in order of arrival (section 5.6). A
+write and a read of the same register that are in progress together are
+served in either order, and a read that must see a write is issued after the
+write's B handshake.
 
 7.8 Reset between AW and W
 --------------------------

@@ -128,7 +128,7 @@ gives the cell count of each unit in the first synthesis, which was run with
 Module                        Function                                                                   Plan        Synthesis
 ============================  =========================================================================  ==========  ==========
 ``tlbx_agent`` (x12)          LFSR request source, barrier issue, outstanding and barrier counts         1,500 each  806 each
-``tlbx_req_arb``              grants one agent per request lane per cycle, request port registers        1,500       2,007
+``tlbx_req_arb``              per-lane grant, withdrawal of stopped agents' requests, port registers     1,500       2,007
 ``tlbx_oat``                  outstanding-access table, tag pools, write buffers, timeout scan           4,000       20,909
 ``tlbx_check_lane`` (x2)      return intake, table and history lookup, legality compare, verdict         2,500 each  6,210 each
 ``tlbx_history``              eight banks, bank arbiter, read buses                                      7,000       12,913
@@ -174,7 +174,7 @@ Edge  Step
 1     payload and return stamp written into the lane's four-entry intake queue beside the west edge
 2     OAT bank ``tag[1:0]`` granted to the queue head, row ``tag[9:2]`` registered into the macro, with the parts of the tag's outstanding test
 3     OAT entry (page, issue stamp, agent, kind) registered in the lane's three-entry lookup buffer, with the write-buffer bypass and the outstanding verdict, and the tag released
-4     history bank ``page[2:0]`` granted, row ``page[10:3]`` registered into both macros of the bank, and the return passes its agent's accounting step
+4     history bank ``page[2:0]`` granted, row ``page[10:3]`` registered into both macros of the bank, and the return passes its agent's accounting step, unless the count of a translation is held (section 8.6)
 5     256-bit history row registered in the lane from the bank read bus, with the barrier order result and the pending retire sampled in cycle 4
 6     four version windows, with the pending retire applied, registered as a match
 7     verdict: a failure of either lane sets the ``xtrig_out`` flop beside the west edge, and the events and the capture record are registered
@@ -188,9 +188,10 @@ pin rises 7 cycles after the return handshake, against a budget of 9. The
 two spare edges are kept for a repeater register on the bank address and one
 on the read bus, if the first layout needs them. The budget holds when the
 return meets no OAT or history bank conflict in either cycle of arbitration
-and, for a barrier, when the other lane holds no earlier return (section
-8.6). The testbench reports it as ``FIGURE trigger_latency_cycles``, which
-was 7 cycles in the stale run (``test=stale``).
+and, for a barrier, when the other lane holds no earlier return and no
+return of the same cycle (section 8.6). The testbench reports it as
+``FIGURE trigger_latency_cycles``, which was 7 cycles in the stale run
+(``test=stale``).
 
 5.3 Conflicts
 -------------
@@ -252,18 +253,25 @@ Bits   Field
 63:34  zero
 =====  ===============================
 
-A 1,024-bit busy register marks the tags in use. Request lane ``r`` takes its
-tags from banks ``r`` and ``r+2`` only, preferring them in turn. The offer is
-registered one cycle ahead from a pool slot other than the one offered now,
-and each bank keeps a pool of two free tags found by a search of one quarter
-of its rows per cycle. The issue record of a request is written one cycle
-after its handshake into its bank's two-entry write buffer. A buffered write
-goes to the macro in any cycle in which neither a lane nor the timeout scan
-uses that bank, because lane reads always win. The lanes search the write buffers for their tag, so a
-return can never overtake its entry. A request port presents valid only
-while the bank of its tag has buffer room. A tag is busy from its allocation
-until two edges after a lane reads it as outstanding, or, if it timed out, until its late
-return or ``rst_n``.
+A 1,024-bit busy register marks the tags in use. Request lane ``r`` takes
+its tags from banks ``r`` and ``r+2`` only, preferring them in turn. The
+offer is registered one cycle ahead from a pool slot other than the one
+offered now, and each bank keeps a pool of two free tags found by a search
+of one quarter of its rows per cycle. The issue record of a request is
+written one cycle after its handshake into its bank's two-entry write
+buffer. A buffered write goes to the macro in any cycle in which neither a
+lane nor the timeout scan uses that bank, because lane reads always win. The
+lanes search the write buffers for their tag, so a return can never overtake
+its entry. A request port presents valid only while the bank of its tag has
+buffer room. A tag is busy from its allocation until two edges after a lane
+reads it as outstanding, until its lane refunds it after a withdrawal
+(section 9.3), or, if it timed out, until its late return or ``rst_n``. A
+request lane holds at most three tags ahead of its port register, two taken
+for waiting requests and the tag of a withdrawn port request. Tags beyond
+the lane's waiting requests are refunded one per cycle from the tail of the
+lane's in-flight list, in a cycle in which no lane release or claim writes
+the busy bits of their bank. A refunded tag stays busy until the edge that
+frees it, so the timeout scan never reports it.
 
 7.2 History
 -----------
@@ -301,16 +309,19 @@ written lane 0 first. It stops taking records when full, and
 ``STATUS.capture_full`` is then set. A record is written only while fewer
 than 256 are held. A lane record that entered its slot before the buffer
 filled but still waits there when the 256th record is written is dropped
-like any later record, and its failure is still counted. Bits 127:96 of
-the record format are zero and are not stored. Each lane has one slot into
-the buffer and is never
-held back by it, so a lane record that finds its slot still occupied is
-dropped, although its failure is still counted and still raises
+like any later record, and its failure is still counted. Bits 127:96 of the
+record format are zero and are not stored. Each lane has one slot into the
+buffer and is never held back by it. A slot takes a new record at the edge
+at which its previous record is written, so a lane can deliver a record in
+every cycle. A lane record is dropped only when 256 records are held, or
+when its slot still holds a record at that edge because a write to
+``CAP_INDEX`` holds the buffer or the other lane's older record is written
+first. A dropped record's failure is still counted and still raises
 ``xtrig_out``. The generators, the timeout scan and the writer share a
 second input, which is taken only in a cycle in which neither lane slot
 holds a record, and hold their record until it is taken. The record format
-and the reason codes are part of the register interface and are given in
-the TLBX Interface, section 3.5.
+and the reason codes are part of the register interface and are given in the
+TLBX Interface, section 3.5.
 
 8. Stamps and Legality
 ======================
@@ -326,9 +337,10 @@ compare is right only while the two stamps lie less than 2^15 cycles apart.
 Three mechanisms hold every compared stamp inside that range. The scrubber
 settles old write stamps and expires old retire stamps (section 8.4), and the
 timeout scan removes old requests from checking (section 8.9). The oldest
-stamp still compared is then an issue or retire stamp of at most
-2^14 + 2^13 = 24,576 cycles, which leaves 8,192 cycles of margin below
-2^15.
+stamp still compared is then an issue stamp of at most 2^14 + 2^12 cycles
+plus the time of the scan (section 8.9), or a write or retire stamp of at
+most 2^14 + 2^10 + 6,672 = 24,080 cycles (section 8.4). Both lie within
+2^14 + 2^13 = 24,576 cycles, which leaves 8,192 cycles of margin below 2^15.
 
 8.2 Translations
 ----------------
@@ -363,16 +375,37 @@ the counters (TLBX Interface, section 5).
 8.4 Settled Bits and Expiry
 ---------------------------
 
-The scrubber reads every history row through its own bank port, ages its
-four versions and writes the row back only when something changed. It sets
-the settled bit of a version whose write stamp is at least 2^14 cycles old,
-and a settled write stamp counts as earlier than any return stamp. It marks
-a retired version expired when its retire stamp is at least 2^14 cycles old,
-and an expired version is never legal and may be replaced. A sweep reads one
-row every two cycles and starts on a 2,048-cycle boundary of ``now``, so with
-no waiting every row is visited every 6,144 cycles. The requirement is a
-visit at least every 2^13 = 8,192 cycles, and the margin of 2,048 cycles
-covers the waits for bank access. The scrubber runs in idle too.
+The scrubber reads every history row through its own bank port in an
+endless loop, row ``p`` no earlier than its slot, one slot every three
+cycles, so with no waiting every row is visited every 6,144 cycles. It ages
+the four versions of the row and writes the row back only when it changed
+one, and before initialization has completed it writes every row back. It
+sets the settled bit of a version whose write stamp is at least 2^14 cycles
+old, and a settled write stamp counts as earlier than any return stamp. It
+marks a retired version expired when its retire stamp is at least
+2^14 + 2^10 = 17,408 cycles old. An expired version is never legal and may
+be replaced. The requirement is a visit at least every 2^13 = 8,192 cycles
+under any load. The scrubber runs in idle too.
+
+Expiry waits for every return that can still match the version. The MMU
+returns a request with ``R - I`` below 2^14 (TLBX Interface, section 9.1),
+and a return reads its row at most D = 151 cycles after its handshake. At
+most 8 returns are ahead of it in its lane, and each of the 9 row reads is
+granted within 8 cycles, because the lanes alternate on a clash and forced
+accesses land on one bank at most 3 times in 9 cycles, which gives 75
+cycles. A return's wait at the accounting step lasts only until the other
+lane's at most 9 earlier returns have passed it, 76 cycles. The allowance
+of 2^10 cycles covers D with margin.
+
+The scrubber counts the cycles by which its next read is behind its slot.
+At 64 cycles it goes first at the read-modify-write port that it shares with
+the update engine. At 512 cycles it also takes any bank from the lanes, and
+the update engine starts no read-modify-write until the scrubber is back
+under 512. A row then takes two cycles against its three-cycle slot, and
+the only stall is an engine write-back already holding the bank, at most 11
+cycles, once. The lag is therefore at most 524 cycles, and a row is visited
+at least every 6,144 + 524 = 6,668 cycles under any load, 1,524 cycles inside
+the requirement.
 
 8.5 Retire Bypass
 -----------------
@@ -407,13 +440,34 @@ returned first.
 
 Every return, translation or barrier, passes its agent's accounting step at
 edge 4 of its lane, and the agent then counts it. Returns can reach the step
-out of return order, since the lanes stall apart. A barrier therefore waits
-at the step while the other lane holds a return, not yet past the step, with
-an earlier return stamp, or with the same return stamp if that return is a
-translation. A translation likewise waits while the other lane holds a
-waiting barrier and an earlier return, so that it is never counted ahead of
-an earlier barrier. A barrier fails on status ERROR, and with OK or FAULT it
-is judged by order alone. Its entry is not judged.
+out of return order, since the lanes stall apart, so the step keeps the
+order of the return stamps between the lanes. The kind that orders a return
+is the kind in its OAT entry, which the lane knows from edge 3 on, and the
+kind bit of the return plays no part. A return not yet read from the table
+may be of either kind. A stray return is never counted and never waits.
+
+A barrier waits at the step while the other lane holds a return, not yet
+past the step, with an earlier return stamp, or with the same return stamp
+unless its table entry shows that it is not a counted translation. A
+translation waits while the other lane holds a counted barrier with an
+earlier return stamp in its lookup buffer, or any return with an earlier
+return stamp in its intake queue. It does not wait for the other lane's
+return between edges 2 and 3, which reaches the lookup buffer at the next
+edge. If that return is an earlier barrier, the translation's history read
+and verdict go ahead, and its count is held in the read stage until the
+barrier has passed the step. The lane takes no new return while a count is
+held.
+
+A translation with a return stamp no later than its barrier's is therefore
+counted before the barrier, and one with a later stamp no earlier than the
+barrier. The translation's wait is decided one cycle before it takes the
+step, when the barrier's handshake is at least two cycles old, so the
+barrier is then in the other lane's intake queue, between edges 2 and 3, or
+in its lookup buffer, and one of the rules above covers each place. The lane
+that holds the earliest return can always move on, so the lanes cannot
+lock. No rule reads the kind bit of a return, so the rates of section 10
+hold whatever kind bits the MMU returns. A barrier fails on status ERROR,
+and with OK or FAULT it is judged by order alone. Its entry is not judged.
 
 8.7 Stray Returns
 -----------------
@@ -514,13 +568,20 @@ steps 3 to 5 and withdraws the page (section 8.8).
 -----------
 
 Agents issue only while ``CTRL.agents_run``, ``STATUS.ready`` and their
-``AGENT_EN`` bit are set, and generators mutate only while ``CTRL.gens_run``,
-``STATUS.ready`` and their ``GEN_CFG`` enable bit are set. With
-``CTRL.xtrig_stop`` set, a rising edge on ``xtrig_in`` parks both. A stopped
-agent withdraws its waiting request. A generator is parked only when it has
-no write or shootdown outstanding, so it finishes its current sequence first. A
-generator whose shootdown timed out parks only after the late completion or
-``rst_n`` (section 8.9).
+``AGENT_EN`` bit are set, and generators mutate only while
+``CTRL.gens_run``, ``STATUS.ready`` and their ``GEN_CFG`` enable bit are
+set. With ``CTRL.xtrig_stop`` set, a rising edge on ``xtrig_in`` parks both.
+A stopped agent withdraws every request that it has been granted and that no
+request port presents yet. The arbiter sees the stop one cycle after the
+agent, and in one cycle it drops such requests from the slice, the relay,
+the port queue and a port register that still waits for buffer room, and the
+lane loads no request in that cycle. A withdrawn request is never handshaken
+and is not counted in ``ISSUED``, and it gives back its credit, its place in
+the agent's outstanding count, its barrier if it is one, and its tag. A
+request that a port presents stays valid until its handshake. A generator is
+parked only when it has no write or shootdown outstanding, so it finishes
+its current sequence first. A generator whose shootdown timed out parks only
+after the late completion or ``rst_n`` (section 8.9).
 
 10. Throughput
 ==============
@@ -538,7 +599,8 @@ On the uniform random workload the two tags of a cycle fall in one OAT bank
 with probability 1/4 and the two pages in one history bank with probability
 1/8. Each conflict costs the losing lane one cycle, which is 1/8 and 1/16 of
 a cycle per check for each lane. The scrubber reads 2,048 rows every 6,144
-cycles across eight banks, which takes 1/24 (4.2%) of each bank's cycles. A
+cycles across eight banks and writes back only the rows that it changed,
+which takes at most 1/24 (4.2%) of each bank's reads. A
 mutation takes four bank cycles (two read-modify-writes), and at one
 sequence per 200 cycles from each generator the updates take 1% of bank
 cycles. Counting every scrub and update cycle as a lost lane cycle, which
@@ -887,9 +949,10 @@ because the scrubber has its own gate, bank port and row register. The
 workload run gives the full-load activity and the parked run gives the idle
 activity.
 
-In idle these clocks run, each for its reason. The scrubber's gate is open,
-because the scrubber reads a row every four cycles to settle old write
-stamps (review finding R1). The stamp counter and the restart wait in the
+In idle these clocks run, each for its reason. The scrubber's gate is
+always open, because the scrubber reads a row every three cycles to settle
+old write stamps (review finding R1) and counts its lag in every cycle
+(section 8.4). The stamp counter and the restart wait in the
 idle unit are on free taps, because stamps must keep counting for that rule.
 The AXI4-Lite front end runs on ``lite_clk``, because software reads the
 counters and the capture buffer at any time. The port registers that hold
@@ -1032,7 +1095,7 @@ covers the messages between a generator, the page table memory, the MMU and
 an agent. The pipeline model covers one history bank cycle by cycle, with
 the update engine, the scrubber and both check lanes from edge 4 to edge 7.
 The sizes and run figures in the table below were measured with 4 verifier
-threads.
+threads in run model-2.
 
 .. list-table::
    :header-rows: 1
@@ -1046,12 +1109,13 @@ threads.
      - 1 generator and page, 1 agent, 3 tags, 4 slots, 3 entry values,
        2 requests, 2 mutations, and one reset, write error or MMU fault
      - 1,744,603
-     - 59 s
+     - 52 s
    * - pipeline
      - 1 bank and row, 2 slots, 2 lanes, 3 returns, 2 generator sequences,
-       2 scrub visits, 4 busy cycles of the update engine
-     - 1,845,472
-     - 65 s
+       2 scrub visits, 4 busy cycles of the update engine, forced
+       read-modify-writes and either read order
+     - 2,380,295
+     - 209 s
 
 16.2 Message Model
 ------------------
@@ -1102,8 +1166,9 @@ memory. The model checks the properties below.
 
 In each cycle the lanes arbitrate for the bank first, and on a conflict the
 loser wins the next cycle. A read-modify-write port owns the bank from its
-read grant to its write, and other read-modify-write ports wait while the
-lanes go on reading. The row that a lane reads at edge 4 is registered at
+read grant to its write. The port grants a scrubber write-back, then an
+engine write-back, then either read, and a forced access may take the bank
+from the lanes. The row that a lane reads at edge 4 is registered at
 edge 5 and compared at edge 6 with the pending retire applied. The model
 loads the pending register in the cycle after the completion handshake,
 which is earlier than the block loads it (section 8.5), and holds it as
