@@ -54,7 +54,9 @@ module tlbx_regs
   // Capture readout
   output logic [7:0]                 cap_index,
   output logic                       cap_index_write,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  capture_t                   cap_data,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [8:0]                 cap_count,
   input  logic                       cap_full,
 
@@ -336,6 +338,8 @@ module tlbx_regs
     end
   end
 
+  // CAP_DATA3 is a constant rather than the record's top word, which the
+  // readout register holds without a reset until the first CAP_INDEX write.
   always_ff @(posedge clk) begin
     if (read_now) begin
       case ({read_addr, 2'b00})
@@ -364,7 +368,7 @@ module tlbx_regs
         REG_CAP_DATA0:   read_data <= cap_data[31:0];
         REG_CAP_DATA1:   read_data <= cap_data[63:32];
         REG_CAP_DATA2:   read_data <= cap_data[95:64];
-        REG_CAP_DATA3:   read_data <= cap_data[127:96];
+        REG_CAP_DATA3:   read_data <= '0;
         default:         read_data <= '0;
       endcase
     end
