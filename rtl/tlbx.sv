@@ -93,6 +93,7 @@ module tlbx
   logic                      inv_port_reset;
   logic                      lite_clk;
   logic                      lite_reset;
+  logic                      core_lite_reset;
   logic [NUM_AGENTS-1:0]     agent_gclk;
   logic [NUM_GENERATORS-1:0] generator_gclk;
   logic                      check_gclk;
@@ -130,6 +131,7 @@ module tlbx
     .reset           (reset),
     .lite_clk        (lite_clk),
     .lite_reset      (lite_reset),
+    .core_lite_reset (core_lite_reset),
     .core_lite_phase (core_lite_phase),
     .axi_port_reset  (axi_port_reset),
     .mmu_port_reset  (mmu_port_reset),
@@ -163,6 +165,7 @@ module tlbx
   tlbx_lite_slave u_lite_slave (
     .clk           (lite_clk),
     .reset         (lite_reset),
+    .request_reset (core_lite_reset),
     .lite_awvalid  (lite_awvalid),
     .lite_awready  (lite_awready_q),
     .lite_awaddr   (lite_awaddr[11:2]),
@@ -249,7 +252,7 @@ module tlbx
     .clk                  (clk),
     .reset                (reset),
     .now                  (now),
-    .lite_reset           (lite_reset),
+    .core_lite_reset      (core_lite_reset),
     .write_request        (write_request),
     .write_addr           (write_addr),
     .write_data           (write_data),

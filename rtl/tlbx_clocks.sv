@@ -25,6 +25,7 @@ module tlbx_clocks
   output logic                      reset,
   output logic                      lite_clk,
   output logic                      lite_reset,
+  output logic                      core_lite_reset,
   output logic                      core_lite_phase,
 
   // Port reset copies
@@ -117,6 +118,26 @@ module tlbx_clocks
     core_lite_phase <= !divider_next && !clear_coming;
   end
 
+  // ---- AXI4-Lite reset on the core side ------------------------------------
+
+  // The register file and the front end's request toggles see rst_lite_n only
+  // through these core_clk stages, so that a request is either taken whole
+  // or left alone. rst_lite_n reaches the first stage's D asynchronously and
+  // may make it metastable. After rst_n the output is held until the divider
+  // clear, so the first clean lite_clk edge copies the acknowledges.
+  logic lite_hold;
+
+  assign lite_hold = !rst_lite_n || !divider_cleared;
+
+  tlbx_reset_sync #(
+    .STAGES (2)
+  ) u_lite_core_sync (
+    .clk        (clk),
+    .reset_in_n (rst_n),
+    .hold       (lite_hold),
+    .reset      (core_lite_reset)
+  );
+
   // ---- AXI4-Lite root -----------------------------------------------------
 
   logic divided_clk;
@@ -138,15 +159,18 @@ module tlbx_clocks
     .root_clk  (lite_clk)
   );
 
-  // Held until the divider clear, to release the front end on a known phase
-  assign lite_reset_in_n = rst_n && rst_lite_n && divider_cleared;
+  // The front end asserts with either reset pin at once and is held by the
+  // core side, so no port is open while the register file ignores requests.
+  // The hold is a timed path from core_clk, and the front end releases three
+  // lite_clk edges after the core side, on the eleventh core edge after rst_n.
+  assign lite_reset_in_n = rst_n && rst_lite_n;
 
   tlbx_reset_sync #(
-    .STAGES (4)
+    .STAGES (3)
   ) u_lite_sync (
     .clk        (lite_clk),
     .reset_in_n (lite_reset_in_n),
-    .hold       (1'b0),
+    .hold       (core_lite_reset),
     .reset      (lite_reset)
   );
 

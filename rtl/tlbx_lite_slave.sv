@@ -5,6 +5,7 @@
 module tlbx_lite_slave (
   input  logic        clk,
   input  logic        reset,
+  input  logic        request_reset,
 
   // AXI4-Lite port
   input  logic        lite_awvalid,
@@ -78,6 +79,10 @@ module tlbx_lite_slave (
   assign write_answered = write_sent && !lite_bvalid && (write_ack == write_request);
   assign b_taken        = lite_bvalid && lite_bready;
 
+  // In reset a request toggle keeps its value, so a request already sent is
+  // still taken by the register file. The toggle copies the acknowledge only
+  // under request_reset, the core_clk copy of the reset, while the register
+  // file ignores requests. Both sides then agree when the reset ends.
   always_ff @(posedge clk) begin
     if (reset) begin
       lite_awready  <= 1'b0;
@@ -88,7 +93,7 @@ module tlbx_lite_slave (
       w_full        <= 1'b0;
       write_sent    <= 1'b0;
       lite_bvalid   <= 1'b0;
-      write_request <= write_ack;
+      write_request <= request_reset ? write_ack : write_request;
     end else begin
       aw_check      <= lite_awready;
       aw_full       <= aw_take || (aw_full && !b_taken);
@@ -134,7 +139,7 @@ module tlbx_lite_slave (
       ar_full      <= 1'b0;
       read_sent    <= 1'b0;
       lite_rvalid  <= 1'b0;
-      read_request <= read_ack;
+      read_request <= request_reset ? read_ack : read_request;
     end else begin
       ar_check     <= lite_arready;
       ar_full      <= ar_take || (ar_full && !r_taken);

@@ -10,7 +10,7 @@ module tlbx_regs
   input  logic [STAMP_BITS-1:0]      now,
 
   // Requests from the AXI4-Lite front end
-  input  logic                       lite_reset,
+  input  logic                       core_lite_reset,
   input  logic                       write_request,
   input  logic [11:2]                write_addr,
   input  logic [31:0]                write_data,
@@ -93,13 +93,13 @@ module tlbx_regs
 
   // A request is a toggle from the lite_clk domain, and the front end holds
   // its payload until the toggle comes back. Toggles are ignored while the
-  // front end is in reset, where it copies the acknowledge. Both sides then
-  // agree when it leaves reset, from any start state.
+  // core_clk copy of the AXI4-Lite reset is asserted, during which the front
+  // end copies the acknowledge. Both sides then agree from any start state.
   logic        write_seen;
   logic        write_now;
   logic [31:0] byte_mask;
 
-  assign write_now = !lite_reset && (write_request != write_seen);
+  assign write_now = !core_lite_reset && (write_request != write_seen);
   assign byte_mask = {{8{write_strb[3]}}, {8{write_strb[2]}}, {8{write_strb[1]}}, {8{write_strb[0]}}};
 
   function automatic logic [31:0] merge(
@@ -327,7 +327,7 @@ module tlbx_regs
   logic        read_now;
   logic [31:0] status_word;
 
-  assign read_now    = !lite_reset && (read_request != read_seen);
+  assign read_now    = !core_lite_reset && (read_request != read_seen);
   assign status_word = {24'b0, cap_full, gens_parked, agents_parked, xtrig_in_seen, xtrig_out, ready, init_done, init_busy};
 
   always_ff @(posedge clk) begin

@@ -82,3 +82,11 @@ set_max_delay 1250 -ignore_clock_latency -from $resets
 # Hold is not checked from the reset pins, because release is timed by the
 # synchronizer's own stages.
 set_false_path -hold -from $resets
+
+# Asynchronous: rst_lite_n also reaches the D pin of the first stage of the
+# core-side AXI4-Lite reset synchronizer, which samples it on scan_clk in
+# this mode and may go metastable until its second stage. The delay keeps the
+# functional mode's bound of one core cycle. Hold is left out by the false
+# path above.
+set lite_core_sample [get_pins u_clocks.u_lite_core_sync.g_stage?0?.g_set_pin.u_flop/D]
+set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_lite_n] -to $lite_core_sample

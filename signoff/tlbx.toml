@@ -176,7 +176,7 @@ reason = "bits 79:41 of a return are the ignored field (TLBX Interface, 3.2 Retu
 scheme = "reset"
 from   = ["rst_n", "rst_lite_n"]
 modes  = ["func"]
-reason = "asynchronous reset inputs, each released through its own synchronizer"
+reason = "asynchronous reset inputs. In assertion each pin reaches only the asynchronous set and reset pins of its synchronizers, which gate the ready and valid outputs at once, and rst_lite_n also the D pin of the first stage of u_clocks.u_lite_core_sync, so the core_clk side sees it only through those two stages, two core_clk edges later. In release each passes the stages of its synchronizers, the AXI4-Lite synchronizer is held by the core-side one, and that one is held after rst_n until the lite_clk divider is cleared (TLBX Specification, 15.1)"
 
 # Committed hand-off views against the ones just built
 
