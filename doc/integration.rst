@@ -125,7 +125,10 @@ lite_clk    420 ps                553.3 ps  289.0 ps
 
 The block has two active-low reset inputs, asynchronous in assertion. Each
 domain releases through its own synchronizer, two ``core_clk`` stages for
-the core domain and four ``lite_clk`` stages for the AXI4-Lite domain. Every
+the core domain and three ``lite_clk`` stages for the AXI4-Lite domain. The
+core domain sees ``rst_lite_n`` only through a further synchronizer of two
+``core_clk`` stages, which holds the AXI4-Lite synchronizer, so a register
+write that had reached the register file takes effect whole. Every
 ready and valid output is 0 from the moment its domain's reset asserts. The
 minimum lengths are given below.
 
@@ -146,16 +149,20 @@ Core edge  Event
 2          core domain leaves reset
 3          port reset copies release, and the return, completion and B ready outputs rise
 4          first return, completion or B handshake can occur, and the divider is cleared
-5          first rising edge of ``lite_clk``, first stage of the AXI4-Lite synchronizer releases
+5          first rising edge of ``lite_clk``, at which the AXI4-Lite front end copies the register file's acknowledges
+6          core-side AXI4-Lite synchronizer releases, and the register file takes requests from the next edge
+7          first stage of the AXI4-Lite synchronizer releases
 11         fourth rising edge of ``lite_clk``, after which the AXI4-Lite domain leaves reset
 13         AXI4-Lite ready outputs rise
 15         first AXI4-Lite handshake can occur
 8,196      ``mmu_inv_valid`` can rise for the first time
 =========  =====================================================================================
 
-After ``rst_lite_n`` rises alone, the AXI4-Lite domain leaves reset on the
-fourth rising edge of ``lite_clk``, its ready outputs rise on the fifth and
-the first handshake can occur on the sixth.
+After ``rst_lite_n`` rises alone, the core side releases on the second
+``core_clk`` edge, and the AXI4-Lite domain leaves reset on the third or
+fourth rising edge of ``lite_clk``, by the phase of that edge. Its ready
+outputs rise one ``lite_clk`` edge later, and the first handshake can occur
+one edge after that.
 
 The neighbours must meet the reset rules of the TLBX Interface, section 9.
 The mesh stop's AXI port must be reset by ``rst_n`` (review finding S3).
@@ -171,9 +178,9 @@ The MMU is not reset with the block.
 Every functional flop is a scan flop in one of 12 chains, which were
 stitched by location on the placed database. The chains of make-signoff-2
 hold 9,579 scan flops, 798 to 799 each, so a load takes about 8 us at
-100 MHz. The flops left out are the two reset synchronizers
-(``u_clocks.u_core_sync``, two stages, and ``u_clocks.u_lite_sync``, four
-stages), the three one-stage reset copies beside the port groups and the
+100 MHz. The flops left out are the three reset synchronizers
+(``u_clocks.u_core_sync`` and ``u_clocks.u_lite_core_sync``, two stages
+each, and ``u_clocks.u_lite_sync``, three stages), the three one-stage reset copies beside the port groups and the
 ``lite_clk`` divider. The SRAM macros are not scanned.
 
 One lockup latch stands where chain 8 passes from the ``lite_clk`` flops to

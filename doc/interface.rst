@@ -662,8 +662,10 @@ working. The edges at which each port can take its first transfer after a reset
 are given in the TLBX Specification, section 15.2.
 
 A register transfer in progress when a reset asserts gets no response. A
-write that had already reached the register file takes effect, and any other
-is lost. The AXI4-Lite slave forgets a write address or write data that it
+write whose request had reached the register file before the reset asserted
+takes effect whole, and any other is lost whole. After ``rst_lite_n`` the
+AXI4-Lite outputs stay 0 until the core side has released (TLBX
+Specification, section 15.2). The AXI4-Lite slave forgets a write address or write data that it
 took before the reset.
 
 9. Requirements on the Neighbours

@@ -980,9 +980,14 @@ gates, against 32 before.
 ---------------------------
 
 Each domain has a reset synchronizer of non-scan flops with asynchronous
-reset, two stages of ``core_clk`` for the core domain and four stages of
-``lite_clk`` for the AXI4-Lite domain. A synchronizer's output asserts at once
-and releases on its domain's clock. Functional flops take a synchronous reset
+set and reset, two stages of ``core_clk`` for the core domain and three
+stages of ``lite_clk`` for the AXI4-Lite domain. A synchronizer's output
+asserts at once and releases on its domain's clock. A third synchronizer of
+two ``core_clk`` stages samples ``rst_lite_n`` on its data input and is the
+only path by which the core domain sees that reset. ``rst_n`` asserts it at
+once, and after ``rst_n`` it is held until the divider clear. The AXI4-Lite
+synchronizer asserts at once with either reset pin and is held while the
+core-side synchronizer's output is asserted. Functional flops take a synchronous reset
 from it, because ASAP7 scan flops have no reset pin. Only control state is
 reset, and datapath registers are qualified by valid bits. Every ready and
 valid output is gated by a reset signal of its domain, so it is low from the
@@ -1008,8 +1013,14 @@ is issued for 2^13 cycles after the release (section 9.1).
 
 ``rst_lite_n`` alone clears the AXI4-Lite front end only. The register
 contents, the counters, the capture buffer and all traffic are unaffected.
-A register access in progress gets no response. A write that had already
-passed to the register file takes effect, and any other is lost.
+The AXI4-Lite ready and valid outputs fall at once, and a register access in
+progress gets no response. The front end passes a write to the register file
+as a request toggle, which the register file takes at the next ``core_clk``
+edge. The core side sees ``rst_lite_n`` two ``core_clk`` edges after the pin
+falls, or three if its first stage resolves late, so a write that had passed
+to the register file takes effect whole. Until the core side releases, the
+register file takes no request and the front end copies each acknowledge
+into its request flop, so any other write is lost whole.
 
 15.2 Release Sequence
 ---------------------
@@ -1026,7 +1037,9 @@ Core edge  Event
 3          return, completion and B ready outputs rise
 4          first return, completion or B handshake can occur
 4          divider cleared, which can only lengthen one low phase of ``lite_clk``
-5          first rising edge of ``lite_clk``, first stage of the AXI4-Lite synchronizer releases
+5          first rising edge of ``lite_clk``, at which the AXI4-Lite front end copies the register file's acknowledges
+6          core-side AXI4-Lite synchronizer releases, and the register file takes requests from the next edge
+7          first stage of the AXI4-Lite synchronizer releases
 11         fourth rising edge of ``lite_clk``, after which the AXI4-Lite domain leaves reset
 13         AXI4-Lite ready outputs rise
 15         first AXI4-Lite handshake can occur
@@ -1035,11 +1048,14 @@ Core edge  Event
 
 ``core_lite_phase`` follows the divider from edge 2 on, and it is 0 in the
 cycle that ends with the clear, because that edge brings no rising edge of
-``lite_clk``. The AXI4-Lite domain leaves reset four ``lite_clk`` cycles
-after the divider clear. Requests and mutations wait for ``STATUS.ready``.
-After ``rst_lite_n`` rises alone, the AXI4-Lite domain leaves reset on the
-fourth rising edge of ``lite_clk``, its ready outputs rise on the fifth and
-the first handshake can occur on the sixth.
+``lite_clk``. The AXI4-Lite domain leaves reset on the fourth rising
+edge of ``lite_clk`` after the divider clear, three after the core-side
+synchronizer releases. Requests and mutations wait for ``STATUS.ready``.
+After ``rst_lite_n`` rises alone, the core-side synchronizer releases on the
+second ``core_clk`` edge, and the AXI4-Lite domain leaves reset on the third
+or fourth rising edge of ``lite_clk``, by the phase of that edge. Its ready
+outputs rise one ``lite_clk`` edge later, and the first handshake can occur
+one edge after that.
 
 15.3 Minimum Lengths
 --------------------
@@ -1061,9 +1077,10 @@ For ``rst_n`` the longest need comes from the units under unit gates.
    every stage has its own valid bit, so one edge clears it and a macro read
    in flight lands in a stage that is no longer valid.
 4. The AXI4-Lite front end and its handshake with the register file are held
-   in reset from the assertion until four ``lite_clk`` edges after the divider
-   clear (section 15.2), whatever the length of the pulse, so they set no
-   bound on it.
+   in reset from the assertion until three ``lite_clk`` edges after the
+   core-side synchronizer releases, which follows the divider clear
+   (section 15.2), whatever the length of the pulse, so they set no bound on
+   it.
 
 ``rst_n`` must therefore be held low for at least 2 ``core_clk`` cycles
 (2.5 ns). The synchronizer adds two more edges after the release, which is
@@ -1071,11 +1088,15 @@ margin.
 
 For ``rst_lite_n`` the front end's flops clear at the first rising edge of
 ``lite_clk`` after the assertion, which comes within 2 ``core_clk`` cycles.
+The path from the pin to the core-side synchronizer's first stage is bounded
+to one ``core_clk`` cycle and is nearly equal for both edges, so a pulse of
+2 ``core_clk`` cycles covers one ``core_clk`` edge with its setup and hold
+window, and the core side sees every reset of the minimum length.
 A request from the front end to the register file is a toggle, which the
 register file answers at the first ``core_clk`` edge after it sees it. A
 transfer in flight when the reset asserts is therefore answered within one
-``lite_clk`` cycle, well inside the four cycles for which the synchronizer
-holds the front end after the release, and while in reset the front end
+``lite_clk`` cycle, well inside the cycles for which the synchronizers
+hold the front end after the release, and while in reset the front end
 copies the answer into its own request flop. The answer is thus discarded
 and never taken by the next access. ``rst_lite_n`` must be held low for at
 least 2 ``core_clk`` cycles (one ``lite_clk`` cycle, 2.5 ns). The testbench

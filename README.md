@@ -45,7 +45,7 @@ The RTL is frozen at commit 10d2419. Later RTL changes need a reason from a repo
 
 ## Scan
 
-Every functional flop is a scan flop in one of 12 chains, stitched by location on the placed database by flow/scan.tcl, which also writes the chain description (views/tlbx_scan_chains.txt, generated, with its generator named in its first line). The flops left out of the chains are the two reset synchronizers (`u_clocks.u_core_sync`, two stages, and `u_clocks.u_lite_sync`, four stages), the three one-stage reset copies beside the port groups, and the lite_clk divider (`u_clocks.lite_divider`), which is the root of the lite_clk tree. The synchronizer stages are flops with asynchronous set and reset, for which ASAP7 has no scan twin. One lockup latch stands where chain 8 passes from the lite_clk flops to the core_clk flops.
+Every functional flop is a scan flop in one of 12 chains, stitched by location on the placed database by flow/scan.tcl, which also writes the chain description (views/tlbx_scan_chains.txt, generated, with its generator named in its first line). The flops left out of the chains are the three reset synchronizers (`u_clocks.u_core_sync` and `u_clocks.u_lite_core_sync`, two stages each, and `u_clocks.u_lite_sync`, three stages), the three one-stage reset copies beside the port groups, and the lite_clk divider (`u_clocks.lite_divider`), which is the root of the lite_clk tree. The synchronizer stages are flops with asynchronous set and reset, for which ASAP7 has no scan twin. One lockup latch stands where chain 8 passes from the lite_clk flops to the core_clk flops.
 
 ## What is closed and what is open
 
