@@ -15,13 +15,13 @@ with a failing case, and each has been fixed in the TLBX Specification. A
 second review settled six more cases, S1 to S6, by decisions that are now
 part of the specification and the TLBX Interface. Model checking found two
 more, M5 and P3, whose counterexamples are given in the TLBX Specification,
-section 16. A bench probe against the RTL found one more, B1. After the
-first clock tree missed insertion, skew and idle power, the clocking section
-was revised and reviewed twice more by a reviewer with only the requirements
-and the plan: C1 to C4 on the revised plan, and C5 to C9 on the structure as
-built (section 12 of the TLBX Specification). The structure with the M6 and
-M7 trunk and tap-cell copies was reviewed in the same way, which gave C10
-to C15.
+section 16. Bench probes against the RTL found B1, and later B2 to B8 at the
+ports of the laid-out block. After the first clock tree missed insertion,
+skew and idle power, the clocking section was revised and reviewed twice
+more by a reviewer with only the requirements and the plan: C1 to C4 on the
+revised plan, and C5 to C9 on the structure as built (section 12 of the TLBX
+Specification). The structure with the M6 and M7 trunk and tap-cell copies
+was reviewed in the same way, which gave C10 to C15.
 
 The table below lists every finding. The cover column names the testbench run
 or flow run that covers it. Whether that run has been made, and its result,
@@ -234,6 +234,75 @@ is recorded in the runs table, not here.
        lane 0 first. The specification now states the order of arrival and
        the same-cycle rule.
      - test=capture_order
+   * - B2
+     - The MMU returns a legal translation with the kind bit of a barrier,
+       or a barrier with the kind bit of a translation. The lanes ordered
+       their accounting by the kind bit of the return, so a legal barrier
+       failed, an out-of-order barrier passed, and with 5% wrong kind bits
+       the check rate fell to 1,334 and 1,305 per kcycle.
+     - serious
+     - The lanes order by the kind in the OAT entry. A translation waits
+       for the other lane's earlier returns in its intake queue and earlier
+       barriers in its lookup buffer, and a count meeting a barrier between
+       edges 2 and 3 is held (TLBX Specification, section 8.6).
+     - test=barrier_kind, test=rate_kind
+   * - B3
+     - Both request ports held by the MMU, then the agents stopped. The
+       arbiter kept five granted requests per lane in its slice, relay and
+       port queue and issued them after the stop, and ``agents_parked``
+       read 1 while requests waited at the ports.
+     - serious
+     - A stop withdraws every granted request that no port presents yet,
+       with its credit, count, barrier and tag, and ``agents_parked`` counts
+       the requests in the arbiter and at the ports (TLBX Specification,
+       sections 7.1 and 9.3).
+     - test=stop_withdraw
+   * - B4
+     - Two failing returns on one lane one or two cycles apart. The lane's
+       capture slot loaded only while empty and the capture gate's wake
+       left out the slot load, so the second record was lost.
+     - serious
+     - A slot takes a new record at the edge that writes its previous one,
+       and a slot load opens the capture gate (TLBX Specification, section
+       7.3).
+     - test=capture_lane
+   * - B5
+     - A read of ``CAP_DATA3`` after power-up and ``rst_n`` returned the
+       readout register's unreset top word.
+     - minor
+     - ``CAP_DATA3`` reads the constant 0.
+     - test=cap_high_word
+   * - B6
+     - A return at ``R - I = 2^14 - 1`` whose row read came several cycles
+       after its handshake found its legal version expired by the scrubber,
+       because expiry allowed nothing for that delay.
+     - serious
+     - Expiry waits until a retire stamp is 2^14 + 2^10 cycles old, which
+       covers the bound of 151 cycles from a return's handshake to its row
+       read (TLBX Specification, section 8.4).
+     - test=expiry_bound
+   * - B7
+     - Every return on one history bank with generator 0 at gap 0. The
+       scrubber was granted only while the update engine had no request
+       and waited 8 cycles per access on the busy bank, so a sweep took
+       about 17,400 cycles and an unsettled write stamp passed 2^15.
+     - serious
+     - The scrubber paces its loop at one row per three cycles and counts
+       its lag. At 64 cycles it goes first at the shared port and at 512 it
+       takes any bank, which bounds the visit interval at 6,668 cycles
+       (TLBX Specification, section 8.4).
+     - test=scrub_load
+   * - B8
+     - ``rst_lite_n`` falling in the cycle in which the register file
+       executes a write. The asynchronous AXI4-Lite reset gated the
+       register file's write enables directly, so part of a write could be
+       taken or a flop could go metastable.
+     - serious
+     - The core side sees ``rst_lite_n`` only through a two-stage
+       ``core_clk`` synchronizer, which holds the AXI4-Lite synchronizer,
+       and a write that reached the register file takes effect whole (TLBX
+       Specification, section 15.1).
+     - test=lite_cut, four-state reset simulation
    * - C1
      - The end taps lay farther from the pin than the trunk budget allowed,
        and the bank pairs' clock pins sit at the die edge, so with equal
