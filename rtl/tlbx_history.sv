@@ -100,32 +100,27 @@ module tlbx_history
   assign rmw_wdata  = upd_picked ? upd_row           : scrub_row;
 
   // Lanes go first. An engine that lanes have refused for eight cycles, or
-  // a scrubber behind its pace, takes the bank anyway.
+  // a scrubber behind its pace, takes the bank anyway. A scrubber that only
+  // meets busy banks is not forced before it falls behind, so that it never
+  // takes a cycle from the lanes while it keeps its pace.
   logic [3:0] upd_refusals;
-  logic [3:0] scrub_refusals;
   logic       upd_forced;
   logic       scrub_forced;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       upd_refusals   <= '0;
-      scrub_refusals <= '0;
     end else begin
       if (!upd_valid || upd_grant) begin
         upd_refusals <= '0;
       end else if (upd_picked && (upd_refusals != 4'd8)) begin
         upd_refusals <= upd_refusals + 4'd1;
       end
-      if (!scrub_valid || scrub_grant) begin
-        scrub_refusals <= '0;
-      end else if (scrub_picked && (scrub_refusals != 4'd8)) begin
-        scrub_refusals <= scrub_refusals + 4'd1;
-      end
     end
   end
 
   assign upd_forced   = upd_picked && (upd_refusals == 4'd8);
-  assign scrub_forced = scrub_picked && ((scrub_refusals == 4'd8) || scrub_urgent);
+  assign scrub_forced = scrub_picked && scrub_urgent;
 
   assign upd_clear   = !lane_any[upd_bank] || upd_forced;
   assign scrub_clear = !lane_any[scrub_bank] || scrub_forced;
