@@ -684,6 +684,7 @@ module tlbx_oat
     SCAN_PICK,
     SCAN_READ,
     SCAN_CHECK,
+    SCAN_JUDGE,
     SCAN_WRITE,
     SCAN_REPORT
   } scan_state_t;
@@ -699,6 +700,7 @@ module tlbx_oat
   logic [1:0]               refund_q;
   logic [1:0][TAG_BITS-1:0] refund_tag_q;
   logic                     scan_old;
+  logic                     scan_expired;
   word_t                    scan_rdata;
 
   assign scan_active   = (scan_state != SCAN_IDLE);
@@ -749,6 +751,18 @@ module tlbx_oat
       refund_q <= '0;
     end else begin
       refund_q <= refund;
+    end
+  end
+
+  // The age test of the entry read from the macro is registered, and the
+  // state moves on a cycle later. The macro's output is unknown until its
+  // first read, and behind this flop it cannot make the scan's state
+  // unknown in a four-state simulation after reset.
+  always_ff @(posedge gclk) begin
+    if (reset) begin
+      scan_expired <= 1'b0;
+    end else begin
+      scan_expired <= (scan_state == SCAN_CHECK) & scan_old;
     end
   end
 
@@ -806,7 +820,16 @@ module tlbx_oat
         SCAN_CHECK: begin
           scan_word  <= scan_rdata;
           scan_window <= scan_rdata.issue_stamp[WINDOW_LOW +: 3];
-          if (scan_tag_lost | ~scan_old) begin
+          if (scan_tag_lost) begin
+            scan_index <= scan_index + 11'd1;
+            scan_state <= SCAN_LOOK;
+          end else begin
+            scan_state <= SCAN_JUDGE;
+          end
+        end
+
+        SCAN_JUDGE: begin
+          if (scan_tag_lost | ~scan_expired) begin
             scan_index <= scan_index + 11'd1;
             scan_state <= SCAN_LOOK;
           end else begin
