@@ -749,7 +749,8 @@ set pad_count     0
 set free_masters  [lmap {drive master} $free_sizes {set master}]
 for {set round 0} {$round < 6} {incr round} {
   estimate_parasitics -placement
-  set padded 0
+  set padded  0
+  set swapped 0
   dict for {tap cells} $tap_cells {
     set latest [dict create]
     foreach cell $cells {
@@ -765,9 +766,18 @@ for {set round 0} {$round < 6} {incr round} {
         set size [lsearch $free_masters [[$cell getMaster] getName]]
         if {$size > 0} {
           $cell swapMaster [find_master [lindex $free_masters [expr {$size - 1}]]]
+          set swapped 1
           incr padded
         }
         continue
+      }
+
+      # A master swapped in the database leaves its nets' parasitics stale,
+      # and insert_buffer stops on that (EST-0104), so they are estimated
+      # again first.
+      if {$swapped} {
+        estimate_parasitics -placement
+        set swapped 0
       }
       lassign [[tap_cell_output $cell] getAvgXY] found cell_x cell_y
       incr pad_count
