@@ -21,7 +21,8 @@ skew and idle power, the clocking section was revised and reviewed twice
 more by a reviewer with only the requirements and the plan: C1 to C4 on the
 revised plan, and C5 to C9 on the structure as built (section 12 of the TLBX
 Specification). The structure with the M6 and M7 trunk and tap-cell copies
-was reviewed in the same way, which gave C10 to C15.
+was reviewed in the same way, which gave C10 to C15. The rules changed to
+mend B2 to B8 were reviewed in the same way, which gave D1 to D7.
 
 The table below lists every finding. The cover column names the testbench run
 or flow run that covers it. Whether that run has been made, and its result,
@@ -481,4 +482,64 @@ is recorded in the runs table, not here.
        below the gap between the middle south pairs, and a group holds at
        most 16 flops, or a sixteenth of the tap cell's flops where that is
        more.
+     - none needed
+   * - D1
+     - Both lanes take a return every cycle with no bank conflict, and
+       lane 1 returns barriers of two agents in cycles 5 and 7. The
+       barrier's wait for a same-stamp translation of lane 0 and lane 0's
+       waits for the barriers in lane 1's lookup buffer put a translation
+       returned in cycle 10 at its accounting step at its edge 8, so a
+       failure would raise ``xtrig_out`` 11 cycles after the return.
+     - serious
+     - Not fixed. The fix found is a per-lane accounting queue that lets
+       every translation's verdict go ahead and makes only a barrier's
+       verdict wait, a change of the lane pipeline that was not made in
+       this revision. The stale run has no barriers and reads 7 cycles.
+     - not covered
+   * - D2
+     - The traffic of D1 with barriers drawn at random. A cycle model of
+       the accounting rules gives 1.905, 1.678 and 1.463 checks per cycle
+       with no bank conflict at barrier shares of 1/64, 1/16 and 1/8.
+     - serious
+     - Not fixed, for the reason of D1. The peak run has no barriers, and
+       the workload run, with the default barrier threshold, measures
+       about 1,655 checks per kcycle. Section 10 of the TLBX
+       Specification does not give the barrier share of either run.
+     - not covered
+   * - D3
+     - A request issued in the last cycle of a timeout window and returned
+       legally at ``R - I = 2^14 - 1`` waits two or more cycles in the
+       intake queue. The timeout scan of the next window reports it as a
+       request timeout, and the lane then counts it as stray.
+     - serious
+     - Not fixed. The scan would have to skip tags held by a lane between
+       the return handshake and the table read.
+     - not covered
+   * - D4
+     - ``rst_lite_n`` reaches the core-side synchronizer through a path of
+       up to one cycle, so the core side can see it two to four edges
+       after the pin, not two or three as stated, and the release figures
+       were short by the same edges.
+     - moderate
+     - Corrected in the TLBX Specification, sections 15.1 and 15.2, and
+       the integration notes.
+     - test=lite_cut
+   * - D5
+     - The register interface said that records of one lane in consecutive
+       cycles are all kept, which fails while the other lane delivers
+       records too.
+     - minor
+     - Corrected in the TLBX Interface, section 5.6.
+     - test=capture_lane
+   * - D6
+     - Section 8.1 used a visit interval of 6,672 cycles where section 8.4
+       derives 6,668.
+     - minor
+     - Section 8.1 now counts 6,668 cycles and 4 of write-back.
+     - none needed
+   * - D7
+     - The register interface said a scrubber behind its pace takes a bank
+       for one cycle, where it takes it for its read and its write-back.
+     - minor
+     - Corrected in the TLBX Interface, section 7.2.
      - none needed

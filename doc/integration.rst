@@ -158,11 +158,12 @@ Core edge  Event
 8,196      ``mmu_inv_valid`` can rise for the first time
 =========  =====================================================================================
 
-After ``rst_lite_n`` rises alone, the core side releases on the second
-``core_clk`` edge, and the AXI4-Lite domain leaves reset on the third or
-fourth rising edge of ``lite_clk``, by the phase of that edge. Its ready
-outputs rise one ``lite_clk`` edge later, and the first handshake can occur
-one edge after that.
+After ``rst_lite_n`` rises alone, the core side releases on the second to
+fourth ``core_clk`` edge, by the pin's delay and whether its first
+synchronizer stage resolves late, and the AXI4-Lite domain leaves reset on
+the third rising edge of ``lite_clk`` after that release. Its ready outputs
+rise one ``lite_clk`` edge later, and the first handshake can occur one edge
+after that.
 
 The neighbours must meet the reset rules of the TLBX Interface, section 9.
 The mesh stop's AXI port must be reset by ``rst_n`` (review finding S3).

@@ -509,7 +509,8 @@ first. A record of a generator, the timeout scan or the writer is written
 only when no record of a return waits. A record of a return is dropped only
 when 256 records are held, or when its lane's previous record still waits
 behind a write to ``CAP_INDEX`` or a record of the other lane, so records of
-one lane that arrive in consecutive cycles are all kept.
+one lane that arrive in consecutive cycles are all kept while the other lane
+delivers none.
 
 ``CAP_COUNT`` stops at 256, and records 0 to 255 are never overwritten. A
 record that is still waiting when the 256th is written is dropped, even a
@@ -554,17 +555,18 @@ other. The order is free.
 ----------------------------------------
 
 A bank serves one access per cycle, and lane reads go before the update
-engine and the scrubber, except that an engine that the lanes have refused
-8 times, or a scrubber 512 cycles behind its slots, takes the bank for one
-cycle. The verdict does not depend on whether the
-lane reads the row before or after a write of the update engine or the
-scrubber, so the order is free. A new version has a write stamp later than
-the return stamp of every return already taken, so it cannot change their
-verdict. A retire is seen through the pending register until every read
-issued before its write has sampled it. Settling changes only write stamps
-that are already earlier than every return stamp in flight. Expiry changes
-only versions retired at least 2^14 + 2^10 cycles ago, which no return still
-to be checked can legally match (TLBX Specification, section 8.4).
+engine and the scrubber, except that an engine that the lanes have refused 8
+times takes the bank for one cycle, and a scrubber 512 cycles behind its
+slots takes it for its read and its write-back. The verdict does not depend
+on whether the lane reads the row before or after a write of the update
+engine or the scrubber, so the order is free. A new version has a write
+stamp later than the return stamp of every return already taken, so it
+cannot change their verdict. A retire is seen through the pending register
+until every read issued before its write has sampled it. Settling changes
+only write stamps that are already earlier than every return stamp in
+flight. Expiry changes only versions retired at least 2^14 + 2^10 cycles
+ago, which no return still to be checked can legally match (TLBX
+Specification, section 8.4).
 
 7.3 A Barrier Racing Translations of Its Agent
 ----------------------------------------------

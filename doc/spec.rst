@@ -330,17 +330,18 @@ TLBX Interface, section 3.5.
 ----------
 
 A stamp is the 16-bit count of ``core_clk`` cycles ``now``, which is zero in
-the first cycle after the core domain leaves reset and counts up by one every
-cycle. Stamps are compared by their difference modulo 2^16, and stamp ``a``
-is earlier than ``b`` when ``b - a`` is nonzero with bit 15 clear. The
+the first cycle after the core domain leaves reset and counts up by one
+every cycle. Stamps are compared by their difference modulo 2^16, and stamp
+``a`` is earlier than ``b`` when ``b - a`` is nonzero with bit 15 clear. The
 compare is right only while the two stamps lie less than 2^15 cycles apart.
 Three mechanisms hold every compared stamp inside that range. The scrubber
-settles old write stamps and expires old retire stamps (section 8.4), and the
-timeout scan removes old requests from checking (section 8.9). The oldest
-stamp still compared is then an issue stamp of at most 2^14 + 2^12 cycles
-plus the time of the scan (section 8.9), or a write or retire stamp of at
-most 2^14 + 2^10 + 6,672 = 24,080 cycles (section 8.4). Both lie within
-2^14 + 2^13 = 24,576 cycles, which leaves 8,192 cycles of margin below 2^15.
+settles old write stamps and expires old retire stamps (section 8.4), and
+the timeout scan removes old requests from checking (section 8.9). The
+oldest stamp still compared is then an issue stamp of at most 2^14 + 2^12
+cycles plus the time of the scan (section 8.9), or a write or retire stamp
+of at most 2^14 + 2^10 + 6,668 + 4 = 24,080 cycles, the visit interval and
+the write-back of section 8.4. Both lie within 2^14 + 2^13 = 24,576 cycles,
+which leaves 8,192 cycles of margin below 2^15.
 
 8.2 Translations
 ----------------
@@ -1016,11 +1017,12 @@ contents, the counters, the capture buffer and all traffic are unaffected.
 The AXI4-Lite ready and valid outputs fall at once, and a register access in
 progress gets no response. The front end passes a write to the register file
 as a request toggle, which the register file takes at the next ``core_clk``
-edge. The core side sees ``rst_lite_n`` two ``core_clk`` edges after the pin
-falls, or three if its first stage resolves late, so a write that had passed
-to the register file takes effect whole. Until the core side releases, the
-register file takes no request and the front end copies each acknowledge
-into its request flop, so any other write is lost whole.
+edge. The core side sees ``rst_lite_n`` two to four ``core_clk`` edges after
+the pin falls, by the pin's delay of up to one cycle and whether its first
+stage resolves late, so a write that had passed to the register file takes
+effect whole. Until the core side releases, the register file takes no
+request and the front end copies each acknowledge into its request flop, so
+any other write is lost whole.
 
 15.2 Release Sequence
 ---------------------
@@ -1048,14 +1050,15 @@ Core edge  Event
 
 ``core_lite_phase`` follows the divider from edge 2 on, and it is 0 in the
 cycle that ends with the clear, because that edge brings no rising edge of
-``lite_clk``. The AXI4-Lite domain leaves reset on the fourth rising
-edge of ``lite_clk`` after the divider clear, three after the core-side
-synchronizer releases. Requests and mutations wait for ``STATUS.ready``.
-After ``rst_lite_n`` rises alone, the core-side synchronizer releases on the
-second ``core_clk`` edge, and the AXI4-Lite domain leaves reset on the third
-or fourth rising edge of ``lite_clk``, by the phase of that edge. Its ready
-outputs rise one ``lite_clk`` edge later, and the first handshake can occur
-one edge after that.
+``lite_clk``. The AXI4-Lite domain leaves reset on the fourth rising edge of
+``lite_clk`` after the divider clear, three after the core-side synchronizer
+releases. Requests and mutations wait for ``STATUS.ready``. After
+``rst_lite_n`` rises alone, the core-side synchronizer releases on the
+second to fourth ``core_clk`` edge, by the pin's delay and whether its first
+stage resolves late, and the AXI4-Lite domain leaves reset on the third
+rising edge of ``lite_clk`` after that release. Its ready outputs rise one
+``lite_clk`` edge later, and the first handshake can occur one edge after
+that.
 
 15.3 Minimum Lengths
 --------------------
