@@ -494,7 +494,9 @@ initialization. Its returns count in ``UNCHECKED``, and the error is counted in
 ------------
 
 A request must return with ``R - I`` below 2^14 (TLBX Interface, section
-9.1), and one still outstanding 2^14 cycles after its issue is a failure. The
+9.1). One that the timeout scan finds still outstanding 2^14 or more cycles
+after its issue is a failure, and one that returns later but before the scan
+reaches it is judged. The
 table counts outstanding requests per 4,096-cycle window of issue (issue stamp
 bits 14:12). At the start of each window, a nonzero count in the window five
 windows back starts a scan of the table, which reports every request at least

@@ -56,6 +56,12 @@ Open:
 - The extraction rules hold one width per layer, so the trunk's triple width is not credited in the extracted clock figures (review finding C14). The core insertion, missed by five structures before the leaf groups were split at macros (578.0 ps, then about 410, 402.1, 384.7 and 352.0 ps), is met at 334.6 ps in make-signoff-8 on those figures.
 - Global route of trial t1 returned a failing exit code after writing its database and reports; the cause was not found. The global routes of make-signoff-7 and make-signoff-8 ended normally.
 - The worst setup path of make-signoff-4 (scrubber to a west bank's write data, 1.2 ns across the die) was closed by the ECO's repair and by the margins, not at its cause. In make-signoff-8 it is not the worst path (that is u_lane0.replay_page to a bank's ce_in, +26.0 ps).
+- Review findings D1 to D3 are not fixed (doc/design_review.rst). With barriers returned on both lanes, the accounting waits of the TLBX Specification, section 8.6, can delay a translation with no bank conflict past the 9-cycle trigger budget (D1) and take the conflict-free rate below two checks per cycle (D2). The fix found, a per-lane accounting queue that lets every translation's verdict go ahead, changes the lane pipeline and was not made. A legal return at `R - I = 2^14 - 1` that waits in the intake queue can be reported as a request timeout (D3). The stale and peak runs have no barriers, and the workload run with its default barrier threshold measures about 1,655 checks per kcycle.
+- The generators and the AXI writer drop a new capture record while their previous one still waits at the shared capture input, so a second stray B response one cycle after the first is counted but not captured. The timeout scan's records wait the same way. No bench run checks it.
+- When `rst_lite_n` asserts, the AXI4-Lite front end's own flops still see the reset asynchronously, so a request toggle that changes at that edge can be metastable for one cycle before the register file samples it. It resolves to a whole request or none.
+- The scrubber's unit clock gate is held open, because the paced scrubber counts its lag in every cycle. Its flops are counted among the flops behind clock gates.
+- The bench's reference model marks a request as timed out 32 cycles before 2^14 unless a run flags it as returned within the bound, so a run whose MMU returns requests near the bound must flag them.
+- The bench takes about 85 seconds for all its runs under the sign-off command, over the aim of 40 seconds.
 - `make signoff` of a commit that already holds its own views has not been run in one invocation from a clean checkout. make-signoff-8 built the views in a clean clone and ran the sign-off step after they were committed.
 
 ## Release 1.2
