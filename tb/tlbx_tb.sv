@@ -966,6 +966,71 @@ module tlbx_tb;
     final_checks();
   endtask
 
+  // Limits of test=slot_expiry, in cycles. The sequence allowance covers the
+  // row update, the write and its B response, the shootdown, the completion
+  // and the register read, with the fast memory and MMU of the run.
+  localparam int          SLOT_EXPIRE_AGE            = (1 << 14) + (1 << 10);
+  localparam int          SLOT_VISIT                 = 6668;
+  localparam int          SLOT_WRITE_BACK            = 4;
+  localparam int          SLOT_SEQUENCE              = 256;
+  localparam int          SLOT_POLL                  = 512;
+
+  // One generator confined to its own page. Three mutations fill slots 1 to
+  // 3, after which every slot holds a live version, so the fourth waits
+  // until the version retired by the first completion has expired and a
+  // scrubber visit has marked it. MUTATIONS must stay at 3 until then, and
+  // must rise within one visit interval after the expiry age.
+  task automatic run_slot_expiry();
+    workload_t   load;
+    logic [31:0] value;
+    longint      retired;
+    longint      deadline;
+    int          reads;
+    load = default_workload();
+    load.gen_enable    = 4'h1;
+    load.gap           = 8'd0;
+    load.gen_page_mask = 11'h000;
+    mmu.completion_delay_min  = 1;
+    mmu.completion_delay_max  = 2;
+    memory.response_delay_max = 1;
+    bring_up(load);
+    set_run(0, 1);
+
+    // Slots 1 to 3
+    while (reference.generator_mutations[0] < 3)
+      wait_cycles(16);
+    require(reference.versions[0].size() == 4, "three mutations of page 0");
+    retired = reference.versions[0][0].retired;
+    expect_register(REG_MUTATIONS, 3, '1, "MUTATIONS after the third mutation");
+
+    // No free slot before the expiry age
+    reads = 0;
+    while (cycle + SLOT_POLL < retired + SLOT_EXPIRE_AGE) begin
+      wait_cycles(SLOT_POLL);
+      read_register(REG_MUTATIONS, value);
+      reads++;
+      if (value != 3)
+        bench_error($sformatf("MUTATIONS reads %0d %0d cycles after the first retire, before the expiry age of %0d",
+                              value, cycle - retired, SLOT_EXPIRE_AGE));
+    end
+    require(reads > 16, "MUTATIONS read while every slot is taken");
+
+    // The first retired version expires and its slot is taken
+    deadline = retired + SLOT_EXPIRE_AGE + SLOT_VISIT + SLOT_WRITE_BACK + SLOT_SEQUENCE;
+    value    = 3;
+    while (value < 4 && cycle <= deadline) begin
+      wait_cycles(64);
+      read_register(REG_MUTATIONS, value);
+    end
+    if (value < 4)
+      bench_error($sformatf("MUTATIONS still %0d %0d cycles after the first retire, expiry age %0d and visit interval %0d",
+                            value, cycle - retired, SLOT_EXPIRE_AGE, SLOT_VISIT));
+    else
+      $display("slot_expiry: fourth mutation read %0d cycles after the first retire", cycle - retired);
+    quiesce();
+    final_checks();
+  endtask
+
   // A write cut by rst_lite_n, which falls at the given fraction of the core
   // cycle that starts offset edges after the edge taking the later of AW and
   // W. Without a cut the edge that raises lite_bvalid is returned instead.
@@ -2342,6 +2407,7 @@ module tlbx_tb;
       "aging":   watchdog_cycles = 150000;
       "expiry_bound":  watchdog_cycles = 60000;
       "scrub_load":    watchdog_cycles = 80000;
+      "slot_expiry":   watchdog_cycles = 60000;
       "resets":  watchdog_cycles = 120000;
       "dropped": watchdog_cycles = 80000;
       "stall":   watchdog_cycles = 120000;
@@ -2357,6 +2423,7 @@ module tlbx_tb;
       "cap_high_word": run_cap_high_word();
       "expiry_bound":  run_expiry_bound();
       "scrub_load":    run_scrub_load();
+      "slot_expiry":   run_slot_expiry();
       "lite_cut":      run_lite_cut();
       "workload": run_workload();
       "peak":     run_peak();
