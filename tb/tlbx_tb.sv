@@ -2213,6 +2213,8 @@ module tlbx_tb;
   localparam int          STOP_SETTLE                = 20;
   localparam int          STOP_AFTER                 = 100;
   localparam int          STOP_WATCH                 = 300;
+  localparam int          PARTIAL_LEAST              = 8;
+  localparam int          PARTIAL_DRAIN              = 2000;
 
   // Handshakes on both request lanes over a number of cycles. Only the
   // request shown at a port before the stop may be taken, once.
@@ -2301,6 +2303,76 @@ module tlbx_tb;
     endcase
   endtask
 
+  // Stop of half the agents on each lane while both ports are held and the
+  // port queues are full. The shown request of a stopped agent may still be
+  // taken once, and no other request of a stopped agent is issued. The
+  // running agents go on issuing, and once they are told to make no more
+  // requests and every return is in, each must read as having nothing
+  // outstanding in STATUS.agents_parked. A queued request of a running agent
+  // that was dropped with the stopped ones would stay outstanding for good.
+  task automatic partial_stop_round(workload_t load);
+    logic [31:0] running;
+    logic [31:0] status;
+    logic [95:0] shown[2];
+    int          taken[2];
+    share_t      earlier;
+    longint      start;
+    running = '0;
+    for (int agent = 0; agent < NUM_AGENTS; agent++)
+      running[agent] = (agent % 4) inside {1, 2};
+    wait_cycles(STOP_TRAFFIC);
+
+    // Full queues behind held ports
+    mmu.port_held = '{1, 1};
+    wait_cycles(STOP_HOLD);
+    #(period_ns * 0.5);
+    require(mmu_req0_valid === 1'b1 && mmu_req1_valid === 1'b1, "a request at both ports before the partial stop");
+    shown = '{mmu_req0_data, mmu_req1_data};
+    reference.agent_enable_changed(running);
+    write_register(REG_AGENT_EN, running);
+    wait_cycles(STOP_SETTLE);
+
+    // Released ports
+    earlier = issue_snapshot();
+    mmu.port_held = '{0, 0};
+    taken = '{0, 0};
+    repeat (STOP_WATCH) begin
+      wait_cycles(1);
+      #(period_ns * 0.5);
+      for (int lane = 0; lane < 2; lane++)
+        if ((lane == 0 ? mmu_req0_valid && mmu_req0_ready : mmu_req1_valid && mmu_req1_ready) === 1'b1) begin
+          logic [95:0] data;
+          data = lane == 0 ? mmu_req0_data : mmu_req1_data;
+          if (!running[data[15:11]]) begin
+            taken[lane]++;
+            if (data !== shown[lane] || taken[lane] > 1)
+              bench_error($sformatf("partial stop: lane %0d handshook tag %0d of stopped agent %0d, only tag %0d was at the port",
+                                    lane, data[9:0], data[15:11], shown[lane][9:0]));
+          end
+        end
+    end
+    check_agent_shares(earlier, running, PARTIAL_LEAST, "after the partial stop");
+
+    // No new requests, and every request of a running agent returns
+    write_register(REG_AGENT_CFG, {1'b0, load.limit, load.page_mask, load.barrier, 8'd0});
+    start = cycle;
+    do begin
+      wait_cycles(16);
+      read_status(status);
+    end while (status[STATUS_AGENTS_PARKED] !== 1'b1 && cycle - start < PARTIAL_DRAIN);
+    if (status[STATUS_AGENTS_PARKED] !== 1'b1)
+      bench_error($sformatf("partial stop: STATUS.agents_parked clear %0d cycles after AGENT_CFG stopped new requests, %0d requests outstanding in the bench",
+                            cycle - start, reference.live_tags()));
+
+    // Every agent again
+    write_register(REG_AGENT_CFG, {1'b0, load.limit, load.page_mask, load.barrier, load.issue});
+    reference.agent_enable_changed((1 << NUM_AGENTS) - 1);
+    write_register(REG_AGENT_EN, (1 << NUM_AGENTS) - 1);
+    earlier = issue_snapshot();
+    wait_cycles(STOP_TRAFFIC);
+    check_agent_shares(earlier, (1 << NUM_AGENTS) - 1, 1, "after the partial stop was lifted");
+  endtask
+
   task automatic run_stop_withdraw();
     workload_t load;
     load = default_workload();
@@ -2311,6 +2383,7 @@ module tlbx_tb;
     set_run(1, 0);
     for (int way = 0; way < 3; way++)
       stop_round(way);
+    partial_stop_round(load);
     quiesce(0);
     final_checks();
   endtask
