@@ -966,6 +966,71 @@ module tlbx_tb;
     final_checks();
   endtask
 
+  // Limits of test=slot_expiry, in cycles. The sequence allowance covers the
+  // row update, the write and its B response, the shootdown, the completion
+  // and the register read, with the fast memory and MMU of the run.
+  localparam int          SLOT_EXPIRE_AGE            = (1 << 14) + (1 << 10);
+  localparam int          SLOT_VISIT                 = 6668;
+  localparam int          SLOT_WRITE_BACK            = 4;
+  localparam int          SLOT_SEQUENCE              = 256;
+  localparam int          SLOT_POLL                  = 512;
+
+  // One generator confined to its own page. Three mutations fill slots 1 to
+  // 3, after which every slot holds a live version, so the fourth waits
+  // until the version retired by the first completion has expired and a
+  // scrubber visit has marked it. MUTATIONS must stay at 3 until then, and
+  // must rise within one visit interval after the expiry age.
+  task automatic run_slot_expiry();
+    workload_t   load;
+    logic [31:0] value;
+    longint      retired;
+    longint      deadline;
+    int          reads;
+    load = default_workload();
+    load.gen_enable    = 4'h1;
+    load.gap           = 8'd0;
+    load.gen_page_mask = 11'h000;
+    mmu.completion_delay_min  = 1;
+    mmu.completion_delay_max  = 2;
+    memory.response_delay_max = 1;
+    bring_up(load);
+    set_run(0, 1);
+
+    // Slots 1 to 3
+    while (reference.generator_mutations[0] < 3)
+      wait_cycles(16);
+    require(reference.versions[0].size() == 4, "three mutations of page 0");
+    retired = reference.versions[0][0].retired;
+    expect_register(REG_MUTATIONS, 3, '1, "MUTATIONS after the third mutation");
+
+    // No free slot before the expiry age
+    reads = 0;
+    while (cycle + SLOT_POLL < retired + SLOT_EXPIRE_AGE) begin
+      wait_cycles(SLOT_POLL);
+      read_register(REG_MUTATIONS, value);
+      reads++;
+      if (value != 3)
+        bench_error($sformatf("MUTATIONS reads %0d %0d cycles after the first retire, before the expiry age of %0d",
+                              value, cycle - retired, SLOT_EXPIRE_AGE));
+    end
+    require(reads > 16, "MUTATIONS read while every slot is taken");
+
+    // The first retired version expires and its slot is taken
+    deadline = retired + SLOT_EXPIRE_AGE + SLOT_VISIT + SLOT_WRITE_BACK + SLOT_SEQUENCE;
+    value    = 3;
+    while (value < 4 && cycle <= deadline) begin
+      wait_cycles(64);
+      read_register(REG_MUTATIONS, value);
+    end
+    if (value < 4)
+      bench_error($sformatf("MUTATIONS still %0d %0d cycles after the first retire, expiry age %0d and visit interval %0d",
+                            value, cycle - retired, SLOT_EXPIRE_AGE, SLOT_VISIT));
+    else
+      $display("slot_expiry: fourth mutation read %0d cycles after the first retire", cycle - retired);
+    quiesce();
+    final_checks();
+  endtask
+
   // A write cut by rst_lite_n, which falls at the given fraction of the core
   // cycle that starts offset edges after the edge taking the later of AW and
   // W. Without a cut the edge that raises lite_bvalid is returned instead.
@@ -2148,6 +2213,8 @@ module tlbx_tb;
   localparam int          STOP_SETTLE                = 20;
   localparam int          STOP_AFTER                 = 100;
   localparam int          STOP_WATCH                 = 300;
+  localparam int          PARTIAL_LEAST              = 8;
+  localparam int          PARTIAL_DRAIN              = 2000;
 
   // Handshakes on both request lanes over a number of cycles. Only the
   // request shown at a port before the stop may be taken, once.
@@ -2236,6 +2303,76 @@ module tlbx_tb;
     endcase
   endtask
 
+  // Stop of half the agents on each lane while both ports are held and the
+  // port queues are full. The shown request of a stopped agent may still be
+  // taken once, and no other request of a stopped agent is issued. The
+  // running agents go on issuing, and once they are told to make no more
+  // requests and every return is in, each must read as having nothing
+  // outstanding in STATUS.agents_parked. A queued request of a running agent
+  // that was dropped with the stopped ones would stay outstanding for good.
+  task automatic partial_stop_round(workload_t load);
+    logic [31:0] running;
+    logic [31:0] status;
+    logic [95:0] shown[2];
+    int          taken[2];
+    share_t      earlier;
+    longint      start;
+    running = '0;
+    for (int agent = 0; agent < NUM_AGENTS; agent++)
+      running[agent] = (agent % 4) inside {1, 2};
+    wait_cycles(STOP_TRAFFIC);
+
+    // Full queues behind held ports
+    mmu.port_held = '{1, 1};
+    wait_cycles(STOP_HOLD);
+    #(period_ns * 0.5);
+    require(mmu_req0_valid === 1'b1 && mmu_req1_valid === 1'b1, "a request at both ports before the partial stop");
+    shown = '{mmu_req0_data, mmu_req1_data};
+    reference.agent_enable_changed(running);
+    write_register(REG_AGENT_EN, running);
+    wait_cycles(STOP_SETTLE);
+
+    // Released ports
+    earlier = issue_snapshot();
+    mmu.port_held = '{0, 0};
+    taken = '{0, 0};
+    repeat (STOP_WATCH) begin
+      wait_cycles(1);
+      #(period_ns * 0.5);
+      for (int lane = 0; lane < 2; lane++)
+        if ((lane == 0 ? mmu_req0_valid && mmu_req0_ready : mmu_req1_valid && mmu_req1_ready) === 1'b1) begin
+          logic [95:0] data;
+          data = lane == 0 ? mmu_req0_data : mmu_req1_data;
+          if (!running[data[15:11]]) begin
+            taken[lane]++;
+            if (data !== shown[lane] || taken[lane] > 1)
+              bench_error($sformatf("partial stop: lane %0d handshook tag %0d of stopped agent %0d, only tag %0d was at the port",
+                                    lane, data[9:0], data[15:11], shown[lane][9:0]));
+          end
+        end
+    end
+    check_agent_shares(earlier, running, PARTIAL_LEAST, "after the partial stop");
+
+    // No new requests, and every request of a running agent returns
+    write_register(REG_AGENT_CFG, {1'b0, load.limit, load.page_mask, load.barrier, 8'd0});
+    start = cycle;
+    do begin
+      wait_cycles(16);
+      read_status(status);
+    end while (status[STATUS_AGENTS_PARKED] !== 1'b1 && cycle - start < PARTIAL_DRAIN);
+    if (status[STATUS_AGENTS_PARKED] !== 1'b1)
+      bench_error($sformatf("partial stop: STATUS.agents_parked clear %0d cycles after AGENT_CFG stopped new requests, %0d requests outstanding in the bench",
+                            cycle - start, reference.live_tags()));
+
+    // Every agent again
+    write_register(REG_AGENT_CFG, {1'b0, load.limit, load.page_mask, load.barrier, load.issue});
+    reference.agent_enable_changed((1 << NUM_AGENTS) - 1);
+    write_register(REG_AGENT_EN, (1 << NUM_AGENTS) - 1);
+    earlier = issue_snapshot();
+    wait_cycles(STOP_TRAFFIC);
+    check_agent_shares(earlier, (1 << NUM_AGENTS) - 1, 1, "after the partial stop was lifted");
+  endtask
+
   task automatic run_stop_withdraw();
     workload_t load;
     load = default_workload();
@@ -2246,6 +2383,7 @@ module tlbx_tb;
     set_run(1, 0);
     for (int way = 0; way < 3; way++)
       stop_round(way);
+    partial_stop_round(load);
     quiesce(0);
     final_checks();
   endtask
@@ -2342,6 +2480,7 @@ module tlbx_tb;
       "aging":   watchdog_cycles = 150000;
       "expiry_bound":  watchdog_cycles = 60000;
       "scrub_load":    watchdog_cycles = 80000;
+      "slot_expiry":   watchdog_cycles = 60000;
       "resets":  watchdog_cycles = 120000;
       "dropped": watchdog_cycles = 80000;
       "stall":   watchdog_cycles = 120000;
@@ -2357,6 +2496,7 @@ module tlbx_tb;
       "cap_high_word": run_cap_high_word();
       "expiry_bound":  run_expiry_bound();
       "scrub_load":    run_scrub_load();
+      "slot_expiry":   run_slot_expiry();
       "lite_cut":      run_lite_cut();
       "workload": run_workload();
       "peak":     run_peak();
