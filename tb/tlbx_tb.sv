@@ -975,15 +975,16 @@ module tlbx_tb;
   localparam int          SLOT_SEQUENCE              = 256;
   localparam int          SLOT_POLL                  = 512;
 
-  // One generator confined to its own page. Three mutations fill slots 1 to
-  // 3, after which every slot holds a live version, so the fourth waits
-  // until the version retired by the first completion has expired and a
-  // scrubber visit has marked it. MUTATIONS must stay at 3 until then, and
-  // must rise within one visit interval after the expiry age.
+  // One generator confined to its own page. The first three mutations retire
+  // versions 0 to 2 at C1 to C3 and leave every slot live, so each later
+  // mutation waits for one of them to expire. MUTATIONS must not pass 3 + k
+  // before Ck has reached the expiry age, and must reach 6 once C3 is past
+  // the expiry age and one visit interval, which needs every slot to expire.
   task automatic run_slot_expiry();
     workload_t   load;
     logic [31:0] value;
-    longint      retired;
+    longint      retired[3];
+    longint      expired[3];
     longint      deadline;
     int          reads;
     load = default_workload();
@@ -996,37 +997,58 @@ module tlbx_tb;
     bring_up(load);
     set_run(0, 1);
 
-    // Slots 1 to 3
+    // Three retires
     while (reference.generator_mutations[0] < 3)
       wait_cycles(16);
     require(reference.versions[0].size() == 4, "three mutations of page 0");
-    retired = reference.versions[0][0].retired;
-    expect_register(REG_MUTATIONS, 3, '1, "MUTATIONS after the third mutation");
+    foreach (retired[k]) begin
+      retired[k] = reference.versions[0][k].retired;
+      expired[k] = retired[k] + SLOT_EXPIRE_AGE;
+    end
 
-    // No free slot before the expiry age
+    // The retire row write can lag the completion, so MUTATIONS may still
+    // read 2 for a while.
+    deadline = retired[2] + SLOT_SEQUENCE;
+    read_register(REG_MUTATIONS, value);
+    while (value == 2 && cycle <= deadline) begin
+      wait_cycles(16);
+      read_register(REG_MUTATIONS, value);
+    end
+    if (value != 3)
+      bench_error($sformatf("MUTATIONS reads %0d %0d cycles after the third completion, expected 3",
+                            value, cycle - retired[2]));
+
+    // No more mutations than expired slots
     reads = 0;
-    while (cycle + SLOT_POLL < retired + SLOT_EXPIRE_AGE) begin
+    while (cycle + SLOT_POLL < expired[2]) begin
       wait_cycles(SLOT_POLL);
       read_register(REG_MUTATIONS, value);
       reads++;
-      if (value != 3)
-        bench_error($sformatf("MUTATIONS reads %0d %0d cycles after the first retire, before the expiry age of %0d",
-                              value, cycle - retired, SLOT_EXPIRE_AGE));
+      for (int k = 0; k < 3; k++)
+        if (cycle < expired[k] && value > 3 + k)
+          bench_error($sformatf("MUTATIONS reads %0d %0d cycles after retire %0d, before the expiry age of %0d",
+                                value, cycle - retired[k], k + 1, SLOT_EXPIRE_AGE));
     end
     require(reads > 16, "MUTATIONS read while every slot is taken");
 
-    // The first retired version expires and its slot is taken
-    deadline = retired + SLOT_EXPIRE_AGE + SLOT_VISIT + SLOT_WRITE_BACK + SLOT_SEQUENCE;
-    value    = 3;
-    while (value < 4 && cycle <= deadline) begin
+    // Each slot freed within a visit interval of its expiry, one sequence apiece
+    deadline = 0;
+    foreach (expired[k]) begin
+      if (deadline < expired[k] + SLOT_VISIT + SLOT_WRITE_BACK)
+        deadline = expired[k] + SLOT_VISIT + SLOT_WRITE_BACK;
+      deadline += SLOT_SEQUENCE;
+    end
+    read_register(REG_MUTATIONS, value);
+    while (value < 6 && cycle <= deadline) begin
       wait_cycles(64);
       read_register(REG_MUTATIONS, value);
     end
-    if (value < 4)
-      bench_error($sformatf("MUTATIONS still %0d %0d cycles after the first retire, expiry age %0d and visit interval %0d",
-                            value, cycle - retired, SLOT_EXPIRE_AGE, SLOT_VISIT));
+    if (value < 6)
+      bench_error($sformatf("MUTATIONS still %0d %0d cycles after the third retire, expiry age %0d and visit interval %0d",
+                            value, cycle - retired[2], SLOT_EXPIRE_AGE, SLOT_VISIT));
     else
-      $display("slot_expiry: fourth mutation read %0d cycles after the first retire", cycle - retired);
+      $display("slot_expiry: sixth mutation read %0d cycles after the third retire, %0d after the first",
+               cycle - retired[2], cycle - retired[0]);
     quiesce();
     final_checks();
   endtask
