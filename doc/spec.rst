@@ -615,12 +615,12 @@ so the two lanes give 2 / 1.24 = 1.61 checks per cycle, with 7% margin over
 1.5. The testbench measures both figures, which are given in the table
 below.
 
-=================================  ===========  ========  ===================
+=================================  ===========  ========  ============================
 Figure                             Requirement  Measured  Run
-=================================  ===========  ========  ===================
-``FIGURE peak_checks_per_kcycle``  2,000        2,000     ``test=peak``
-``FIGURE checks_per_kcycle``       1,500        1,644     ``test=workload``
-=================================  ===========  ========  ===================
+=================================  ===========  ========  ============================
+``FIGURE peak_checks_per_kcycle``  2,000        2,000     ``test=peak`` in func-3
+``FIGURE checks_per_kcycle``       1,500        1,655     ``test=workload`` in func-3
+=================================  ===========  ========  ============================
 
 11. Floorplan
 =============

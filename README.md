@@ -27,9 +27,9 @@ Each figure names the run that made it and the commit of that run. The runs tabl
 | Flops behind clock gates | >= 90% | 96.5% (9,258 of 9,589), no register behind two gates or behind a gate below its tap | make-signoff-8, abf7ceb | met |
 | SLVT share of instances | <= 32% | 1.2% of logic cells | make-signoff-8, abf7ceb | met |
 | Instances outside the approved list | none, every saved stage | none in the synthesized netlist or any saved stage database | make-signoff-8, abf7ceb | met |
-| Checks per kcycle, uniform workload | >= 1,500 | 1,648 | bench on 10d2419 (test=workload) | met |
-| Checks per kcycle, no bank conflict | >= 2,000 | 2,000 | bench on 10d2419 (test=peak) | met |
-| Trigger latency | <= 9 cycles | 7 | bench on 10d2419 (test=stale) | met |
+| Checks per kcycle, uniform workload | >= 1,500 | 1,655 | func-3, 0e09c49 (test=workload) | met |
+| Checks per kcycle, no bank conflict | >= 2,000 | 2,000 | func-3, 0e09c49 (test=peak) | met |
+| Trigger latency | <= 9 cycles | 7 with no barriers (test=stale); not met with barriers on the other lane by review finding D1 | func-3, 0e09c49 | open |
 | Starting utilization | 46% | 46.01% at the floorplan, 48.7% placed | place-3, bf9450e | met |
 | Outline aspect | 3:2 | 340.42 x 226.80 um core (1.501) | place-3, bf9450e | met |
 | Scan | 12 chains within 5% | 9,579 scan flops in 12 chains of 798 to 799, one lockup latch; shift simulation of the final netlist passes | make-signoff-8, abf7ceb | met |
@@ -41,7 +41,7 @@ Figures that rest on the SRAM macros use their typical-only timing view and are 
 
 ## RTL freeze
 
-The RTL is frozen at commit 10d2419. Later RTL changes need a reason from a report, a review or a failing test. Four have been made since. In f8dead2 the lite root multiplexer takes scan_clk from the core root, for the shift-mode hold misses of the sign-off run on route-1. In 3bc3685 the capture unit writes the older of two waiting lane records first (review finding B1), and the bench run capture_order fails on the RTL before it. In 4d85896 the capture buffer stops at 256 records, where a record waiting in its slot had been written as a 257th over record 0; the bench run capture_full fails on the RTL before it. In b01e977 the register file loads its fields, page-table settings and counters only on a write, an event, a clear or reset, with the reset inside each load enable, so that synthesis puts them behind leaf gates. make-signoff-5e's idle breakdown had found 562 of its flops on free taps taking 0.57 mW of the idle figure. The new module was proven equivalent to the former one by induction in Yosys (runs/2026-12-24-idle-and-leaves.rst). Six more mend faults found at the ports (review findings B2 to B8), and each has a bench run that fails on the RTL before it: b94a10b orders barriers by the kind in the table rather than the kind bit of the return (barrier_kind, rate_kind), b630d91 withdraws the granted requests of a stopped agent and counts them in agents_parked (stop_withdraw), 4c1d1c3 lets a capture slot reload in the cycle it writes (capture_lane), a6faa9e reads CAP_DATA3 as 0 (cap_high_word), 8011ad1 paces the scrubber with a bounded lag and delays expiry by 2^10 cycles (scrub_load, expiry_bound), and 84fcb87 passes rst_lite_n to the core side only through a core_clk synchronizer (lite_cut).
+The RTL is frozen at commit 10d2419. Later RTL changes need a reason from a report, a review or a failing test. Four have been made since. In f8dead2 the lite root multiplexer takes scan_clk from the core root, for the shift-mode hold misses of the sign-off run on route-1. In 3bc3685 the capture unit writes the older of two waiting lane records first (review finding B1), and the bench run capture_order fails on the RTL before it. In 4d85896 the capture buffer stops at 256 records, where a record waiting in its slot had been written as a 257th over record 0; the bench run capture_full fails on the RTL before it. In b01e977 the register file loads its fields, page-table settings and counters only on a write, an event, a clear or reset, with the reset inside each load enable, so that synthesis puts them behind leaf gates. make-signoff-5e's idle breakdown had found 562 of its flops on free taps taking 0.57 mW of the idle figure. The new module was proven equivalent to the former one by induction in Yosys (runs/2026-12-24-idle-and-leaves.rst). Six more mend faults found at the ports (review findings B2 to B8), and each has a bench run that fails on the RTL before it: b94a10b orders barriers by the kind in the table rather than the kind bit of the return (barrier_kind, rate_kind), b630d91 withdraws the granted requests of a stopped agent and counts them in agents_parked (stop_withdraw), 4c1d1c3 lets a capture slot reload in the cycle it writes (capture_lane), a6faa9e reads CAP_DATA3 as 0 (cap_high_word), 8011ad1 paces the scrubber with a bounded lag and delays expiry by 2^10 cycles (scrub_load, expiry_bound), and 84fcb87 passes rst_lite_n to the core side only through a core_clk synchronizer (lite_cut). Two more followed from the checks of those mends: 430960d lets the scrubber take a lane's bank only once it has fallen 512 cycles behind, as the specification states, after the peak run read 1,999 checks per kcycle under the sign-off bench's seed, and 98f9abb registers the timeout scan's age test, so that the macro's unknown output after reset no longer reached xtrig_out in the four-state simulation.
 
 ## Scan
 
