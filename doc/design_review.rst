@@ -138,8 +138,9 @@ is recorded in the runs table, not here.
        check group's root gate opened half of every idle cycle and the idle
        power target was out of reach.
      - moderate
-     - The scrubber has its own root gate, bank port, row register and
-       compare logic, and the check group's gate stays closed in idle.
+     - The scrubber has its own bank port, row register and compare
+       logic, and the check group's gate stays closed in idle. The paced
+       scrubber of B7 runs in every cycle, so it now runs on free taps.
      - the idle power figure
    * - R13
      - In R0 and MY the read pins of the south bank row lay 47 um to 84 um

@@ -948,14 +948,15 @@ Idle standard-cell power must stay at or below 15% of the full-load figure.
 Idle means clocks running with agents and generators parked. Then only the
 stamp counter, the scrubber, the port registers that hold their state and
 the register file toggle, and the check group's gate stays closed
-because the scrubber has its own gate, bank port and row register. The
+because the scrubber has its own bank port and row register. The
 workload run gives the full-load activity and the parked run gives the idle
 activity.
 
-In idle these clocks run, each for its reason. The scrubber's gate is
-always open, because the scrubber reads a row every three cycles to settle
+In idle these clocks run, each for its reason. The scrubber runs on free
+taps with no unit gate, because it reads a row every three cycles to settle
 old write stamps (review finding R1) and counts its lag in every cycle
-(section 8.4). The stamp counter and the restart wait in the
+(section 8.4). A unit gate held open would pass no clock in the flow's
+static timing, which would leave the scrubber untimed. The stamp counter and the restart wait in the
 idle unit are on free taps, because stamps must keep counting for that rule.
 The AXI4-Lite front end runs on ``lite_clk``, because software reads the
 counters and the capture buffer at any time. The port registers that hold

@@ -98,7 +98,6 @@ module tlbx
   logic [NUM_GENERATORS-1:0] generator_gclk;
   logic                      check_gclk;
   logic                      update_gclk;
-  logic                      scrub_gclk;
   logic                      capture_gclk;
 
   logic [NUM_AGENTS-1:0]     agent_wake;
@@ -109,7 +108,6 @@ module tlbx
   logic                      agents_active;
   logic                      requests_pending;
   logic                      update_wake;
-  logic                      scrub_wake;
   logic                      capture_wake;
 
   assign check_wake = (|lane_wake) || oat_wake || agents_active;
@@ -125,7 +123,6 @@ module tlbx
     .generator_wake  (generator_wake),
     .check_wake      (check_wake),
     .update_wake     (update_wake),
-    .scrub_wake      (scrub_wake),
     .capture_wake    (capture_wake),
     .clk             (clk),
     .reset           (reset),
@@ -140,7 +137,6 @@ module tlbx
     .generator_gclk  (generator_gclk),
     .check_gclk      (check_gclk),
     .update_gclk     (update_gclk),
-    .scrub_gclk      (scrub_gclk),
     .capture_gclk    (capture_gclk)
   );
 
@@ -706,8 +702,9 @@ module tlbx
     .wake           (update_wake)
   );
 
+  // The scrubber paces its loop in every cycle, so it runs on the free clock
   tlbx_scrubber u_scrubber (
-    .clk          (scrub_gclk),
+    .clk          (clk),
     .reset        (reset),
     .now          (now),
     .rows_known   (init_done),
@@ -719,8 +716,7 @@ module tlbx
     .scrub_late   (scrub_late),
     .scrub_urgent (scrub_urgent),
     .scrub_grant  (scrub_grant),
-    .scrub_rd_row (scrub_rd_row),
-    .wake         (scrub_wake)
+    .scrub_rd_row (scrub_rd_row)
   );
 
   // ---- Cross-trigger ------------------------------------------------------

@@ -17,7 +17,6 @@ module tlbx_clocks
   input  logic [NUM_GENERATORS-1:0] generator_wake,
   input  logic                      check_wake,
   input  logic                      update_wake,
-  input  logic                      scrub_wake,
   input  logic                      capture_wake,
 
   // Free clocks and resets
@@ -38,11 +37,10 @@ module tlbx_clocks
   output logic [NUM_GENERATORS-1:0] generator_gclk,
   output logic                      check_gclk,
   output logic                      update_gclk,
-  output logic                      scrub_gclk,
   output logic                      capture_gclk
 );
 
-  localparam int NUM_GATES = NUM_AGENTS + NUM_GENERATORS + 4;
+  localparam int NUM_GATES = NUM_AGENTS + NUM_GENERATORS + 3;
 
   // ---- Core root ----------------------------------------------------------
 
@@ -183,7 +181,7 @@ module tlbx_clocks
   logic [NUM_GATES-1:0] gate_enable;
   logic [NUM_GATES-1:0] gate_clk;
 
-  assign gate_wake = {capture_wake, scrub_wake, update_wake, check_wake, generator_wake, agent_wake};
+  assign gate_wake = {capture_wake, update_wake, check_wake, generator_wake, agent_wake};
 
   always_ff @(posedge clk) begin
     gate_enable <= gate_wake | {NUM_GATES{reset}};
@@ -202,7 +200,6 @@ module tlbx_clocks
   assign generator_gclk = gate_clk[NUM_AGENTS +: NUM_GENERATORS];
   assign check_gclk     = gate_clk[NUM_AGENTS + NUM_GENERATORS];
   assign update_gclk    = gate_clk[NUM_AGENTS + NUM_GENERATORS + 1];
-  assign scrub_gclk     = gate_clk[NUM_AGENTS + NUM_GENERATORS + 2];
-  assign capture_gclk   = gate_clk[NUM_AGENTS + NUM_GENERATORS + 3];
+  assign capture_gclk   = gate_clk[NUM_AGENTS + NUM_GENERATORS + 2];
 
 endmodule

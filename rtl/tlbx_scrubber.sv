@@ -19,9 +19,7 @@ module tlbx_scrubber
   output logic                  scrub_late,
   output logic                  scrub_urgent,
   input  logic                  scrub_grant,
-  input  history_row_t          scrub_rd_row,
-
-  output logic                  wake
+  input  history_row_t          scrub_rd_row
 );
 
   // The scrubber sweeps the rows in a loop and reads row p no earlier than
@@ -204,10 +202,5 @@ module tlbx_scrubber
 
   assign scrub_late   = late;
   assign scrub_urgent = behind;
-
-  // ---- Clock request -------------------------------------------------------
-
-  // The sweep never stops, so the clock runs whenever the block does
-  assign wake = 1'b1;
 
 endmodule
