@@ -622,12 +622,49 @@ did not produce the figure.
      - 4986c24
      - CI rehearsal from a clean clone with an empty HOME, beside the sign-off routing check on make-signoff-8's build: CI PASS in 1,455 s, over the 20 min aim under that load
      - \-
+   * - bench-2
+     - ae566b3
+     - the eight new bench runs on the RTL before the mends: barrier_kind, rate_kind, stop_withdraw, capture_lane, cap_high_word, expiry_bound, scrub_load and lite_cut each fail for their fault, and the 15 earlier runs pass
+     - `2026-12-25-make-signoff-9`_
+   * - model-2
+     - 1922508
+     - both Murphi models pass with the paced scrubber's port rule, 1,744,603 and 2,380,295 states in 52 s and 209 s at 4 threads
+     - `2026-12-25-make-signoff-9`_
+   * - func-1
+     - e55c017
+     - signoff --only lock,design,bench,mutants,coverage: FAIL, test=peak 1,999 checks per kcycle under the sign-off bench's seed, a scrub forced onto a lane's bank after eight refusals
+     - `2026-12-25-make-signoff-9`_
+   * - xsim-2, xsim-3
+     - b6aaf4d, 98f9abb
+     - four-state reset simulation of the synthesized netlist: FAIL, xtrig_out unknown after reset through the timeout scan's age test of the unread macro output; PASS once the test is registered
+     - `2026-12-25-make-signoff-9`_
+   * - func-2
+     - 7141af3
+     - FAIL on mutants, 25 of 30 caught (needs 26); bench, coverage, design and lock pass
+     - `2026-12-25-make-signoff-9`_
+   * - func-3
+     - 0e09c49
+     - PASS: bench 16 of 16 items, coverage 98.9% of lines and 98.5% of branches, mutants 26 of 30 and 18 of 20 (control); peak 2,000, workload 1,655 checks per kcycle, trigger latency 7 cycles
+     - `2026-12-25-make-signoff-9`_
+   * - ci-14
+     - 0e09c49
+     - CI rehearsal from a clean clone with an empty HOME: FAIL in the placement gate, 308 unconstrained endpoints of the scrubber, whose unit gate had its enable held at 1
+     - `2026-12-25-make-signoff-9`_
+   * - wd-1
+     - 4499573
+     - 48 stress runs of stops with barriers and MMU holds past the return bound, on the RTL with and without the withdrawal mend: every failure traced to the scratch MMU and the bench's reference, none to the RTL
+     - `2026-12-25-make-signoff-9`_
+   * - ci-15
+     - ed202a5
+     - CI rehearsal from a clean clone with an empty HOME, beside the placement and clock stages of make-signoff-9: CI PASS in 1,513 s; placement gate passes; mutants 27 of 30 and 18 of 20, coverage 98.9% and 98.5%
+     - \-
 
 .. _2026-12-22-synth: 2026-12-22-synth.rst
 .. _2026-12-22-place: 2026-12-22-place.rst
 .. _2026-12-22-bench: 2026-12-22-bench.rst
 .. _2026-12-22-mutants: 2026-12-22-mutants.rst
 .. _2026-12-22-model: 2026-12-22-model.rst
+.. _2026-12-25-make-signoff-9: 2026-12-25-make-signoff-9.rst
 .. _2026-12-23-checks: 2026-12-23-checks.rst
 .. _2026-12-23-place: 2026-12-23-place.rst
 .. _2026-12-23-cts: 2026-12-23-cts.rst
