@@ -137,9 +137,9 @@ reason = "bits 95:70 of a request are the zero field (TLBX Interface, 3.1 Reques
 [[allow]]
 what   = "constant_output"
 names  = [
-  "mmu_req0_data[0]", "mmu_req1_data[0]", "mmu_req0_data[11]", "mmu_req1_data[11]",
+  "mmu_req0_data[11]", "mmu_req1_data[11]",
 ]
-reason = "request lane r takes its tags from banks r and r+2, so tag bit 0 is r, and serves the agents whose number has bit 0 equal to r, so agent bit 0 is r as well (TLBX Specification, 7.1 Outstanding-Access Table; the arbiter in tlbx_req_arb)"
+reason = "request lane r serves the agents whose number has bit 0 equal to r, so agent bit 0 is r (TLBX Specification, 7.1 Outstanding-Access Table; the arbiter in tlbx_req_arb). Tag bit 0 is r as well, but the port register that holds a withdrawn request's tag has no reset, so the netlist does not make it a constant"
 
 [[allow]]
 what   = "constant_output"
