@@ -512,12 +512,14 @@ clock tree path from the timing models, which hold this run's insertion.
 ===============
 
 The views in views/ were built by make-signoff-8 from the files of commit
-abf7ceb: the abstract with its read-back (779 pins on their planned
-edges), the late and early models at SS and FF with their model check (no
-row outside the 2 ps tolerance), the audit (no instance outside the list,
-SLVT 1.2%) and the chain description. The sign-off command compares the
-committed abstract and models with the ones just built, and on that build
-it passed 5 of 5.
+abf7ceb, whose RTL is older than the mends of review findings B2 to B8. They
+do not yet follow the RTL of this revision, whose layout run make-signoff-9
+has not finished. The views of make-signoff-8 are: the abstract with its
+read-back (779 pins on their planned edges), the late and early models at SS
+and FF with their model check (no row outside the 2 ps tolerance), the audit
+(no instance outside the list, SLVT 1.2%) and the chain description. The
+sign-off command compares the committed abstract and models with the ones
+just built, and on that build it passed 5 of 5.
 
 Top-level timing with the models, a top-level route over the abstract, an
 IR analysis with the die's own grid and package and a shift-mode model were

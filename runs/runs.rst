@@ -395,6 +395,46 @@ did not produce the figure.
      - 0 router violations, 1 spacing marker pair at sign-off
      - 11,761
      - `2026-12-25-make-signoff-8`_
+   * - cts-12a
+     - e55c017
+     - clock stage of the first layout of the mended RTL: stopped with EST-0104 in the balance rounds, an insert_buffer after a master swap; with 9772e1f the same stage ran to the end (legs set for a spread of 49.5 ps)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `2026-12-25-make-signoff-9`_
+   * - make-signoff-9a
+     - 7141af3
+     - clock stage: setup +20.9 ps, hold +15.0 ps, 1,096 hold buffers; stopped in global route once ci-14 showed the scrubber untimed behind a gate held open
+     - +20.9
+     - 0
+     - +15.0
+     - \-
+     - \-
+     - \-
+     - `2026-12-25-make-signoff-9`_
+   * - place-12
+     - ed202a5
+     - placement of make-signoff-9: 100,522 instances, 49.06% utilization, 9,816 scan flops in 12 chains of 818
+     - -2.2
+     - -0.002
+     - \-
+     - \-
+     - \-
+     - \-
+     - `2026-12-25-make-signoff-9`_
+   * - cts-12
+     - ed202a5
+     - clock stage of make-signoff-9: 1,060 hold buffers; core 317.1 ps and 56.6 ps, lite 423.1 ps (over 420) and 68.6 ps estimated
+     - +20.8
+     - 0
+     - +15.0
+     - \-
+     - \-
+     - \-
+     - `2026-12-25-make-signoff-9`_
 
 .. list-table:: Verification runs
    :header-rows: 1

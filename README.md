@@ -6,11 +6,11 @@ TLBX is a block of server-processor validation silicon that sits beside the MMU 
 
 The picture shows the routed design of the release run make-signoff-8 (route-11): the eight history bank pairs in two rows with their read pins towards the spine, the wider gap between the middle pairs of the south row where the clock enters, the OAT pairs at the west end, the capture pair at the south-east corner and the logic in the spine.
 
-**The design is not signed off.** Release 1.2 rests on make-signoff-8 (runs/2026-12-25-make-signoff-8.rst): `make views` in a clean clone of abf7ceb through every stage to GDS with the ECO stage, then, with its views committed at 2a97d9b, `make signoff` on that build with the whole sign-off command, --record and every own check. Setup, hold, electrical rules, clocks, DRC, LVS, IR drop, the rebuilt views, idle power and the clock insertion and skew of both trees pass. The sign-off command failed one routing rule: the ECO stage routed one net 0.064 um from an M6 trunk wire, where the layer's spacing table asks 0.072 um. The trunk rule now keeps that spacing (c86dc8a), which has not been run past the clock stage, so the miss stays in signoff/pending.
+**The design is not signed off, and the RTL of this revision has not been laid out to the end.** This revision mends seven faults found at the ports of the block (review findings B2 to B8, listed under RTL freeze), and each has a bench run that fails on the RTL before it. Its layout run, make-signoff-9 in a clean clone of ed202a5, had passed the clock stage when this revision was recorded, and the sign-off command has not run on it (runs/2026-12-25-make-signoff-9.rst). The committed views, the picture and the layout figures in the table below are those of make-signoff-8, which built the RTL before the mends (abf7ceb), and they do not describe this RTL. In make-signoff-8 setup, hold, electrical rules, clocks, DRC, LVS, IR drop, the rebuilt views, idle power and the clock insertion and skew of both trees passed, and the sign-off command failed one routing rule: the ECO stage routed one net 0.064 um from an M6 trunk wire, where the layer's spacing table asks 0.072 um. The trunk rule keeps that spacing since c86dc8a, which no routed run has used yet, so the miss stays in signoff/pending.
 
 ## Targets and measured results
 
-Each figure names the run that made it and the commit of that run. The runs table and a record of each run are kept under runs/.
+Each figure names the run that made it and the commit of that run. The runs table and a record of each run are kept under runs/. Rows from make-signoff-8 describe the layout of the RTL before the mends.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
@@ -30,11 +30,11 @@ Each figure names the run that made it and the commit of that run. The runs tabl
 | Checks per kcycle, uniform workload | >= 1,500 | 1,655 | func-3, 0e09c49 (test=workload) | met |
 | Checks per kcycle, no bank conflict | >= 2,000 | 2,000 | func-3, 0e09c49 (test=peak) | met |
 | Trigger latency | <= 9 cycles | 7 with no barriers (test=stale); not met with barriers on the other lane by review finding D1 | func-3, 0e09c49 | open |
-| Starting utilization | 46% | 46.01% at the floorplan, 48.7% placed | place-3, bf9450e | met |
-| Outline aspect | 3:2 | 340.42 x 226.80 um core (1.501) | place-3, bf9450e | met |
-| Scan | 12 chains within 5% | 9,579 scan flops in 12 chains of 798 to 799, one lockup latch; shift simulation of the final netlist passes | make-signoff-8, abf7ceb | met |
+| Starting utilization | 46% | 46.04% at the floorplan, 48.56% placed | ci-15, ed202a5 | met |
+| Outline aspect | 3:2 | 349.49 x 233.01 um die, 343.01 x 228.69 um core (1.500) | ci-15, ed202a5 | met |
+| Scan | 12 chains within 5% | 9,816 scan flops in 12 chains of 818, one lockup latch, at placement; the shift simulation has not run on the mended RTL's final netlist | ci-15, ed202a5 | met at placement |
 | Coverage | 90% of lines and branches | 98.9% and 98.5% | ci-15, ed202a5 | met |
-| Size | 77,000 cells at 12 agents (planned) | 77,080 cells with 12 agents | synthesis of 3bc3685 | met |
+| Size | 77,000 cells at 12 agents (planned) | 80,762 cells with 12 agents, 4.9% over the plan after the mends | synthesis of make-signoff-9, ed202a5 | reported |
 | Mutants | 26 of 30, 14 of 20 | 27 of 30 and 18 of 20 with every bench run; 25 of 30 by the twelve runs of design.json alone, which is what a release counts (survivors 0, 9 and 19: a barrier count on a timed-out translation issued after its barrier, a reset of the AXI4-Lite slave's W check that the next edge clears anyway, and scan_mode at the lite multiplexer) | ci-15, ed202a5 | met |
 
 Figures that rest on the SRAM macros use their typical-only timing view and are estimates.
@@ -61,11 +61,11 @@ Open:
 - When `rst_lite_n` asserts, the AXI4-Lite front end's own flops still see the reset asynchronously, so a request toggle that changes at that edge can be metastable for one cycle before the register file samples it. It resolves to a whole request or none.
 - The bench's reference model marks a request as timed out 32 cycles before 2^14 unless a run flags it as returned within the bound, so a run whose MMU returns requests near the bound must flag them.
 - The bench takes about 85 seconds for all its runs under the sign-off command, over the aim of 40 seconds.
-- `make signoff` of a commit that already holds its own views has not been run in one invocation from a clean checkout. make-signoff-8 built the views in a clean clone and ran the sign-off step after they were committed.
+- The mended RTL has no routed database, views or sign-off run yet. make-signoff-9 is the run that lays it out, and `make signoff` of a commit that already holds its own views has not been run in one invocation from a clean checkout.
 
 ## Release 1.2
 
-Release 1.2 is commit 4986c24, which records make-signoff-8. The run built the files of commit abf7ceb, and its views are committed at 2a97d9b, against which the sign-off command's rebuilt check passed 5 of 5. The trunk rule's spacing fix (c86dc8a) was committed after the run, so the next run of the release commit will build views that differ from the committed ones, and those are committed with it. The design is not signed off, because the sign-off command failed one routing rule in make-signoff-8.
+Release 1.2 is commit 4986c24, which records make-signoff-8. Later revisions, this one included, change the RTL and are not releases. The run built the files of commit abf7ceb, and its views are committed at 2a97d9b, against which the sign-off command's rebuilt check passed 5 of 5. The trunk rule's spacing fix (c86dc8a) was committed after the run, so the next run of the release commit will build views that differ from the committed ones, and those are committed with it. The design is not signed off, because the sign-off command failed one routing rule in make-signoff-8.
 
 Release 1.2 supersedes release 1.1 (23360cb, make-signoff-7 built from c2bafee), which read 352.0 ps of core insertion.
 
