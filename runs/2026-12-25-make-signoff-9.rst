@@ -167,6 +167,9 @@ scrubber untimed.
    cts         86 gates, 230 gate clones, 766 leaf buffers, legs set for a
                spread of 36.6 ps; 1,060 hold buffers; setup +20.8 ps,
                hold +15.0 ps
+   grt         0 overflow, 91,698 nets in 7 min 46 s; the trunk net
+               clock_spine_buffer_clk lost its rule (GRT-0273); 679
+               buffers and 217 hold buffers; setup +26.1 ps, hold +24.5 ps
 
 The clock check on the clock-stage database (estimated wires, SS) gave the
 lines below.
@@ -178,6 +181,21 @@ lines below.
    FAIL  insertion: lite_clk latest arrival 423.1 ps, limit 420 ps
    PASS  skew: lite_clk spread 68.6 ps over 166 sinks, limit 80 ps
    PASS  gating: 9335 of 9827 flops behind a clock gate, synchronizers included, 95.0 %, minimum 90 %
+
+On global-route wires the same check gave the lines below.
+
+.. code-block:: text
+
+   FAIL  insertion: core_clk latest arrival 354.0 ps, limit 350 ps
+   PASS  skew: core_clk spread 77.4 ps over 9683 sinks, limit 80 ps
+   PASS  insertion: lite_clk latest arrival 409.5 ps, limit 420 ps
+   PASS  skew: lite_clk spread 73.8 ps over 166 sinks, limit 80 ps
+
+In make-signoff-8 global route read 339.6 ps and 64.6 ps, and no trunk net
+lost its rule. The trunk rule's wider spacing of c86dc8a, which answers
+the routing miss of make-signoff-8, leaves the spine net without its rule
+here, and the minimum-width spine is the likely cause of the 14 ps. That
+has not been checked net by net.
 
 The latest lite_clk sinks are six bits of the AXI4-Lite read data register
 on one leaf buffer at (251.0, 8.6) um, 423.1 ps, and the other read-data

@@ -435,6 +435,16 @@ did not produce the figure.
      - \-
      - \-
      - `2026-12-25-make-signoff-9`_
+   * - grt-12
+     - ed202a5
+     - global route of make-signoff-9: the trunk net clock_spine_buffer_clk lost its rule (GRT-0273); 217 hold buffers; clock check on global-route wires core 354.0 ps (over 350) and 77.4 ps, lite 409.5 ps and 73.8 ps
+     - +26.1
+     - 0
+     - +24.5
+     - 0
+     - \-
+     - \-
+     - `2026-12-25-make-signoff-9`_
 
 .. list-table:: Verification runs
    :header-rows: 1
