@@ -708,6 +708,10 @@ did not produce the figure.
      - ed202a5
      - CI rehearsal from a clean clone with an empty HOME, beside the placement and clock stages of make-signoff-9: CI PASS in 1,513 s; placement gate passes; mutants 27 of 30 and 18 of 20, coverage 98.9% and 98.5%
      - \-
+   * - ci-16
+     - ec43580
+     - CI rehearsal from a clean clone with an empty HOME, beside the global and detailed route of make-signoff-9: CI PASS in 1,338 s
+     - \-
 
 .. _2026-12-22-synth: 2026-12-22-synth.rst
 .. _2026-12-22-place: 2026-12-22-place.rst
