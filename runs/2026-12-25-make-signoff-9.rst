@@ -154,7 +154,8 @@ The run
 
 ``make THREADS=8 views`` started in a clean clone of ed202a5 with an empty
 build folder at 11:45 UTC. The table below gives what it had reached when
-this revision was recorded. Two earlier starts of the same change were
+this revision was recorded, at the end of the ECO stage. The finishing
+stage, the views and the sign-off step had not run. Two earlier starts of the same change were
 stopped: cts-12a (e55c017) at the clock stage's EST-0104, and
 make-signoff-9a (7141af3) in global route once ci-14 had shown the
 scrubber untimed.
@@ -170,6 +171,11 @@ scrubber untimed.
    grt         0 overflow, 91,698 nets in 7 min 46 s; the trunk net
                clock_spine_buffer_clk lost its rule (GRT-0273); 679
                buffers and 217 hold buffers; setup +26.1 ps, hold +24.5 ps
+   route       0 router violations in 26 min 5 s, 17.8 GB peak
+   eco         before, extracted  setup +8.7 ps  hold 0.0 ps
+               cells added: 23, resized: 4; nets routed again: 49;
+               router violations: 0 after 1 attempt
+               after, extracted   setup +14.5 ps  hold +10.6 ps
 
 The clock check on the clock-stage database (estimated wires, SS) gave the
 lines below.
@@ -191,6 +197,16 @@ On global-route wires the same check gave the lines below.
    PASS  insertion: lite_clk latest arrival 409.5 ps, limit 420 ps
    PASS  skew: lite_clk spread 73.8 ps over 166 sinks, limit 80 ps
 
+With the ECO stage's extraction on the routed database the clock check
+passed.
+
+.. code-block:: text
+
+   PASS  insertion: core_clk latest arrival 341.2 ps, limit 350 ps
+   PASS  skew: core_clk spread 61.3 ps over 9683 sinks, limit 80 ps
+   PASS  insertion: lite_clk latest arrival 382.9 ps, limit 420 ps
+   PASS  skew: lite_clk spread 69.8 ps over 166 sinks, limit 80 ps
+
 In make-signoff-8 global route read 339.6 ps and 64.6 ps, and no trunk net
 lost its rule. The trunk rule's wider spacing of c86dc8a, which answers
 the routing miss of make-signoff-8, leaves the spine net without its rule
@@ -206,7 +222,7 @@ cause of the rise has not been traced.
 What was not run
 ----------------
 
-The routed database, the ECO stage, the views and the sign-off command on
-this RTL, the clock check on routed wires, the scan shift simulation of the
-final netlist and the idle power figure were not run. They are the next
+The finishing stage, the views and the sign-off command on this RTL,
+among them its routing-rule check of the trunk's spacing, the scan shift
+simulation of the final netlist and the idle power figure were not run. They are the next
 work. The committed views are still those of make-signoff-8.

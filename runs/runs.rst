@@ -445,6 +445,26 @@ did not produce the figure.
      - \-
      - \-
      - `2026-12-25-make-signoff-9`_
+   * - route-12
+     - ed202a5
+     - detailed route of make-signoff-9, 26 min 5 s, 17.8 GB peak
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0 router violations
+     - \-
+     - `2026-12-25-make-signoff-9`_
+   * - eco-8
+     - ed202a5
+     - ECO stage of make-signoff-9 on extracted wires: before +8.7 ps and 0.0 ps; 23 cells added, 4 resized, 49 nets routed again; clock check with its extraction core 341.2 ps and 61.3 ps, lite 382.9 ps and 69.8 ps
+     - +14.5
+     - 0
+     - +10.6
+     - \-
+     - 0 router violations
+     - \-
+     - `2026-12-25-make-signoff-9`_
 
 .. list-table:: Verification runs
    :header-rows: 1

@@ -6,7 +6,7 @@ TLBX is a block of server-processor validation silicon that sits beside the MMU 
 
 The picture shows the routed design of the release run make-signoff-8 (route-11): the eight history bank pairs in two rows with their read pins towards the spine, the wider gap between the middle pairs of the south row where the clock enters, the OAT pairs at the west end, the capture pair at the south-east corner and the logic in the spine.
 
-**The design is not signed off, and the RTL of this revision has not been laid out to the end.** This revision mends seven faults found at the ports of the block (review findings B2 to B8, listed under RTL freeze), and each has a bench run that fails on the RTL before it. Its layout run, make-signoff-9 in a clean clone of ed202a5, had passed global route when this revision was recorded, and the sign-off command has not run on it (runs/2026-12-25-make-signoff-9.rst). The committed views, the picture and the layout figures in the table below are those of make-signoff-8, which built the RTL before the mends (abf7ceb), and they do not describe this RTL. In make-signoff-8 setup, hold, electrical rules, clocks, DRC, LVS, IR drop, the rebuilt views, idle power and the clock insertion and skew of both trees passed, and the sign-off command failed one routing rule: the ECO stage routed one net 0.064 um from an M6 trunk wire, where the layer's spacing table asks 0.072 um. The trunk rule keeps that spacing since c86dc8a, which no routed run has used yet, so the miss stays in signoff/pending.
+**The design is not signed off, and the RTL of this revision has not been laid out to the end.** This revision mends seven faults found at the ports of the block (review findings B2 to B8, listed under RTL freeze), and each has a bench run that fails on the RTL before it. Its layout run, make-signoff-9 in a clean clone of ed202a5, had ended its ECO stage with no router violation, setup +14.5 ps and hold +10.6 ps on extracted wires, when this revision was recorded, and the sign-off command has not run on it (runs/2026-12-25-make-signoff-9.rst). The committed views, the picture and the layout figures in the table below are those of make-signoff-8, which built the RTL before the mends (abf7ceb), and they do not describe this RTL. In make-signoff-8 setup, hold, electrical rules, clocks, DRC, LVS, IR drop, the rebuilt views, idle power and the clock insertion and skew of both trees passed, and the sign-off command failed one routing rule: the ECO stage routed one net 0.064 um from an M6 trunk wire, where the layer's spacing table asks 0.072 um. The trunk rule keeps that spacing since c86dc8a, which no routed run has used yet, so the miss stays in signoff/pending.
 
 ## Targets and measured results
 
@@ -61,7 +61,7 @@ Open:
 - When `rst_lite_n` asserts, the AXI4-Lite front end's own flops still see the reset asynchronously, so a request toggle that changes at that edge can be metastable for one cycle before the register file samples it. It resolves to a whole request or none.
 - The bench's reference model marks a request as timed out 32 cycles before 2^14 unless a run flags it as returned within the bound, so a run whose MMU returns requests near the bound must flag them.
 - The bench takes about 85 seconds for all its runs under the sign-off command, over the aim of 40 seconds.
-- make-signoff-9 on the mended RTL: at the clock stage the lite_clk tree read 423.1 ps estimated, over the 420 ps limit, on the AXI4-Lite read-data leaves along the south edge, and on global-route wires the core tree read 354.0 ps, over the 350 ps limit, with 77.4 ps of skew, after global route took the trunk's rule off the spine net (GRT-0273). Neither is traced to its cause yet (runs/2026-12-25-make-signoff-9.rst).
+- make-signoff-9 on the mended RTL: at the clock stage the lite_clk tree read 423.1 ps estimated, over the 420 ps limit, and on global-route wires the core tree read 354.0 ps, over the 350 ps limit, after global route took the trunk's rule off the spine net (GRT-0273). With the ECO stage's extraction on the routed database both trees pass (core 341.2 ps and 61.3 ps, lite 382.9 ps and 69.8 ps), but the spine's lost rule and the lite read-data leaves are not traced (runs/2026-12-25-make-signoff-9.rst).
 - The mended RTL has no routed database, views or sign-off run yet. make-signoff-9 is the run that lays it out, and `make signoff` of a commit that already holds its own views has not been run in one invocation from a clean checkout.
 
 ## Release 1.2
