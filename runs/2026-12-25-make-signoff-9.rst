@@ -154,8 +154,8 @@ The run
 
 ``make THREADS=8 views`` started in a clean clone of ed202a5 with an empty
 build folder at 11:45 UTC. The table below gives what it had reached when
-this revision was recorded, at the end of the ECO stage. The finishing
-stage, the views and the sign-off step had not run. Two earlier starts of the same change were
+this revision was recorded, after the finishing stage and while the
+views were written. The sign-off step had not run. Two earlier starts of the same change were
 stopped: cts-12a (e55c017) at the clock stage's EST-0104, and
 make-signoff-9a (7141af3) in global route once ci-14 had shown the
 scrubber untimed.
@@ -219,10 +219,16 @@ leaves along the south edge, from x = 206 to 312 um, arrive by 413.2 ps. In
 make-signoff-8 the lite tree read 390.1 ps with sign-off parasitics. The
 cause of the rise has not been traced.
 
+.. image:: img/2026-12-25-make-signoff-9-final.png
+   :width: 100%
+
+The picture above is the final database of the run, drawn by the flow's
+picture script after the finishing stage.
+
 What was not run
 ----------------
 
-The finishing stage, the views and the sign-off command on this RTL,
-among them its routing-rule check of the trunk's spacing, the scan shift
+The views and the sign-off command on this RTL, among them its
+routing-rule check of the trunk's spacing, the scan shift
 simulation of the final netlist and the idle power figure were not run. They are the next
 work. The committed views are still those of make-signoff-8.

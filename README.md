@@ -2,11 +2,11 @@
 
 TLBX is a block of server-processor validation silicon that sits beside the MMU of one core cluster. Twelve agents send randomized translation requests and barriers to the MMU over two request lanes. Four mutation generators rewrite tracked page table entries in memory over an AXI4 write master and shoot them down on the MMU's invalidation port. Two check lanes hold every returned translation against the history of its page, kept in eight SRAM banks, and raise the debug cross-trigger within 9 cycles of an illegal return. The block is hardened flat as the level `tlbx` in ASAP7 with the yield-approved cell list, at an 800 MHz core clock, with 22 SRAM macros.
 
-![Routed tlbx, run route-11](runs/img/2026-12-25-route-11.png)
+![Routed tlbx, run make-signoff-9](runs/img/2026-12-25-make-signoff-9-final.png)
 
-The picture shows the routed design of the release run make-signoff-8 (route-11): the eight history bank pairs in two rows with their read pins towards the spine, the wider gap between the middle pairs of the south row where the clock enters, the OAT pairs at the west end, the capture pair at the south-east corner and the logic in the spine.
+The picture shows the final database of make-signoff-9, the layout of this revision's RTL before its sign-off step: the eight history bank pairs in two rows with their read pins towards the spine, the wider gap between the middle pairs of the south row where the clock enters, the OAT pairs at the west end, the capture pair at the south-east corner and the logic in the spine.
 
-**The design is not signed off, and the RTL of this revision has not been laid out to the end.** This revision mends seven faults found at the ports of the block (review findings B2 to B8, listed under RTL freeze), and each has a bench run that fails on the RTL before it. Its layout run, make-signoff-9 in a clean clone of ed202a5, had ended its ECO stage with no router violation, setup +14.5 ps and hold +10.6 ps on extracted wires, when this revision was recorded, and the sign-off command has not run on it (runs/2026-12-25-make-signoff-9.rst). The committed views, the picture and the layout figures in the table below are those of make-signoff-8, which built the RTL before the mends (abf7ceb), and they do not describe this RTL. In make-signoff-8 setup, hold, electrical rules, clocks, DRC, LVS, IR drop, the rebuilt views, idle power and the clock insertion and skew of both trees passed, and the sign-off command failed one routing rule: the ECO stage routed one net 0.064 um from an M6 trunk wire, where the layer's spacing table asks 0.072 um. The trunk rule keeps that spacing since c86dc8a. make-signoff-9 routed with it and with no router violation, but the sign-off routing check has not run on that database, so the miss stays in signoff/pending.
+**The design is not signed off, and the RTL of this revision has not been laid out to the end.** This revision mends seven faults found at the ports of the block (review findings B2 to B8, listed under RTL freeze), and each has a bench run that fails on the RTL before it. Its layout run, make-signoff-9 in a clean clone of ed202a5, had passed its ECO stage with no router violation, setup +14.5 ps and hold +10.6 ps on extracted wires, and its finishing stage, and was writing its views when this revision was recorded, and the sign-off command has not run on it (runs/2026-12-25-make-signoff-9.rst). The committed views and the layout figures in the table below are those of make-signoff-8, which built the RTL before the mends (abf7ceb), and they do not describe this RTL. In make-signoff-8 setup, hold, electrical rules, clocks, DRC, LVS, IR drop, the rebuilt views, idle power and the clock insertion and skew of both trees passed, and the sign-off command failed one routing rule: the ECO stage routed one net 0.064 um from an M6 trunk wire, where the layer's spacing table asks 0.072 um. The trunk rule keeps that spacing since c86dc8a. make-signoff-9 routed with it and with no router violation, but the sign-off routing check has not run on that database, so the miss stays in signoff/pending.
 
 ## Targets and measured results
 
@@ -62,7 +62,7 @@ Open:
 - The bench's reference model marks a request as timed out 32 cycles before 2^14 unless a run flags it as returned within the bound, so a run whose MMU returns requests near the bound must flag them.
 - The bench takes about 85 seconds for all its runs under the sign-off command, over the aim of 40 seconds.
 - make-signoff-9 on the mended RTL: at the clock stage the lite_clk tree read 423.1 ps estimated, over the 420 ps limit, and on global-route wires the core tree read 354.0 ps, over the 350 ps limit, after global route took the trunk's rule off the spine net (GRT-0273). With the ECO stage's extraction on the routed database both trees pass (core 341.2 ps and 61.3 ps, lite 382.9 ps and 69.8 ps), but the spine's lost rule and the lite read-data leaves are not traced (runs/2026-12-25-make-signoff-9.rst).
-- The mended RTL has no final database, views or sign-off run yet. make-signoff-9 ended at its ECO stage when this revision was recorded, and `make signoff` of a commit that already holds its own views has not been run in one invocation from a clean checkout.
+- The mended RTL has no committed views or sign-off run yet. make-signoff-9 was writing its views when this revision was recorded, and `make signoff` of a commit that already holds its own views has not been run in one invocation from a clean checkout.
 
 ## Release 1.2
 
