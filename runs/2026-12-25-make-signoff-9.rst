@@ -225,6 +225,21 @@ cause of the rise has not been traced.
 The picture above is the final database of the run, drawn by the flow's
 picture script after the finishing stage.
 
+The sign-off command's routing check alone (``--only routing``) ran on the
+final database while the views were written:
+
+.. code-block:: text
+
+   OPEN  routing      4 of 6 items passed, 784 s
+         fail opens: 3 of 99230 signal nets open: _053133_ (_128635_/A1 on M1
+         at 15.957 131.881 um does not reach _128472_/A1), _053132_, _020561_
+         fail rules/Metal_Spacing/M7: 1 ...: _070066_ and
+         clock_lite_root_buffer_clk at 257.440 7.696 um
+
+The trunk rule's table spacing did not clear the routing check. A signal net
+lies too close to the lite root buffer's M7 trunk net, and three signal nets
+are open at M1 pins. Neither has been traced.
+
 What was not run
 ----------------
 

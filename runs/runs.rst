@@ -728,6 +728,10 @@ did not produce the figure.
      - ed202a5
      - CI rehearsal from a clean clone with an empty HOME, beside the placement and clock stages of make-signoff-9: CI PASS in 1,513 s; placement gate passes; mutants 27 of 30 and 18 of 20, coverage 98.9% and 98.5%
      - \-
+   * - routing-9
+     - ed202a5
+     - signoff --only routing on make-signoff-9's final database: OPEN, 4 of 6; three signal nets open at M1 pins and one M7 spacing beside clock_lite_root_buffer_clk
+     - `2026-12-25-make-signoff-9`_
    * - ci-16
      - ec43580
      - CI rehearsal from a clean clone with an empty HOME, beside the global and detailed route of make-signoff-9: CI PASS in 1,338 s

@@ -6,7 +6,7 @@ TLBX is a block of server-processor validation silicon that sits beside the MMU 
 
 The picture shows the final database of make-signoff-9, the layout of this revision's RTL before its sign-off step: the eight history bank pairs in two rows with their read pins towards the spine, the wider gap between the middle pairs of the south row where the clock enters, the OAT pairs at the west end, the capture pair at the south-east corner and the logic in the spine.
 
-**The design is not signed off, and the RTL of this revision has not been laid out to the end.** This revision mends seven faults found at the ports of the block (review findings B2 to B8, listed under RTL freeze), and each has a bench run that fails on the RTL before it. Its layout run, make-signoff-9 in a clean clone of ed202a5, had passed its ECO stage with no router violation, setup +14.5 ps and hold +10.6 ps on extracted wires, and its finishing stage, and was writing its views when this revision was recorded, and the sign-off command has not run on it (runs/2026-12-25-make-signoff-9.rst). The committed views and the layout figures in the table below are those of make-signoff-8, which built the RTL before the mends (abf7ceb), and they do not describe this RTL. In make-signoff-8 setup, hold, electrical rules, clocks, DRC, LVS, IR drop, the rebuilt views, idle power and the clock insertion and skew of both trees passed, and the sign-off command failed one routing rule: the ECO stage routed one net 0.064 um from an M6 trunk wire, where the layer's spacing table asks 0.072 um. The trunk rule keeps that spacing since c86dc8a. make-signoff-9 routed with it and with no router violation, but the sign-off routing check has not run on that database, so the miss stays in signoff/pending.
+**The design is not signed off, and the RTL of this revision has not been laid out to the end.** This revision mends seven faults found at the ports of the block (review findings B2 to B8, listed under RTL freeze), and each has a bench run that fails on the RTL before it. Its layout run, make-signoff-9 in a clean clone of ed202a5, had passed its ECO stage with no router violation, setup +14.5 ps and hold +10.6 ps on extracted wires, and its finishing stage, and was writing its views when this revision was recorded, and the sign-off command has not run on it (runs/2026-12-25-make-signoff-9.rst). The committed views and the layout figures in the table below are those of make-signoff-8, which built the RTL before the mends (abf7ceb), and they do not describe this RTL. In make-signoff-8 setup, hold, electrical rules, clocks, DRC, LVS, IR drop, the rebuilt views, idle power and the clock insertion and skew of both trees passed, and the sign-off command failed one routing rule: the ECO stage routed one net 0.064 um from an M6 trunk wire, where the layer's spacing table asks 0.072 um. The trunk rule keeps that spacing since c86dc8a. On make-signoff-9's final database the sign-off routing check, run alone, still fails: one M7 spacing beside the lite root trunk net and three signal nets open at M1 pins, which stand in signoff/pending.
 
 ## Targets and measured results
 
@@ -52,7 +52,7 @@ Every functional flop is a scan flop in one of 12 chains, stitched by location o
 Closed: the specification and interface documents, the review table, both Murphi models, the full-size RTL of every unit, pipelined until placement meets the period at SS, the self-checking bench with its three figures met, the mutant and coverage checks in CI, the approved cell list and its audit, the SDCs of both modes, synthesis, the floorplan, the power grid, placement with 12 stitched scan chains, the clock trees, global routing with no overflow, detailed routing with no router violation, the scan shift simulation, the four-state reset simulation, the idle power script, `make signoff` from a clean checkout through GDS and the whole sign-off run (make-signoff-2), in which DRC, LVS, IR drop, equivalence, crossings and structure pass, review finding B1 and the capture buffer's stop at 256 records in the RTL, the directed stall case of finding S1, design.json's flow SDC entry, and the core clock insertion and skew (334.6 ps and 54.4 ps at SS in make-signoff-8).
 
 Open:
-- Routing rules: in make-signoff-8 the ECO stage routed net15174 on M6 0.064 um from the east inner trunk column, where the layer's spacing table asks 0.072 um beside the trunk's 0.096 um wire. The trunk rule gave twice the minimum spacing, which the router keeps as the only spacing. Since c86dc8a the rule takes the table's 0.072 um; make-signoff-9 routed with it and with no router violation, and the sign-off routing check has not run on its database (runs/2026-12-25-make-signoff-9.rst).
+- Routing rules: in make-signoff-8 the ECO stage routed net15174 on M6 0.064 um from the east inner trunk column, where the layer's spacing table asks 0.072 um beside the trunk's 0.096 um wire. The trunk rule gave twice the minimum spacing, which the router keeps as the only spacing. Since c86dc8a the rule takes the table's 0.072 um. make-signoff-9 routed with it and with no router violation, but the sign-off routing check, run alone on its final database, found one M7 spacing between a signal net and the lite root trunk net and three signal nets open at M1 pins, none of them traced yet (runs/2026-12-25-make-signoff-9.rst).
 - The extraction rules hold one width per layer, so the trunk's triple width is not credited in the extracted clock figures (review finding C14). The core insertion, missed by five structures before the leaf groups were split at macros (578.0 ps, then about 410, 402.1, 384.7 and 352.0 ps), is met at 334.6 ps in make-signoff-8 on those figures.
 - Global route of trial t1 returned a failing exit code after writing its database and reports; the cause was not found. The global routes of make-signoff-7 and make-signoff-8 ended normally.
 - The worst setup path of make-signoff-4 (scrubber to a west bank's write data, 1.2 ns across the die) was closed by the ECO's repair and by the margins, not at its cause. In make-signoff-8 it is not the worst path (that is u_lane0.replay_page to a bank's ce_in, +26.0 ps).
