@@ -333,7 +333,7 @@ module tlbx
   logic [NUM_AGENTS-1:0]                agent_req_waiting;
   logic [NUM_AGENTS-1:0][2:0]           agent_withdrawn;
   logic [NUM_AGENTS-1:0]                agent_withdrawn_barrier;
-  logic [NUM_AGENTS-1:0]                agent_older_nonzero;
+  logic [NUM_AGENTS-1:0]                agent_order_fail;
 
   // The agents' claim on a tag goes straight to the check gate's wake, not
   // through the table's, because the agents sit far from the table. A request
@@ -344,10 +344,14 @@ module tlbx
   logic [NUM_LANES-1:0][TAG_BITS-1:0]   issued_tag;
   oat_entry_t [NUM_LANES-1:0]           issued_entry;
 
-  logic [NUM_LANES-1:0]                 acct_valid;
-  logic [NUM_LANES-1:0][AGENT_BITS-1:0] acct_agent;
-  logic [NUM_LANES-1:0]                 acct_kind;
-  logic [NUM_LANES-1:0][STAMP_BITS-1:0] acct_issue_stamp;
+  logic [NUM_LANES-1:0]                 count_valid;
+  logic [NUM_LANES-1:0][AGENT_BITS-1:0] count_agent;
+  logic [NUM_LANES-1:0]                 count_kind;
+  logic [NUM_LANES-1:0][STAMP_BITS-1:0] count_issue_stamp;
+  logic [NUM_LANES-1:0][STAMP_BITS-1:0] count_return_stamp;
+  logic [NUM_LANES-1:0]                 check_valid;
+  logic [NUM_LANES-1:0][AGENT_BITS-1:0] check_agent;
+  logic [NUM_LANES-1:0][STAMP_BITS-1:0] check_return_stamp;
 
   logic     oat_cap_valid;
   capture_t oat_cap_record;
@@ -384,15 +388,18 @@ module tlbx
       .issued_valid        (own_issue),
       .issued_kind         (issued_entry[a % 2].kind),
       .issued_stamp        (issued_entry[a % 2].issue_stamp),
-      .acct_valid          (acct_valid),
-      .acct_agent          (acct_agent),
-      .acct_kind           (acct_kind),
-      .acct_issue_stamp    (acct_issue_stamp),
+      .count_valid         (count_valid),
+      .count_agent         (count_agent),
+      .count_kind          (count_kind),
+      .count_issue_stamp   (count_issue_stamp),
+      .count_return_stamp  (count_return_stamp),
+      .check_valid         (check_valid),
+      .check_agent         (check_agent),
+      .check_return_stamp  (check_return_stamp),
       .timeout_valid       (own_timeout),
       .timeout_kind        (oat_cap_record.kind),
       .timeout_issue_stamp (oat_cap_record.issue_stamp),
-      .older_nonzero       (agent_older_nonzero[a]),
-      .older_one           (),
+      .order_fail          (agent_order_fail[a]),
       .parked              (agent_parked[a]),
       .wake                (agent_wake[a])
     );
@@ -459,13 +466,10 @@ module tlbx
   logic [NUM_LANES-1:0][PAGE_BITS-1:0]  hist_rd_page;
   logic [NUM_LANES-1:0]                 hist_rd_grant;
   history_row_t [NUM_LANES-1:0]         hist_rd_row;
-  logic [NUM_LANES-1:0]                 oldest_valid;
-  logic [NUM_LANES-1:0][STAMP_BITS-1:0] oldest_stamp;
-  logic [NUM_LANES-1:0]                 oldest_is_translation;
-  logic [NUM_LANES-1:0]                 barrier_valid;
-  logic [NUM_LANES-1:0][STAMP_BITS-1:0] barrier_stamp;
-  logic [NUM_LANES-1:0]                 queued_valid;
-  logic [NUM_LANES-1:0][STAMP_BITS-1:0] queued_stamp;
+  logic [NUM_LANES-1:0]                                   queued_valid;
+  logic [NUM_LANES-1:0][STAMP_BITS-1:0]                   queued_stamp;
+  logic [NUM_LANES-1:0][INTAKE_DEPTH-1:0]                 queue_live;
+  logic [NUM_LANES-1:0][INTAKE_DEPTH-1:0][TAG_BITS-1:0]   queue_tag;
   logic [NUM_LANES-1:0]                 fail_now;
   logic [NUM_LANES-1:0]                 lane_cap_next;
   logic [NUM_LANES-1:0]                 lane_cap_valid;
@@ -500,26 +504,21 @@ module tlbx
     .pend_page                   (pend_page),
     .pend_slot                   (pend_slot),
     .pend_stamp                  (pend_stamp),
-    .acct_valid                  (acct_valid[0]),
-    .acct_agent                  (acct_agent[0]),
-    .acct_kind                   (acct_kind[0]),
-    .acct_issue_stamp            (acct_issue_stamp[0]),
-    .acct_return_stamp           (),
-    .agent_older_nonzero         (agent_older_nonzero),
-    .oldest_valid                (oldest_valid[0]),
-    .oldest_stamp                (oldest_stamp[0]),
-    .oldest_is_translation       (oldest_is_translation[0]),
-    .barrier_valid               (barrier_valid[0]),
-    .barrier_stamp               (barrier_stamp[0]),
+    .count_valid                 (count_valid[0]),
+    .count_agent                 (count_agent[0]),
+    .count_kind                  (count_kind[0]),
+    .count_issue_stamp           (count_issue_stamp[0]),
+    .count_return_stamp          (count_return_stamp[0]),
+    .check_valid                 (check_valid[0]),
+    .check_agent                 (check_agent[0]),
+    .check_return_stamp          (check_return_stamp[0]),
+    .agent_order_fail            (agent_order_fail),
     .queued_valid                (queued_valid[0]),
     .queued_stamp                (queued_stamp[0]),
-    .other_oldest_valid          (oldest_valid[1]),
-    .other_oldest_stamp          (oldest_stamp[1]),
-    .other_oldest_is_translation (oldest_is_translation[1]),
-    .other_barrier_valid         (barrier_valid[1]),
-    .other_barrier_stamp         (barrier_stamp[1]),
     .other_queued_valid          (queued_valid[1]),
     .other_queued_stamp          (queued_stamp[1]),
+    .queue_live                  (queue_live[0]),
+    .queue_tag                   (queue_tag[0]),
     .fail_now                    (fail_now[0]),
     .cap_next                    (lane_cap_next[0]),
     .cap_valid                   (lane_cap_valid[0]),
@@ -555,26 +554,21 @@ module tlbx
     .pend_page                   (pend_page),
     .pend_slot                   (pend_slot),
     .pend_stamp                  (pend_stamp),
-    .acct_valid                  (acct_valid[1]),
-    .acct_agent                  (acct_agent[1]),
-    .acct_kind                   (acct_kind[1]),
-    .acct_issue_stamp            (acct_issue_stamp[1]),
-    .acct_return_stamp           (),
-    .agent_older_nonzero         (agent_older_nonzero),
-    .oldest_valid                (oldest_valid[1]),
-    .oldest_stamp                (oldest_stamp[1]),
-    .oldest_is_translation       (oldest_is_translation[1]),
-    .barrier_valid               (barrier_valid[1]),
-    .barrier_stamp               (barrier_stamp[1]),
+    .count_valid                 (count_valid[1]),
+    .count_agent                 (count_agent[1]),
+    .count_kind                  (count_kind[1]),
+    .count_issue_stamp           (count_issue_stamp[1]),
+    .count_return_stamp          (count_return_stamp[1]),
+    .check_valid                 (check_valid[1]),
+    .check_agent                 (check_agent[1]),
+    .check_return_stamp          (check_return_stamp[1]),
+    .agent_order_fail            (agent_order_fail),
     .queued_valid                (queued_valid[1]),
     .queued_stamp                (queued_stamp[1]),
-    .other_oldest_valid          (oldest_valid[0]),
-    .other_oldest_stamp          (oldest_stamp[0]),
-    .other_oldest_is_translation (oldest_is_translation[0]),
-    .other_barrier_valid         (barrier_valid[0]),
-    .other_barrier_stamp         (barrier_stamp[0]),
     .other_queued_valid          (queued_valid[0]),
     .other_queued_stamp          (queued_stamp[0]),
+    .queue_live                  (queue_live[1]),
+    .queue_tag                   (queue_tag[1]),
     .fail_now                    (fail_now[1]),
     .cap_next                    (lane_cap_next[1]),
     .cap_valid                   (lane_cap_valid[1]),
@@ -601,6 +595,8 @@ module tlbx
     .lane_rd_outstanding (oat_rd_outstanding),
     .lane_rd_late        (oat_rd_late),
     .lane_rd_entry       (oat_rd_entry),
+    .intake_live         (queue_live),
+    .intake_tag          (queue_tag),
     .alloc_req           (alloc_req),
     .alloc_grant         (alloc_grant),
     .alloc_tag           (alloc_tag),

@@ -31,17 +31,21 @@ module tlbx_agent
   input  logic                        issued_kind,
   input  logic [STAMP_BITS-1:0]       issued_stamp,
 
-  input  logic [1:0]                  acct_valid,
-  input  logic [1:0][AGENT_BITS-1:0]  acct_agent,
-  input  logic [1:0]                  acct_kind,
-  input  logic [1:0][STAMP_BITS-1:0]  acct_issue_stamp,
+  input  logic [1:0]                  count_valid,
+  input  logic [1:0][AGENT_BITS-1:0]  count_agent,
+  input  logic [1:0]                  count_kind,
+  input  logic [1:0][STAMP_BITS-1:0]  count_issue_stamp,
+  input  logic [1:0][STAMP_BITS-1:0]  count_return_stamp,
+
+  input  logic [1:0]                  check_valid,
+  input  logic [1:0][AGENT_BITS-1:0]  check_agent,
+  input  logic [1:0][STAMP_BITS-1:0]  check_return_stamp,
 
   input  logic                        timeout_valid,
   input  logic                        timeout_kind,
   input  logic [STAMP_BITS-1:0]       timeout_issue_stamp,
 
-  output logic                        older_nonzero,
-  output logic                        older_one,
+  output logic                        order_fail,
   output logic                        parked,
   output logic                        wake
 );
@@ -92,8 +96,8 @@ module tlbx_agent
 
   // ---- Accounting events -----------------------------------------------------
 
-  // A request reported as timed out is accounted like a return, because its
-  // late return, if any, is a stray and never reaches the lanes' step.
+  // A request reported as timed out is counted like a return, because its
+  // late return, if any, is a stray that no lane counts.
   logic [2:0]                  mine;
   logic [2:0]                  kind;
   logic [2:0][STAMP_BITS-1:0]  stamp;
@@ -102,11 +106,11 @@ module tlbx_agent
   logic [2:0][STAMP_BITS-1:0]  stamp_difference;
   logic [STAMP_BITS-1:0]       barrier_stamp;
 
-  assign mine[0]  = acct_valid[0] & (acct_agent[0] == AGENT_BITS'(AGENT));
-  assign mine[1]  = acct_valid[1] & (acct_agent[1] == AGENT_BITS'(AGENT));
+  assign mine[0]  = count_valid[0] & (count_agent[0] == AGENT_BITS'(AGENT));
+  assign mine[1]  = count_valid[1] & (count_agent[1] == AGENT_BITS'(AGENT));
   assign mine[2]  = timeout_valid;
-  assign kind     = {timeout_kind, acct_kind};
-  assign stamp    = {timeout_issue_stamp, acct_issue_stamp};
+  assign kind     = {timeout_kind, count_kind};
+  assign stamp    = {timeout_issue_stamp, count_issue_stamp};
 
   always_comb begin
     for (int source = 0; source < 3; source++) begin
@@ -123,6 +127,7 @@ module tlbx_agent
   logic [1:0] return_count;
   logic [1:0] translation_count;
   logic [1:0] older_count;
+  logic [1:0] checked;
   logic       barrier_returned;
   logic       issued_translation;
   logic       issued_barrier;
@@ -143,13 +148,16 @@ module tlbx_agent
       return_count       <= 2'(mine[0]) + 2'(mine[1]) + 2'(mine[2]);
       translation_count  <= 2'(mine_translation[0]) + 2'(mine_translation[1]) + 2'(mine_translation[2]);
       older_count        <= 2'(before_barrier[0]) + 2'(before_barrier[1]) + 2'(before_barrier[2]);
-      barrier_returned   <= |(mine & kind);
+      barrier_returned   <= (|checked) | (mine[2] & kind[2]);
       issued_translation <= issued_valid & (issued_kind == KIND_TRANSLATION);
       issued_barrier     <= issued_valid & (issued_kind == KIND_BARRIER);
       withdrawn_count    <= withdrawn;
       barrier_withdrawn  <= withdrawn_barrier;
     end
   end
+
+  assign checked[0] = check_valid[0] & (check_agent[0] == AGENT_BITS'(AGENT));
+  assign checked[1] = check_valid[1] & (check_agent[1] == AGENT_BITS'(AGENT));
 
   always_ff @(posedge clk) begin
     if (issued_valid & (issued_kind == KIND_BARRIER)) begin
@@ -260,9 +268,40 @@ module tlbx_agent
     end
   end
 
-  // The count runs a cycle behind its events, so the lanes see the value
-  // it takes at the next edge. The compares below give its zero test
-  // without the subtraction.
+  // Return stamps of older translations
+  // Lanes count a translation when it reads the table, which can be before
+  // its barrier's check even when it returned later. The last such return
+  // stamp of each lane is kept, and a barrier with an earlier stamp fails.
+  logic [1:0]                 late_valid;
+  logic [1:0][STAMP_BITS-1:0] late_stamp;
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 2; lane++) begin
+      if (reset | (issued_valid & (issued_kind == KIND_BARRIER))) begin
+        late_valid[lane] <= 1'b0;
+      end else if (before_barrier[lane]) begin
+        late_valid[lane] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 2; lane++) begin
+      if (before_barrier[lane]) begin
+        late_stamp[lane] <= count_return_stamp[lane];
+      end
+    end
+  end
+
+  // ---- Barrier order ---------------------------------------------------------
+
+  // The count runs a cycle behind its events, so the check compares with the
+  // value it takes at the next edge, without the subtraction. The verdict is
+  // registered and read by the lane a cycle after the check.
+  logic                  older_nonzero;
+  logic [STAMP_BITS-1:0] check_stamp;
+  logic [1:0]            returned_after;
+
   always_comb begin
     if (issued_barrier) begin
       older_nonzero = (translations_out[7:2] != '0) | (translations_out[1:0] != translation_count);
@@ -273,7 +312,23 @@ module tlbx_agent
     end
   end
 
-  assign older_one = (older_next == 8'd1);
+  assign check_stamp = checked[1] ? check_return_stamp[1] : check_return_stamp[0];
+
+  always_comb begin
+    for (int lane = 0; lane < 2; lane++) begin
+      logic [STAMP_BITS-1:0] gap;
+      gap                  = late_stamp[lane] - check_stamp;
+      returned_after[lane] = late_valid[lane] & ~gap[STAMP_BITS-1] & (gap != '0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      order_fail <= 1'b0;
+    end else if (|checked) begin
+      order_fail <= older_nonzero | (|returned_after);
+    end
+  end
 
   // ---- Status ----------------------------------------------------------------
 
@@ -288,6 +343,6 @@ module tlbx_agent
     end
   end
 
-  assign wake   = reset | seed_load | running | req_valid | (outstanding != 8'd0);
+  assign wake   = reset | seed_load | running | req_valid | barrier_busy | (outstanding != 8'd0);
 
 endmodule

@@ -40,26 +40,23 @@ module tlbx_check_lane
   input  logic [NUM_GENERATORS-1:0][STAMP_BITS-1:0] pend_stamp,
 
   // Barrier accounting
-  output logic                                      acct_valid,
-  output logic [AGENT_BITS-1:0]                     acct_agent,
-  output logic                                      acct_kind,
-  output logic [STAMP_BITS-1:0]                     acct_issue_stamp,
-  output logic [STAMP_BITS-1:0]                     acct_return_stamp,
-  input  logic [NUM_AGENTS-1:0]                     agent_older_nonzero,
-  output logic                                      oldest_valid,
-  output logic [STAMP_BITS-1:0]                     oldest_stamp,
-  output logic                                      oldest_is_translation,
-  output logic                                      barrier_valid,
-  output logic [STAMP_BITS-1:0]                     barrier_stamp,
+  output logic                                      count_valid,
+  output logic [AGENT_BITS-1:0]                     count_agent,
+  output logic                                      count_kind,
+  output logic [STAMP_BITS-1:0]                     count_issue_stamp,
+  output logic [STAMP_BITS-1:0]                     count_return_stamp,
+  output logic                                      check_valid,
+  output logic [AGENT_BITS-1:0]                     check_agent,
+  output logic [STAMP_BITS-1:0]                     check_return_stamp,
+  input  logic [NUM_AGENTS-1:0]                     agent_order_fail,
   output logic                                      queued_valid,
   output logic [STAMP_BITS-1:0]                     queued_stamp,
-  input  logic                                      other_oldest_valid,
-  input  logic [STAMP_BITS-1:0]                     other_oldest_stamp,
-  input  logic                                      other_oldest_is_translation,
-  input  logic                                      other_barrier_valid,
-  input  logic [STAMP_BITS-1:0]                     other_barrier_stamp,
   input  logic                                      other_queued_valid,
   input  logic [STAMP_BITS-1:0]                     other_queued_stamp,
+
+  // Tags in the intake queue
+  output logic [INTAKE_DEPTH-1:0]                   queue_live,
+  output logic [INTAKE_DEPTH-1:0][TAG_BITS-1:0]     queue_tag,
 
   // Verdict and events
   output logic                                      fail_now,
@@ -74,7 +71,7 @@ module tlbx_check_lane
   output logic                                      wake
 );
 
-  localparam int QUEUE_DEPTH  = 4;
+  localparam int QUEUE_DEPTH  = INTAKE_DEPTH;
   localparam int BUFFER_DEPTH = 3;
 
   // ---- Records -------------------------------------------------------------
@@ -178,6 +175,16 @@ module tlbx_check_lane
     end
   end
 
+  // Tags handshaken but not yet read from the table, for the timeout scan
+  always_comb begin
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      logic [1:0] place;
+      place         = 2'(i) - queue_head;
+      queue_live[i] = (3'(place) < queue_count);
+      queue_tag[i]  = queue[i].tag;
+    end
+  end
+
   // Head copy
   // The table lookup starts from this register rather than from a mux of the
   // queue, because the tag goes on to the table's 1,024-entry lookups.
@@ -244,6 +251,7 @@ module tlbx_check_lane
 
   check_t arriving;
   logic   arriving_needs_row;
+  logic   arriving_counted;
 
   assign arriving.look.rsp    = lookup;
   assign arriving.look.owned  = oat_rd_outstanding;
@@ -252,11 +260,14 @@ module tlbx_check_lane
   assign arriving.agent       = oat_rd_entry.agent;
   assign arriving.issue_stamp = oat_rd_entry.issue_stamp;
   assign arriving.page        = oat_rd_entry.page;
-  assign arriving_needs_row   = oat_rd_outstanding && !oat_rd_late && (oat_rd_entry.kind == KIND_TRANSLATION);
+  assign arriving_counted     = oat_rd_outstanding && !oat_rd_late;
+  assign arriving_needs_row   = arriving_counted && (oat_rd_entry.kind == KIND_TRANSLATION);
 
-  logic                      head_wait;
-  logic                      wait_translation;
+  logic                      head_barrier;
+  logic                      head_parks;
+  logic                      wait_barrier;
   logic                      take;
+  logic                      advance;
   logic                      replay;
   logic   [BUFFER_DEPTH-1:0] buffer_needs_row;
   check_t [BUFFER_DEPTH-1:0] shifted;
@@ -264,6 +275,12 @@ module tlbx_check_lane
   logic   [BUFFER_DEPTH-1:0] shifted_needs_row;
   check_t [BUFFER_DEPTH-1:0] buffer_next;
   logic   [BUFFER_DEPTH-1:0] buffer_needs_row_next;
+
+  check_t                    park;
+  logic                      park_valid;
+  logic                      park_wait;
+  logic                      park_load;
+  logic                      park_go;
 
   check_t                    read_stage;
   logic                      read_valid;
@@ -273,17 +290,24 @@ module tlbx_check_lane
   // A row read leaves the buffer whether or not the history grants it, and a
   // refused read is offered again from the read stage in the next cycle. The
   // buffer and the read stage then move on flops alone, never on the grant.
-  // A row read is always a translation's, so it uses that wait flag directly
-  // and keeps the kind select off the bank request.
-  assign take          = !replay && buffer_valid[0] && !head_wait;
-  assign hist_rd_valid = replay || (buffer_valid[0] && buffer_needs_row[0] && !wait_translation);
+  // A barrier that must wait for the other lane leaves the buffer for the
+  // park, so that the returns behind it go on. It takes the read stage back
+  // once its wait is over, ahead of the buffer.
+  assign head_barrier  = buffer_valid[0] && buffer[0].look.owned && !buffer[0].late
+                      && (buffer[0].kind == KIND_BARRIER);
+  assign head_parks    = head_barrier && wait_barrier;
+  assign park_go       = park_valid && !park_wait && !replay;
+  assign park_load     = head_parks && (!park_valid || park_go);
+  assign take          = !replay && !park_go && buffer_valid[0] && !head_parks;
+  assign advance       = take || park_load;
+  assign hist_rd_valid = replay || (buffer_valid[0] && buffer_needs_row[0] && !park_go);
   assign hist_rd_page  = replay ? replay_page : buffer[0].page;
 
   always_comb begin
     shifted           = buffer;
     shifted_valid     = buffer_valid;
     shifted_needs_row = buffer_needs_row;
-    if (take) begin
+    if (advance) begin
       shifted[0]        = buffer[1];
       shifted[1]        = buffer[2];
       shifted_valid     = {1'b0, buffer_valid[2:1]};
@@ -315,163 +339,104 @@ module tlbx_check_lane
     buffer_needs_row <= buffer_needs_row_next;
   end
 
-  // ---- Return order --------------------------------------------------------
+  // ---- Return count --------------------------------------------------------
 
-  // Waits use the table's kind, known from the lookup buffer on, and never
-  // the kind bit of the return. A barrier waits while the other lane holds an
-  // earlier return, or a same-cycle one that may be a translation, and a
-  // return not yet read from the table counts as one. A translation waits
-  // while the other lane holds an earlier barrier in its buffer or an earlier
-  // return in its queue. Both flags are computed a cycle ahead for either kind
-  // of the next head, and its table kind picks one.
-  function automatic logic barrier_before(input logic [STAMP_BITS-1:0] stamp);
-    return other_barrier_valid && stamp_earlier(other_barrier_stamp, stamp);
-  endfunction
+  // Every counted return is counted by its agent as soon as its table entry
+  // is known, which is in return order within the lane. The record has its
+  // own flops because it crosses the die.
+  always_ff @(posedge gclk) begin
+    if (reset) begin
+      count_valid <= 1'b0;
+    end else begin
+      count_valid <= lookup_valid && arriving_counted;
+    end
+  end
 
+  always_ff @(posedge gclk) begin
+    if (lookup_valid) begin
+      count_agent        <= oat_rd_entry.agent;
+      count_kind         <= oat_rd_entry.kind;
+      count_issue_stamp  <= oat_rd_entry.issue_stamp;
+      count_return_stamp <= lookup.return_stamp;
+    end
+  end
+
+  // ---- Barrier wait --------------------------------------------------------
+
+  // A barrier is checked only once every return of the other lane with an
+  // earlier or equal return stamp has been counted. Such a return may still
+  // sit in the other lane's intake queue, whose oldest stamp is compared. The
+  // flags are worked out a cycle ahead, and a return that leaves the queue
+  // in that cycle is counted by the edge after the check. The oldest stamp
+  // of a queue only grows, so a wait once over stays over.
   function automatic logic barrier_must_wait(input logic [STAMP_BITS-1:0] stamp);
-    return other_oldest_valid
-        && (stamp_earlier(other_oldest_stamp, stamp)
-            || ((other_oldest_stamp == stamp) && other_oldest_is_translation));
+    return other_queued_valid && stamp_not_later(other_queued_stamp, stamp);
   endfunction
 
-  function automatic logic translation_must_wait(input logic [STAMP_BITS-1:0] stamp);
-    return barrier_before(stamp) || (other_queued_valid && stamp_earlier(other_queued_stamp, stamp));
-  endfunction
-
-  logic                  head_counted;
-  logic                  head_as_translation;
-  logic                  head_as_barrier;
-  logic                  next_counted;
   logic [STAMP_BITS-1:0] next_stamp;
-  logic                  next_as_translation;
-  logic                  next_as_barrier;
-  logic                  follow;
-  logic                  wait_barrier;
 
-  assign head_counted        = buffer[0].look.owned && !buffer[0].late;
-  assign head_as_translation = head_counted && translation_must_wait(buffer[0].look.rsp.return_stamp);
-  assign head_as_barrier     = head_counted && barrier_must_wait(buffer[0].look.rsp.return_stamp);
-  assign next_counted        = buffer_valid[1] ? (buffer[1].look.owned && !buffer[1].late) : oat_rd_outstanding;
-  assign next_stamp          = buffer_valid[1] ? buffer[1].look.rsp.return_stamp : lookup.return_stamp;
-  assign next_as_translation = next_counted && translation_must_wait(next_stamp);
-  assign next_as_barrier     = next_counted && barrier_must_wait(next_stamp);
-  assign follow              = take || !buffer_valid[0];
-
-  // Held count
-  // A translation does not wait for the return in the other lane's lookup
-  // stage, which would tie each lane to the other's table conflicts. That
-  // return is in the other lane's buffer by the next edge, so a row read that
-  // then finds an earlier barrier there keeps its count in the read stage until
-  // the barrier has passed. The lane takes nothing meanwhile, while the history
-  // read and the verdict go ahead.
-  logic                  count_held;
-  logic [STAMP_BITS-1:0] step_stamp;
-  logic                  defer;
-  logic                  defer_read;
-  logic                  hold_step;
-
-  assign step_stamp = (replay || count_held) ? read_stage.look.rsp.return_stamp : buffer[0].look.rsp.return_stamp;
-  assign defer      = barrier_before(step_stamp);
-  assign defer_read = hist_rd_valid && defer;
-  assign hold_step  = defer_read || (count_held && defer);
+  assign next_stamp = buffer_valid[1] ? buffer[1].look.rsp.return_stamp : lookup.return_stamp;
 
   always_ff @(posedge gclk) begin
     if (reset) begin
-      wait_translation <= 1'b0;
-      wait_barrier     <= 1'b0;
-      count_held       <= 1'b0;
+      wait_barrier <= 1'b0;
+      park_wait    <= 1'b0;
     end else begin
-      wait_translation <= hold_step || (follow ? next_as_translation : head_as_translation);
-      wait_barrier     <= hold_step || (follow ? next_as_barrier     : head_as_barrier);
-      count_held       <= (count_held && defer) || (defer_read && hist_rd_grant);
+      wait_barrier <= (advance || !buffer_valid[0]) ? barrier_must_wait(next_stamp)
+                                                    : barrier_must_wait(buffer[0].look.rsp.return_stamp);
+      park_wait    <= park_load ? barrier_must_wait(buffer[0].look.rsp.return_stamp)
+                                : barrier_must_wait(park.look.rsp.return_stamp);
     end
   end
 
-  assign head_wait = (buffer[0].kind == KIND_BARRIER) ? wait_barrier : wait_translation;
-
-  // Oldest return not yet past the step
-  always_comb begin
-    if (replay || count_held) begin
-      oldest_stamp          = read_stage.look.rsp.return_stamp;
-      oldest_is_translation = 1'b1;
-    end else if (buffer_valid[0]) begin
-      oldest_stamp          = buffer[0].look.rsp.return_stamp;
-      oldest_is_translation = buffer_needs_row[0];
-    end else if (lookup_valid) begin
-      oldest_stamp          = lookup.return_stamp;
-      oldest_is_translation = 1'b1;
+  always_ff @(posedge gclk) begin
+    if (reset) begin
+      park_valid <= 1'b0;
     end else begin
-      oldest_stamp          = head.return_stamp;
-      oldest_is_translation = 1'b1;
+      park_valid <= park_load || (park_valid && !park_go);
     end
   end
 
-  assign oldest_valid = replay || count_held || buffer_valid[0] || lookup_valid || (queue_count != 3'd0);
-
-  // Earliest counted barrier in the buffer, and earliest return in the queue
-  logic [BUFFER_DEPTH-1:0] buffer_barrier;
-
-  for (genvar i = 0; i < BUFFER_DEPTH; i++) begin : g_buffer_barrier
-    assign buffer_barrier[i] = buffer_valid[i] && buffer[i].look.owned && !buffer[i].late
-                            && (buffer[i].kind == KIND_BARRIER);
-  end
-
-  always_comb begin
-    if (buffer_barrier[0]) begin
-      barrier_stamp = buffer[0].look.rsp.return_stamp;
-    end else if (buffer_barrier[1]) begin
-      barrier_stamp = buffer[1].look.rsp.return_stamp;
-    end else begin
-      barrier_stamp = buffer[2].look.rsp.return_stamp;
+  always_ff @(posedge gclk) begin
+    if (park_load) begin
+      park <= buffer[0];
     end
   end
 
-  assign barrier_valid = |buffer_barrier;
-  assign queued_valid  = (queue_count != 3'd0);
-  assign queued_stamp  = head.return_stamp;
+  assign queued_valid = (queue_count != 3'd0);
+  assign queued_stamp = head.return_stamp;
 
-  // ---- Accounting step and row read ----------------------------------------
+  // ---- Read stage ----------------------------------------------------------
 
   // A late return was already taken off its agent's counts at the timeout,
-  // and a stray has no agent, so neither is counted. A row read is always
-  // counted, at once or when its held count is let go. The flag has its own
-  // flop because it crosses the die.
+  // and a stray has no agent, so neither is counted or checked. The check
+  // flag has its own flop because it crosses the die.
   always_ff @(posedge gclk) begin
     if (reset) begin
-      read_valid <= 1'b0;
-      replay     <= 1'b0;
-      acct_valid <= 1'b0;
+      read_valid  <= 1'b0;
+      replay      <= 1'b0;
+      check_valid <= 1'b0;
     end else begin
-      read_valid <= (hist_rd_valid && hist_rd_grant) || (take && !buffer_needs_row[0]);
-      replay     <= hist_rd_valid && !hist_rd_grant;
-      acct_valid <= (hist_rd_valid && !defer && hist_rd_grant)
-                 || (take && !buffer_needs_row[0] && head_counted)
-                 || (count_held && !defer);
+      read_valid  <= (hist_rd_valid && hist_rd_grant) || (take && !buffer_needs_row[0]) || park_go;
+      replay      <= hist_rd_valid && !hist_rd_grant;
+      check_valid <= (take && head_barrier) || park_go;
     end
   end
 
   // The page has its own copy for the replay, away from the bypass loads
   always_ff @(posedge gclk) begin
-    if (take) begin
+    if (park_go) begin
+      read_stage     <= park;
+      read_needs_row <= 1'b0;
+    end else if (take) begin
       read_stage     <= buffer[0];
       read_needs_row <= buffer_needs_row[0];
       replay_page    <= buffer[0].page;
     end
   end
 
-  // Accounting record
-  assign acct_agent        = read_stage.agent;
-  assign acct_kind         = read_stage.kind;
-  assign acct_issue_stamp  = read_stage.issue_stamp;
-  assign acct_return_stamp = read_stage.look.rsp.return_stamp;
-
-  // Agents count every return presented before this cycle, so an older
-  // translation still counted here returned after the barrier.
-  logic [(1 << AGENT_BITS)-1:0] older_any;
-  logic                         order_fail;
-
-  assign older_any  = (1 << AGENT_BITS)'(agent_older_nonzero);
-  assign order_fail = older_any[read_stage.agent];
+  assign check_agent        = read_stage.agent;
+  assign check_return_stamp = read_stage.look.rsp.return_stamp;
 
   // Only the pending retire of the page's own generator can name this page
   logic [1:0] pend_index;
@@ -484,7 +449,6 @@ module tlbx_check_lane
 
   check_t                row_stage;
   logic                  row_valid;
-  logic                  row_order_fail;
   history_row_t          row;
   logic                  row_bypass;
   logic [1:0]            row_bypass_slot;
@@ -501,7 +465,6 @@ module tlbx_check_lane
   always_ff @(posedge gclk) begin
     if (read_valid) begin
       row_stage        <= read_stage;
-      row_order_fail   <= order_fail;
       row_bypass       <= bypass_hit;
       row_bypass_slot  <= pend_slot[pend_index];
       row_bypass_stamp <= pend_stamp[pend_index];
@@ -510,6 +473,14 @@ module tlbx_check_lane
       row <= hist_rd_row;
     end
   end
+
+  // The agent registers a barrier's order a cycle after its check, while
+  // the barrier is in this stage.
+  logic [(1 << AGENT_BITS)-1:0] order_fail_any;
+  logic                         order_fail;
+
+  assign order_fail_any = (1 << AGENT_BITS)'(agent_order_fail);
+  assign order_fail     = order_fail_any[row_stage.agent];
 
   // ---- Version windows -----------------------------------------------------
 
@@ -567,7 +538,7 @@ module tlbx_check_lane
   always_ff @(posedge gclk) begin
     if (row_valid) begin
       match_stage      <= row_stage;
-      match_order_fail <= row_order_fail;
+      match_order_fail <= order_fail;
       match_ok         <= |version_ok;
       match_fault      <= |version_fault;
       match_withdrawn  <= &version_withdrawn;
@@ -666,8 +637,10 @@ module tlbx_check_lane
              || (queue_count != 3'd0)
              || lookup_valid
              || buffer_valid[0]
+             || park_valid
              || replay
-             || count_held
+             || count_valid
+             || check_valid
              || read_valid
              || row_valid
              || match_valid;

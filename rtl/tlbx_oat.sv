@@ -18,6 +18,10 @@ module tlbx_oat
   output logic [1:0]                      lane_rd_late,
   output oat_entry_t [1:0]                lane_rd_entry,
 
+  // Returns not yet read
+  input  logic [1:0][INTAKE_DEPTH-1:0]               intake_live,
+  input  logic [1:0][INTAKE_DEPTH-1:0][TAG_BITS-1:0] intake_tag,
+
   input  logic [1:0]                      alloc_req,
   output logic [1:0]                      alloc_grant,
   output logic [1:0][TAG_BITS-1:0]        alloc_tag,
@@ -701,6 +705,9 @@ module tlbx_oat
   logic [1:0][TAG_BITS-1:0] refund_tag_q;
   logic                     scan_old;
   logic                     scan_expired;
+  logic                     scan_tag_queued;
+  logic                     scan_tag_returned;
+  logic                     scan_tag_gone;
   word_t                    scan_rdata;
 
   assign scan_active   = (scan_state != SCAN_IDLE);
@@ -729,11 +736,31 @@ module tlbx_oat
     end
   end
 
+  // A request whose return is handshaken but still waits in an intake queue
+  // is left to its lane. It returned before the age test that found it old,
+  // so it sits in a queue from that cycle on, and the registered compare
+  // shows it from the judge step on. A later return is over the bound and
+  // may be reported.
+  always_comb begin
+    scan_tag_queued = 1'b0;
+    for (int lane = 0; lane < 2; lane++) begin
+      for (int i = 0; i < INTAKE_DEPTH; i++) begin
+        scan_tag_queued = scan_tag_queued | (intake_live[lane][i] & (intake_tag[lane][i] == scan_tag));
+      end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    scan_tag_returned <= scan_tag_queued;
+  end
+
+  assign scan_tag_gone = scan_tag_lost | scan_tag_returned;
+
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       scan_read[b]  = (scan_state == SCAN_READ) & ~scan_tag_lost & (scan_tag[1:0] == 2'(b)) &
                       ~bank_read[b] & (buffer_count[b] == 2'd0);
-      scan_write[b] = (scan_state == SCAN_WRITE) & ~scan_tag_lost & (scan_tag[1:0] == 2'(b)) &
+      scan_write[b] = (scan_state == SCAN_WRITE) & ~scan_tag_gone & (scan_tag[1:0] == 2'(b)) &
                       ~bank_read[b];
     end
   end
@@ -829,7 +856,7 @@ module tlbx_oat
         end
 
         SCAN_JUDGE: begin
-          if (scan_tag_lost | ~scan_expired) begin
+          if (scan_tag_gone | ~scan_expired) begin
             scan_index <= scan_index + 11'd1;
             scan_state <= SCAN_LOOK;
           end else begin
@@ -838,7 +865,7 @@ module tlbx_oat
         end
 
         SCAN_WRITE: begin
-          if (scan_tag_lost) begin
+          if (scan_tag_gone) begin
             scan_index <= scan_index + 11'd1;
             scan_state <= SCAN_LOOK;
           end else if (quarantine) begin

@@ -22,6 +22,7 @@ package tlbx_pkg;
   localparam int RSP_BITS       = 80;
   localparam int INV_BITS       = 64;
   localparam int CAPTURE_BITS   = 128;
+  localparam int INTAKE_DEPTH   = 4;
 
   // Stamp ages in core_clk cycles. A retire stamp expires only after the
   // return bound of the MMU plus the longest wait of a return for its row.
