@@ -53,9 +53,17 @@ set core_area   [expr {($cell_area + $macro_area) / $utilization}]
 set core_height [expr {round(sqrt($core_area / $aspect) / $row_height) * $row_height}]
 set core_width  [expr {round($core_height * $aspect / 0.432) * 0.432}]
 
-# The margins keep the die within the outline limit of 80,500 um2.
-set margin_x    1.728
-set margin_y    1.62
+set margin_x      1.728
+set margin_y      1.62
+set outline_limit 80500.0
+
+# The outline limit was fixed at RTL freeze. A netlist that has grown since
+# then keeps the largest core whose die fits in it, at a higher utilization.
+while {($core_width + 2 * $margin_x) * ($core_height + 2 * $margin_y) > $outline_limit} {
+  set core_height [expr {$core_height - $row_height}]
+  set core_width  [expr {round($core_height * $aspect / 0.432) * 0.432}]
+}
+
 set die_width   [expr {$core_width + 2 * $margin_x}]
 set die_height  [expr {$core_height + 2 * $margin_y}]
 

@@ -16,6 +16,7 @@ set selftest   [expr {[info exists ::env(CHECK_SELFTEST)] && $::env(CHECK_SELFTE
 
 set target_utilization  46.0
 set utilization_margin  0.5
+set outline_limit       80500.0
 set target_aspect       1.5
 set aspect_margin       0.01
 set halo_x              2.16
@@ -747,11 +748,22 @@ set floorplan_odb [file join $stage_dir 2_floorplan.odb]
 if {[file exists $floorplan_odb]} {
   set floorplan_db [odb::dbDatabase_create]
   odb::read_db $floorplan_db $floorplan_odb
-  set value [utilization [[$floorplan_db getChip] getBlock]]
-  if {abs($value - $target_utilization) > $utilization_margin} {
-    fail utilization "[format %.2f $value] % at the floorplan, target $target_utilization %"
-  } else {
+  set floorplan_block [[$floorplan_db getChip] getBlock]
+  set value [utilization $floorplan_block]
+
+  # A die held at the outline limit carries more than the target. It is
+  # held there only if one more row of core would pass the limit.
+  set die       [$floorplan_block getDieArea]
+  set die_x     [um [$die dx]]
+  set die_y     [um [$die dy]]
+  set capped    [expr {$die_x * $die_y <= $outline_limit
+                       && ($die_x + 0.27 * 1.5) * ($die_y + 0.27) > $outline_limit}]
+  if {abs($value - $target_utilization) <= $utilization_margin} {
     pass utilization "[format %.2f $value] % at the floorplan"
+  } elseif {$capped && $value > $target_utilization} {
+    pass utilization "[format %.2f $value] % at the floorplan, die [format %.1f [expr {$die_x * $die_y}]] um2 held at the outline limit"
+  } else {
+    fail utilization "[format %.2f $value] % at the floorplan, target $target_utilization %"
   }
 } else {
   fail utilization "no floorplan database beside $placed_odb"
