@@ -492,30 +492,31 @@ is recorded in the runs table, not here.
        returned in cycle 10 at its accounting step at its edge 8, so a
        failure would raise ``xtrig_out`` 11 cycles after the return.
      - serious
-     - Not fixed. The fix found is a per-lane accounting queue that lets
-       every translation's verdict go ahead and makes only a barrier's
-       verdict wait, a change of the lane pipeline that was not made in
-       this revision. The stale run has no barriers and reads 7 cycles.
-     - not covered
+     - Fixed in the TLBX Specification, section 8.6. Every return is
+       counted at its table read and no translation waits. An agent keeps
+       the return stamp of the last counted older translation of each lane,
+       and a barrier that must wait for the other lane waits in a park
+       beside the lookup buffer.
+     - test=barrier_latency
    * - D2
      - The traffic of D1 with barriers drawn at random. A cycle model of
        the accounting rules gives 1.905, 1.678 and 1.463 checks per cycle
        with no bank conflict at barrier shares of 1/64, 1/16 and 1/8.
      - serious
-     - Not fixed, for the reason of D1. The peak run has no barriers, and
-       the workload run, with the default barrier threshold, measures
-       about 1,655 checks per kcycle. Section 10 of the TLBX
-       Specification does not give the barrier share of either run.
-     - not covered
+     - Fixed with D1. With no bank conflict both lanes read the table in
+       the cycle after each handshake, so no barrier waits and no return
+       is held.
+     - test=barrier_rate
    * - D3
      - A request issued in the last cycle of a timeout window and returned
        legally at ``R - I = 2^14 - 1`` waits two or more cycles in the
        intake queue. The timeout scan of the next window reports it as a
        request timeout, and the lane then counts it as stray.
      - serious
-     - Not fixed. The scan would have to skip tags held by a lane between
-       the return handshake and the table read.
-     - not covered
+     - Fixed in the TLBX Specification, section 8.9. The scan compares its
+       tag with the tags of both intake queues before the quarantine and
+       leaves a match to its lane.
+     - test=timeout_queue
    * - D4
      - ``rst_lite_n`` reaches the core-side synchronizer through a path of
        up to one cycle, so the core side can see it two to four edges

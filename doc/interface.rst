@@ -322,9 +322,9 @@ its return has been taken and looked up.
 ``mmu_rspN_ready`` is 1 while the lane's four-entry intake queue has room, so
 the MMU sees back-pressure only after four returns are waiting on one lane.
 The return stamp is the stamp of the handshake cycle. A failing translation
-that meets no bank conflict sets ``xtrig_out`` at edge 7 of the TLBX
-Specification, section 5.1, so the pin is 1 from the seventh cycle after the
-handshake cycle. In any case it is set within the limits of section 5.2 of
+sets ``xtrig_out`` at edge 7 of the TLBX Specification, section 5.1, when
+neither lane meets a bank conflict, so the pin is 1 from the seventh cycle
+after the handshake cycle. Barriers among the returns do not change this. In any case it is set within the limits of section 5.2 of
 that document. Each judged return counts in ``CHECKS``.
 
 4.3 Shootdowns
@@ -573,12 +573,13 @@ Specification, section 8.4).
 
 A translation issued before a barrier counts as returned before it when its
 return stamp is earlier than the barrier's or equal to it, whichever lanes
-the two returns use. Returns in the same cycle on the two lanes thus count with the
-translation first. The barrier's verdict waits until the other lane holds no
-earlier return, so neither lane stall changes it. A translation issued
-after the barrier is not counted against it. The kind bit of a return plays
-no part in this order, so a wrong kind bit changes neither a verdict nor the
-check rate.
+the two returns use. Returns in the same cycle on the two lanes thus count
+with the translation first. A barrier is judged only once the other lane has
+read every earlier or same-cycle return from the table, so neither lane's
+stalls change its verdict, and while it waits for that the returns behind it
+go on. A translation issued after the barrier is not counted against it.
+The kind bit of a return plays no part in this order, so a wrong kind bit
+changes neither a verdict nor the check rate.
 
 7.4 Completions in the Same Cycle
 ---------------------------------

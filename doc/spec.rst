@@ -173,10 +173,10 @@ Edge  Step
 ====  =========================================================================================================================================================
 1     payload and return stamp written into the lane's four-entry intake queue beside the west edge
 2     OAT bank ``tag[1:0]`` granted to the queue head, row ``tag[9:2]`` registered into the macro, with the parts of the tag's outstanding test
-3     OAT entry (page, issue stamp, agent, kind) registered in the lane's three-entry lookup buffer, with the write-buffer bypass and the outstanding verdict, and the tag released
-4     history bank ``page[2:0]`` granted, row ``page[10:3]`` registered into both macros of the bank, and the return passes its agent's accounting step, unless the count of a translation is held (section 8.6)
-5     256-bit history row registered in the lane from the bank read bus, with the barrier order result and the pending retire sampled in cycle 4
-6     four version windows, with the pending retire applied, registered as a match
+3     OAT entry (page, issue stamp, agent, kind) registered in the lane's three-entry lookup buffer, with the write-buffer bypass and the outstanding verdict, the tag released, and the return's count registered for its agent (section 8.6)
+4     history bank ``page[2:0]`` granted and row ``page[10:3]`` registered into both macros of the bank, or for a barrier its check registered for its agent, unless it waits in the park (section 8.6)
+5     256-bit history row registered in the lane from the bank read bus, with the pending retire sampled in cycle 4, and a barrier's order registered by its agent
+6     four version windows, with the pending retire applied, registered as a match, with a barrier's order
 7     verdict: a failure of either lane sets the ``xtrig_out`` flop beside the west edge, and the events and the capture record are registered
 ====  =========================================================================================================================================================
 
@@ -186,10 +186,11 @@ Edge  Step
 A failing return with no bank conflict sets ``xtrig_out`` at edge 7, so the
 pin rises 7 cycles after the return handshake, against a budget of 9. The
 two spare edges are kept for a repeater register on the bank address and one
-on the read bus, if the first layout needs them. The budget holds when the
-return meets no OAT or history bank conflict in either cycle of arbitration
-and, for a barrier, when the other lane holds no earlier return and no
-return of the same cycle (section 8.6). The testbench reports it as
+on the read bus, if the first layout needs them. The budget holds when
+neither lane meets an OAT or history bank conflict, because no barrier then
+waits in a park (section 8.6). Barriers do not delay a translation otherwise,
+except that a barrier leaving the park takes the read stage for one cycle
+ahead of the return behind it. The testbench reports it as
 ``FIGURE trigger_latency_cycles``, which was 7 cycles in the stale run
 (``test=stale``).
 
@@ -394,9 +395,10 @@ and a return reads its row at most D = 151 cycles after its handshake. At
 most 8 returns are ahead of it in its lane, and each of the 9 row reads is
 granted within 8 cycles, because the lanes alternate on a clash and forced
 accesses land on one bank at most 3 times in 9 cycles, which gives 75
-cycles. A return's wait at the accounting step lasts only until the other
-lane's at most 9 earlier returns have passed it, 76 cycles. The allowance
-of 2^10 cycles covers D with margin.
+cycles. A translation does not wait for the barrier order, and a barrier
+holds the returns behind it only while the park is full, until the other
+lane has read its at most 9 earlier returns from the table, 76 cycles. The
+allowance of 2^10 cycles covers D with margin.
 
 The scrubber counts the cycles by which its next read is behind its slot.
 At 64 cycles it goes first at the read-modify-write port that it shares with
@@ -439,36 +441,40 @@ barrier (earlier issue stamp) returned later than the barrier (later return
 stamp). A translation with the same return stamp as its barrier counts as
 returned first.
 
-Every return, translation or barrier, passes its agent's accounting step at
-edge 4 of its lane, and the agent then counts it. Returns can reach the step
-out of return order, since the lanes stall apart, so the step keeps the
-order of the return stamps between the lanes. The kind that orders a return
-is the kind in its OAT entry, which the lane knows from edge 3 on, and the
-kind bit of the return plays no part. A return not yet read from the table
-may be of either kind. A stray return is never counted and never waits.
+Each lane counts a return with its agent at edge 3, once the OAT entry
+gives its agent and kind, and within a lane this follows the order of the
+return stamps. The kind that counts is the kind in the OAT entry, and the
+kind bit of the return plays no part. A stray return, or the late return of
+a timed-out request, is never counted. Translations never wait, so the
+counts of the two lanes reach an agent in the order of their table reads,
+which can differ from the order of their return stamps. For each lane the
+agent keeps the return stamp of the last counted translation that was issued
+before its barrier.
 
-A barrier waits at the step while the other lane holds a return, not yet
-past the step, with an earlier return stamp, or with the same return stamp
-unless its table entry shows that it is not a counted translation. A
-translation waits while the other lane holds a counted barrier with an
-earlier return stamp in its lookup buffer, or any return with an earlier
-return stamp in its intake queue. It does not wait for the other lane's
-return between edges 2 and 3, which reaches the lookup buffer at the next
-edge. If that return is an earlier barrier, the translation's history read
-and verdict go ahead, and its count is held in the read stage until the
-barrier has passed the step. The lane takes no new return while a count is
-held.
+A barrier is checked by its agent once every return of the other lane with
+an earlier or equal return stamp has been counted. Its own lane counted its
+earlier returns before it. The barrier fails when a translation issued
+before it is still not counted, or when one was counted with a later return
+stamp than the barrier's. A translation with the same return stamp is
+therefore counted first, and one returned later than the barrier can be
+counted before the check without hiding the failure.
 
-A translation with a return stamp no later than its barrier's is therefore
-counted before the barrier, and one with a later stamp no earlier than the
-barrier. The translation's wait is decided one cycle before it takes the
-step, when the barrier's handshake is at least two cycles old, so the
-barrier is then in the other lane's intake queue, between edges 2 and 3, or
-in its lookup buffer, and one of the rules above covers each place. The lane
-that holds the earliest return can always move on, so the lanes cannot
-lock. No rule reads the kind bit of a return, so the rates of section 10
-hold whatever kind bits the MMU returns. A barrier fails on status ERROR,
-and with OK or FAULT it is judged by order alone. Its entry is not judged.
+The returns of the other lane that may still be uncounted are those in its
+intake queue, and the lane compares the oldest return stamp there with the
+barrier's. While that stamp is no later than the barrier's, the barrier
+leaves the lookup buffer for the lane's one-entry park, and the returns
+behind it go on. The flag is worked out from the other queue a cycle
+ahead, so a return that has left that queue by then is counted before the
+check. When the flag clears, the barrier takes the read stage ahead of the
+lookup buffer and is checked there. If a second barrier must wait while the
+park is full, it waits at the head of the lookup buffer. With no bank
+conflict in either lane both lanes read the table in the cycle after each
+handshake, so no barrier waits. The lane that holds the earliest return can
+always move on, so the lanes cannot lock.
+
+The agent registers the order a cycle after the check, and the lane takes it
+into the match at edge 6. A barrier fails on status ERROR, and with OK or
+FAULT it is judged by order alone. Its entry is not judged.
 
 8.7 Stray Returns
 -----------------
@@ -504,6 +510,15 @@ windows back starts a scan of the table, which reports every request at least
 reported between 2^14 and 2^14 + 2^12 cycles after its issue, plus the time
 of the scan. Its tag stays quarantined until its late return, which is then a
 stray return, or until ``rst_n``.
+
+A return that has been handshaken but not yet read from the table is in its
+lane's intake queue, and the scan leaves its tag to the lane. The scan
+compares the tag with the tags of both intake queues before it quarantines
+it, and moves on when one matches, so the return is judged. A return
+handshaken in time was handshaken before the age test that found the
+request old, so it is in a queue from that cycle on, and the registered
+compare shows it from the step after. A return handshaken after the age
+test is past the bound and may be reported.
 
 A shootdown whose completion is not in time by the rule of the TLBX
 Interface, section 4.3, is a failure and is reported by its generator. The
@@ -651,10 +666,13 @@ is 45.5%.
 
 The flow sizes the core from the netlist it places, at 46%, and the die adds
 margins of 1.728 um to the west and east and 1.62 um to the south and north.
-The margins keep the die within the outline limit of 80,500 um2, which was
-fixed at RTL freeze from a die of 80,462 um2. With the netlist of the mended
-RTL (80,740 cells) the core measures 343.01 um by 228.69 um and the die
-346.46 um by 231.93 um, 80,355 um2.
+The outline limit of 80,500 um2 was fixed at RTL freeze from a die of
+80,462 um2. Where a netlist that has grown since then would need a larger
+die, the flow takes the largest 3:2 core whose die fits in the limit, and
+utilization rises above 46%. The core then measures 343.01 um by 228.69 um
+and the die 346.46 um by 231.93 um, 80,355 um2, one row short of the limit.
+With the netlist of the barrier counts (section 8.6, 85,093 cells) the
+standard cells take 9,981.5 um2 at the floorplan, and utilization is 46.74%.
 
 11.2 Placement
 --------------
@@ -1268,9 +1286,10 @@ The items below lie outside both models and are covered by the testbench.
 * The rule that an update port that has waited 8 cycles takes the bank
   from the lanes. Returns are finite in the pipeline model, so the lanes
   always free the bank.
-* The accounting step of each lane for barriers and its wait for the other
-  lane (section 8.6). The message model judges a barrier at the end of the
-  cycle of its return, and it does not model the lane pipelines.
+* The counts of each lane for barriers, the park and the barrier's wait
+  for the other lane (section 8.6). The message model judges a barrier at
+  the end of the cycle of its return, and it does not model the lane
+  pipelines.
 * The OAT write buffers (section 7.1). The message model writes the entry
   at the handshake, and a return can read it at once, which is what the
   buffer bypass gives.
