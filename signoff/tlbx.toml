@@ -34,7 +34,8 @@ plusargs  = ["+test=stall", "+test=capture_order", "+test=capture_full",
              "+test=barrier_kind", "+test=rate_kind", "+test=stop_withdraw",
              "+test=capture_lane", "+test=cap_high_word +verilator+rand+reset+2 +verilator+seed+6",
              "+test=expiry_bound", "+test=scrub_load", "+test=lite_cut",
-             "+test=slot_expiry"]
+             "+test=slot_expiry", "+test=barrier_rate", "+test=barrier_latency",
+             "+test=timeout_queue"]
 
 # ---- Ports outside the locked prefixes -------------------------------------
 

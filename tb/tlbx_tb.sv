@@ -2478,6 +2478,235 @@ module tlbx_tb;
     require(reference.orders_seen >= 2 * BURST_GAP_LAST * (BURST_SIZE - 1), "records of every burst in the buffer");
   endtask
 
+  // ---- Barriers with no bank conflict --------------------------------------------
+
+  // Traffic of test=barrier_rate and test=barrier_latency, in cycles
+  localparam int          FLOW_DEPTH                 = 400;
+  localparam int          FLOW_FILL_LIMIT            = 4000;
+  localparam int          FLOW_SETTLE                = 200;
+  localparam int          FLOW_WINDOW                = 1000;
+  localparam int          FLOW_FAILURES              = 16;
+  localparam int          FLOW_FAILURE_GAP           = 80;
+  localparam int          FLOW_FAILURE_WAIT          = 40;
+  localparam int          FLOW_TRIGGER_BUDGET        = 7;
+
+  // Every request is held until each request lane has FLOW_DEPTH waiting,
+  // and from then on both return lanes take one in every cycle
+  task automatic flow_bring_up();
+    workload_t load;
+    longint    start;
+    load = default_workload();
+    load.issue        = 8'd255;
+    load.barrier      = 8'd16;
+    load.page_mask    = 11'h7FF;
+    load.limit        = 4'd0;
+    load.gen_enable   = 4'h0;
+    load.agent_enable = 32'h0000_0FFF;
+    bring_up(load);
+    mmu.start_flow(FLOW_DEPTH);
+    set_run(1, 0);
+    start = cycle;
+    while (!mmu.flow_running && cycle - start < FLOW_FILL_LIMIT)
+      wait_cycles(1);
+    require(mmu.flow_running, $sformatf("%0d requests waiting on each request lane", FLOW_DEPTH));
+    $display("flow: %0d and %0d requests held on request lanes 0 and 1 after %0d cycles",
+             mmu.flow_waiting[0], mmu.flow_waiting[1], cycle - start);
+    wait_cycles(FLOW_SETTLE);
+  endtask
+
+  task automatic run_barrier_rate();
+    logic [31:0] fails_before;
+    logic [31:0] fails;
+    int          rate;
+    flow_bring_up();
+    read_register(REG_FAILS, fails_before);
+
+    mmu.measure_flow(cycle + 1, cycle + FLOW_WINDOW);
+    wait_cycles(FLOW_WINDOW + 2);
+    rate = int'((mmu.flow_taken[0] + mmu.flow_taken[1]) * 1000 / FLOW_WINDOW);
+    $display("FIGURE barrier_rate_checks_per_kcycle %0d", rate);
+    $display("barrier_rate: lanes 0 and 1 took %0d and %0d returns in %0d cycles, %0d of them barriers, with %0d and %0d requests still held",
+             mmu.flow_taken[0], mmu.flow_taken[1], FLOW_WINDOW, mmu.flow_barriers, mmu.flow_waiting[0], mmu.flow_waiting[1]);
+    require(mmu.flow_presented[0] == FLOW_WINDOW && mmu.flow_presented[1] == FLOW_WINDOW,
+            $sformatf("a return presented on both lanes in every cycle, %0d and %0d of %0d",
+                      mmu.flow_presented[0], mmu.flow_presented[1], FLOW_WINDOW));
+    require(mmu.flow_barriers > 0, "barriers among the returns");
+    if (rate < 2000)
+      bench_error($sformatf("barrier_rate: %0d returns taken per kcycle with %0d barriers and no bank conflict, below 2000 (lane 0 %0d, lane 1 %0d)",
+                            rate, mmu.flow_barriers, mmu.flow_taken[0], mmu.flow_taken[1]));
+
+    wait_cycles(32);
+    read_register(REG_FAILS, fails);
+    if (fails != fails_before)
+      bench_error($sformatf("barrier_rate: FAILS rose by %0d with every return legal", fails - fails_before));
+    quiesce(0);
+    final_checks();
+  endtask
+
+  // A translation with an entry of no version of its page every
+  // FLOW_FAILURE_GAP cycles on alternate lanes, in the traffic of
+  // test=barrier_rate, with xtrig_out cleared after each
+  task automatic run_barrier_latency();
+    int     latencies[$];
+    int     worst;
+    int     over;
+    longint armed;
+    flow_bring_up();
+    mmu.measure_flow(cycle + 1, cycle + FLOW_FAILURES * FLOW_FAILURE_GAP);
+
+    for (int k = 0; k < FLOW_FAILURES; k++) begin
+      armed = cycle;
+      mmu.arm_flow_failure(k % 2);
+      while (cycle - armed < FLOW_FAILURE_GAP
+             && !(mmu.flow_failure_returned >= 0
+                  && (mmu.flow_failure_rise >= 0 || cycle > mmu.flow_failure_returned + FLOW_FAILURE_WAIT)))
+        wait_cycles(1);
+      if (mmu.flow_failure_returned < 0) begin
+        bench_error($sformatf("barrier_latency: failing translation %0d on lane %0d not taken", k, k % 2));
+        continue;
+      end
+      require(mmu.flow_failure_quiet, $sformatf("xtrig_out low at the return of failing translation %0d", k));
+      if (mmu.flow_failure_rise < 0)
+        bench_error($sformatf("barrier_latency: xtrig_out still low %0d cycles after failing translation %0d (tag %0d, lane %0d)",
+                              FLOW_FAILURE_WAIT, k, mmu.flow_failure_tag, k % 2));
+      else begin
+        latencies.push_back(int'(mmu.flow_failure_rise - mmu.flow_failure_returned));
+        $display("barrier_latency: failure %0d tag %0d on lane %0d returned at stamp %0d, xtrig_out %0d cycles later",
+                 k, mmu.flow_failure_tag, k % 2, reference.stamp(mmu.flow_failure_returned), latencies[$]);
+      end
+      clear_trigger();
+      if (armed + FLOW_FAILURE_GAP > cycle)
+        wait_cycles(armed + FLOW_FAILURE_GAP - cycle);
+    end
+
+    worst = -1;
+    over  = 0;
+    foreach (latencies[k]) begin
+      if (latencies[k] > worst)
+        worst = latencies[k];
+      if (latencies[k] > FLOW_TRIGGER_BUDGET)
+        over++;
+    end
+    $display("FIGURE barrier_trigger_latency_cycles %0d", worst);
+    $display("barrier_latency: lanes 0 and 1 took %0d and %0d returns in %0d cycles, %0d of them barriers",
+             mmu.flow_taken[0], mmu.flow_taken[1], FLOW_FAILURES * FLOW_FAILURE_GAP, mmu.flow_barriers);
+    require(latencies.size() == FLOW_FAILURES, "a trigger latency for every failing translation");
+    require(mmu.flow_barriers > 0, "barriers among the returns");
+    if (over > 0)
+      bench_error($sformatf("barrier_latency: xtrig_out rose up to %0d cycles after a failing translation with no bank conflict, above %0d, in %0d of %0d failures",
+                            worst, FLOW_TRIGGER_BUDGET, over, latencies.size()));
+    quiesce(0);
+    final_checks();
+  endtask
+
+  // ---- Return at the bound in the intake queue -------------------------------------
+
+  // Stamps of test=timeout_queue. The probe is issued in the last cycle of
+  // timeout window 7 and returns at R - I = 2^14 - 1, and the scan of window
+  // 7 starts with window 4 at stamp 49152.
+  localparam longint      PROBE_ISSUE_STAMP          = 32767;
+  localparam longint      PROBE_WATCH_CYCLES         = 3000;
+  localparam longint      PROBE_COLLECT_STAMP        = 48400;
+  localparam longint      PROBE_BURST_STAMP          = 49138;
+  localparam longint      PROBE_RETURN_STAMP         = 49150;
+  localparam longint      PROBE_SCAN_STAMP           = 49152;
+  localparam longint      PROBE_VERDICT_CYCLES       = 200;
+
+  task automatic read_outcome(output logic [31:0] values[6]);
+    logic [11:0] addresses[6];
+    addresses = '{REG_CHECKS, REG_FAILS, REG_STRAYS, REG_TIMEOUTS, REG_CAP_COUNT, REG_STATUS};
+    foreach (addresses[i])
+      read_register(addresses[i], values[i]);
+  endtask
+
+  task automatic run_timeout_queue();
+    workload_t   load;
+    logic [31:0] opening[6];
+    logic [31:0] closing[6];
+    capture_t    records[$];
+    longint      issue_at;
+    longint      burst_at;
+    longint      return_at;
+    longint      start;
+    int          burst;
+    load = default_workload();
+    load.issue      = 8'd64;
+    load.barrier    = 8'd0;
+    load.page_mask  = 11'h7F8;
+    load.gen_enable = 4'h0;
+    mmu.latency_max = 20;
+    bring_up(load);
+
+    // Probe held at port 0 until the last cycle of its window
+    issue_at  = reference.origin() + PROBE_ISSUE_STAMP;
+    burst_at  = reference.origin() + PROBE_BURST_STAMP;
+    return_at = reference.origin() + PROBE_RETURN_STAMP;
+    mmu.arm_scan_probe(issue_at - PROBE_WATCH_CYCLES, issue_at, burst_at, return_at);
+    wait_cycles(issue_at - PROBE_WATCH_CYCLES - cycle);
+    set_run(1, 0);
+    wait_cycles(issue_at + 2 - cycle);
+    require(mmu.scan_probe_issued == issue_at, $sformatf("tag 0 issued on request lane 0 at stamp %0d", PROBE_ISSUE_STAMP));
+    reference.return_in_bound[0] = 1;
+    set_run(0, 0);
+
+    // Barriers of the lane 1 agents, then their translations
+    wait_cycles(reference.origin() + PROBE_COLLECT_STAMP - cycle);
+    reference.agent_enable_changed(32'h0000_0AAA);
+    write_register(REG_AGENT_EN, 32'h0000_0AAA);
+    write_register(REG_AGENT_CFG, {1'b0, load.limit, load.page_mask, 8'd255, 8'd255});
+    mmu.scan_probe_collecting = 1;
+    set_run(1, 0);
+    start = cycle;
+    while (!mmu.scan_probe_collected() && cycle < burst_at - 400)
+      wait_cycles(1);
+    set_run(0, 0);
+    mmu.scan_probe_collecting = 0;
+    $display("timeout_queue: burst of %0d translations collected in %0d cycles",
+             mmu.scan_probe_translations.size(), cycle - start);
+    require(mmu.scan_probe_collected(), "a barrier of every lane 1 agent and the burst's translations");
+    burst = NUM_AGENTS / 2 + mmu.scan_probe_translations.size();
+    while (mmu.live_count > burst + 1 && cycle < burst_at - 200)
+      wait_cycles(1);
+    require(mmu.live_count == burst + 1, "nothing held but the burst and the probe");
+    read_outcome(opening);
+
+    wait_cycles(return_at + PROBE_VERDICT_CYCLES - cycle);
+    read_outcome(closing);
+    foreach (mmu.scan_probe_trace[i])
+      $display("timeout_queue: stamp %0d%s", reference.stamp(mmu.scan_probe_trace_cycle[i]), mmu.scan_probe_trace[i]);
+    require(mmu.scan_probe_taken.exists(0) && mmu.scan_probe_taken[0] == return_at,
+            $sformatf("tag 0 taken on return lane 0 at stamp %0d, R - I = %0d", PROBE_RETURN_STAMP,
+                      PROBE_RETURN_STAMP - PROBE_ISSUE_STAMP));
+    require(mmu.scan_probe_taken.size() == burst + 1, "every return of the burst taken");
+    $display("timeout_queue: probe issued at stamp %0d and taken at stamp %0d, scan from stamp %0d",
+             reference.stamp(mmu.scan_probe_issued), reference.stamp(mmu.scan_probe_taken[0]), PROBE_SCAN_STAMP);
+    $display("timeout_queue: CHECKS +%0d, FAILS +%0d, STRAYS +%0d, TIMEOUTS +%0d, CAP_COUNT +%0d, xtrig_out %0d",
+             closing[0] - opening[0], closing[1] - opening[1], closing[2] - opening[2], closing[3] - opening[3],
+             closing[4] - opening[4], closing[5][STATUS_XTRIG_OUT]);
+    if (closing[4] > opening[4]) begin
+      read_records(opening[4], closing[4] - 1, records);
+      foreach (records[i])
+        $display("timeout_queue: record reason %0d tag %0d lane %0d issue stamp %0d, stamp %0d",
+                 records[i].reason, records[i].tag, records[i].lane, records[i].issue_stamp, records[i].return_stamp);
+    end
+
+    // The probe returned in bound, so it is judged and passes
+    if (closing[3] != opening[3] || closing[1] != opening[1])
+      bench_error($sformatf("timeout_queue: tag 0 returned at R - I = %0d was reported as a request timeout: TIMEOUTS +%0d, FAILS +%0d",
+                            PROBE_RETURN_STAMP - PROBE_ISSUE_STAMP, closing[3] - opening[3], closing[1] - opening[1]));
+    if (closing[2] != opening[2])
+      bench_error($sformatf("timeout_queue: STRAYS rose by %0d, the return of tag 0 in bound was not judged",
+                            closing[2] - opening[2]));
+    if (closing[0] - opening[0] != burst + 1)
+      bench_error($sformatf("timeout_queue: CHECKS rose by %0d over %0d returns", closing[0] - opening[0], burst + 1));
+    if (closing[4] != opening[4])
+      bench_error($sformatf("timeout_queue: %0d capture records written by legal returns", closing[4] - opening[4]));
+    if (closing[5][STATUS_XTRIG_OUT] !== 1'b0)
+      bench_error("timeout_queue: xtrig_out set by legal returns");
+    quiesce(0);
+    final_checks();
+  endtask
+
   // ---- Sequencer ---------------------------------------------------------------
 
   initial begin
@@ -2539,6 +2768,9 @@ module tlbx_tb;
       "rate_kind":     run_rate_kind();
       "stop_withdraw": run_stop_withdraw();
       "capture_lane":  run_capture_lane();
+      "barrier_rate":  run_barrier_rate();
+      "barrier_latency": run_barrier_latency();
+      "timeout_queue": run_timeout_queue();
       default:    bench_error({"unknown test ", test_name});
     endcase
     finish_run();

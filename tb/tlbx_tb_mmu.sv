@@ -410,12 +410,15 @@ package tlbx_tb_mmu_pkg;
         req_ready[lane] = !port_held[lane] && chance(request_ready_percent);
       inv_ready = chance(inv_ready_percent);
       bound_hold_requests(s);
+      scan_probe_hold(s);
 
       drive_completion();
 
       // Return lanes, most urgent first
       claimed = '{presenting[0], presenting[1]};
       drive_bound(claimed);
+      drive_scan_probe(claimed);
+      drive_flow(claimed);
       drive_injection(s, claimed);
       drive_order(claimed);
       drive_burst(claimed);
@@ -606,6 +609,8 @@ package tlbx_tb_mmu_pkg;
       if (s.inv_valid && inv_ready)
         accept_shootdown(s.inv_data);
 
+      flow_sample(s);
+      scan_probe_sample(s);
       for (int lane = 0; lane < 2; lane++)
         if (rsp_valid[lane] && s.rsp_ready[lane])
           returned(lane);
@@ -644,6 +649,8 @@ package tlbx_tb_mmu_pkg;
         if (burst_state != ORDER_IDLE && burst_tags[i] == tag)
           burst_returned[i] = cycle;
       bound_returned(lane, tag);
+      if (scan_probe_presented.exists(tag))
+        scan_probe_taken[tag] = cycle;
       if (injection_state == INJECTION_PRESENTED) begin
         injection_state = INJECTION_TAIL;
         injection_until = cycle + 12;
@@ -764,6 +771,8 @@ package tlbx_tb_mmu_pkg;
       if (tag == pinned_tag)
         answer_pinned(tag);
       bound_request(lane, tag);
+      scan_probe_request(lane, tag);
+      flow_request(tag);
     endfunction
 
     function void hold_for(int tag, int cycles);
@@ -1410,6 +1419,299 @@ package tlbx_tb_mmu_pkg;
         late_barriers++;
         late_state = ORDER_IDLE;
       end
+    endfunction
+
+    // ---- Returns of each request lane in issue order -----------------------------
+
+    // Every request is held until each request lane has flow_depth of them
+    // waiting. Then return lane r presents a request of the agents of request
+    // lane r in every cycle, each agent's in its issue order, so a barrier
+    // always follows its agent's earlier requests. Request lane r takes its
+    // tags from OAT banks r and r+2, so the two returns of a cycle never share
+    // an OAT bank, and a translation never goes beside one of its own history
+    // bank. The oldest agent head goes first, and a head whose OAT bank takes
+    // a table write in this cycle waits if another head can go.
+    bit                 flow_on               = 0;
+    bit                 flow_running          = 0;
+    int                 flow_depth            = 0;
+    int                 flow_queue[32][$];
+    int                 flow_waiting[2]       = '{0, 0};
+
+    longint             flow_window_from      = -1;
+    longint             flow_window_to        = -1;
+    int                 flow_presented[2]     = '{0, 0};
+    int                 flow_taken[2]         = '{0, 0};
+    int                 flow_barriers         = 0;
+
+    int                 flow_failure_lane     = -1;
+    int                 flow_failure_tag      = -1;
+    longint             flow_failure_returned = -1;
+    longint             flow_failure_rise     = -1;
+    bit                 flow_failure_quiet    = 0;
+
+    function void start_flow(int depth);
+      flow_on      = 1;
+      flow_running = 0;
+      flow_depth   = depth;
+    endfunction
+
+    function void measure_flow(longint from, longint to);
+      flow_window_from = from;
+      flow_window_to   = to;
+      flow_presented   = '{0, 0};
+      flow_taken       = '{0, 0};
+      flow_barriers    = 0;
+    endfunction
+
+    // The next translation presented on the lane carries an entry that no
+    // version of its page holds
+    function void arm_flow_failure(int lane);
+      flow_failure_lane     = lane;
+      flow_failure_tag      = -1;
+      flow_failure_returned = -1;
+      flow_failure_rise     = -1;
+      flow_failure_quiet    = 0;
+      injection_kind        = INJECT_BOGUS;
+    endfunction
+
+    function void flow_request(int tag);
+      if (!flow_on)
+        return;
+      held[tag].hold = HOLD_SCENARIO;
+      flow_queue[held[tag].agent].push_back(tag);
+      flow_waiting[held[tag].agent % 2]++;
+      void'(order.pop_back());
+      void'(order_numbers.pop_back());
+    endfunction
+
+    function int flow_pick(int lane);
+      int other;
+      int chosen;
+      int spare;
+      other  = -1;
+      chosen = -1;
+      spare  = -1;
+      if (presenting[1 - lane] && !presented_fake[1 - lane] && held[presented_tag[1 - lane]].kind == KIND_TRANSLATION)
+        other = presented_tag[1 - lane];
+      for (int agent = lane; agent < NUM_AGENTS; agent += 2) begin
+        int tag;
+        if (flow_queue[agent].size() == 0)
+          continue;
+        tag = flow_queue[agent][0];
+        if (held[tag].kind == KIND_TRANSLATION && other >= 0 && held[tag].page[2:0] == held[other].page[2:0])
+          continue;
+        if (spare < 0 || held[tag].order_number < held[spare].order_number)
+          spare = tag;
+        if (!banks_written[held[tag].tag[1:0]] && (chosen < 0 || held[tag].order_number < held[chosen].order_number))
+          chosen = tag;
+      end
+      return chosen >= 0 ? chosen : spare;
+    endfunction
+
+    function void drive_flow(ref bit claimed[2]);
+      if (!flow_on)
+        return;
+      if (!flow_running && flow_waiting[0] >= flow_depth && flow_waiting[1] >= flow_depth)
+        flow_running = 1;
+      for (int lane = 0; lane < 2 && flow_running; lane++) begin
+        int tag;
+        if (presenting[lane])
+          continue;
+        tag = flow_pick(lane);
+        if (tag < 0)
+          continue;
+        void'(flow_queue[held[tag].agent].pop_front());
+        flow_waiting[lane]--;
+        if (flow_failure_lane == lane && held[tag].kind == KIND_TRANSLATION && make_injection(tag)) begin
+          flow_failure_tag  = tag;
+          flow_failure_lane = -1;
+        end
+        present_item(lane, tag);
+      end
+      claimed = '{1, 1};
+    endfunction
+
+    function void flow_sample(port_sample_t s);
+      if (!flow_on)
+        return;
+      if (flow_failure_returned >= 0 && flow_failure_rise < 0 && s.xtrig_out)
+        flow_failure_rise = cycle;
+      for (int lane = 0; lane < 2; lane++) begin
+        if (!rsp_valid[lane])
+          continue;
+        if (s.rsp_ready[lane] && flow_failure_tag >= 0 && presented_tag[lane] == flow_failure_tag
+            && flow_failure_returned < 0) begin
+          flow_failure_returned = cycle;
+          flow_failure_quiet    = !s.xtrig_out;
+        end
+        if (cycle < flow_window_from || cycle > flow_window_to)
+          continue;
+        flow_presented[lane]++;
+        if (!s.rsp_ready[lane])
+          continue;
+        flow_taken[lane]++;
+        if (held[presented_tag[lane]].kind == KIND_BARRIER)
+          flow_barriers++;
+      end
+    endfunction
+
+    // ---- Return at the bound while the timeout scan starts -------------------------
+
+    // A translation with tag 0 waits at request port 0 until its issue cycle,
+    // the last of its timeout window, and returns on lane 0 2^14 - 1 cycles
+    // later, two cycles before the scan of that window starts. In the twelve
+    // cycles before, return lane 1 presents a barrier of each agent of
+    // request lane 1 and then translations, and return lane 0 presents
+    // translations for eight cycles and then nothing. The earlier requests
+    // of each barrier's agent have returned, and its later translations wait.
+    // The translations are all of history bank 0 with tags of OAT bank 1, so
+    // the lanes meet bank conflicts and barrier waits, and lane 0 still holds
+    // earlier returns when the probe arrives.
+    localparam int      SCAN_LANE0_TRANSLATIONS = 8;
+    localparam int      SCAN_LANE1_TRANSLATIONS = 6;
+    localparam int      SCAN_TRANSLATIONS       = SCAN_LANE0_TRANSLATIONS + SCAN_LANE1_TRANSLATIONS;
+    localparam int      SCAN_QUIET              = 40;
+
+    longint             scan_probe_hold_from  = -1;
+    longint             scan_probe_issue_at   = -1;
+    longint             scan_probe_burst_at   = -1;
+    longint             scan_probe_return_at  = -1;
+    int                 scan_probe_tag        = -1;
+    longint             scan_probe_issued     = -1;
+    bit                 scan_probe_collecting = 0;
+    bit                 scan_probe_started    = 0;
+    int                 scan_probe_barrier_of[32];
+    int                 scan_probe_translations[$];
+    int                 scan_probe_items[2][$];
+    int                 scan_probe_next[2];
+    longint             scan_probe_presented[int];
+    longint             scan_probe_taken[int];
+    string              scan_probe_trace[$];
+    longint             scan_probe_trace_cycle[$];
+
+    function void arm_scan_probe(longint hold_from, longint issue_at, longint burst_at, longint return_at);
+      scan_probe_hold_from  = hold_from;
+      scan_probe_issue_at   = issue_at;
+      scan_probe_burst_at   = burst_at;
+      scan_probe_return_at  = return_at;
+      scan_probe_tag        = -1;
+      scan_probe_issued     = -1;
+      scan_probe_collecting = 0;
+      scan_probe_started    = 0;
+      foreach (scan_probe_barrier_of[agent])
+        scan_probe_barrier_of[agent] = -1;
+      scan_probe_translations.delete();
+      scan_probe_items[0].delete();
+      scan_probe_items[1].delete();
+      scan_probe_next = '{0, 0};
+      scan_probe_presented.delete();
+      scan_probe_taken.delete();
+      scan_probe_trace.delete();
+      scan_probe_trace_cycle.delete();
+    endfunction
+
+    // Tag 0 waits at port 0 until the issue cycle
+    function void scan_probe_hold(port_sample_t s);
+      if (scan_probe_issued >= 0 || cycle < scan_probe_hold_from || cycle > scan_probe_issue_at)
+        return;
+      if (s.req_valid[0] && s.req_data[0][9:0] == 10'd0 && s.req_data[0][10] == KIND_TRANSLATION)
+        req_ready[0] = cycle == scan_probe_issue_at;
+    endfunction
+
+    function void scan_probe_keep(int tag);
+      held[tag].hold = HOLD_SCENARIO;
+      void'(order.pop_back());
+      void'(order_numbers.pop_back());
+    endfunction
+
+    // The first barrier of each agent of request lane 1, and its agent's
+    // later translations of history bank 0 with tags of OAT bank 1
+    function void scan_probe_request(int lane, int tag);
+      int agent;
+      if (lane == 0 && tag == 0 && cycle == scan_probe_issue_at && scan_probe_issued < 0) begin
+        scan_probe_tag    = tag;
+        scan_probe_issued = cycle;
+        scan_probe_keep(tag);
+        return;
+      end
+      if (!scan_probe_collecting || lane != 1)
+        return;
+      agent = held[tag].agent;
+      if (held[tag].kind == KIND_BARRIER && scan_probe_barrier_of[agent] < 0) begin
+        scan_probe_barrier_of[agent] = tag;
+        scan_probe_keep(tag);
+      end else if (held[tag].kind == KIND_TRANSLATION && scan_probe_barrier_of[agent] >= 0
+                   && held[tag].tag[1:0] == 2'd1 && held[tag].page[2:0] == 3'd0
+                   && scan_probe_translations.size() < SCAN_TRANSLATIONS) begin
+        scan_probe_translations.push_back(tag);
+        scan_probe_keep(tag);
+      end
+    endfunction
+
+    function bit scan_probe_collected();
+      for (int agent = 1; agent < NUM_AGENTS; agent += 2)
+        if (scan_probe_barrier_of[agent] < 0)
+          return 0;
+      return scan_probe_translations.size() == SCAN_TRANSLATIONS;
+    endfunction
+
+    // Lane 1 takes the barriers and the first translations, lane 0 the rest
+    function void scan_probe_start();
+      scan_probe_started = 1;
+      for (int agent = 1; agent < NUM_AGENTS; agent += 2)
+        if (scan_probe_barrier_of[agent] >= 0) begin
+          if (!barrier_ready(scan_probe_barrier_of[agent]))
+            bench_error($sformatf("barrier of agent %0d still has an earlier translation held", agent));
+          scan_probe_items[1].push_back(scan_probe_barrier_of[agent]);
+        end
+      foreach (scan_probe_translations[i])
+        scan_probe_items[i < SCAN_LANE1_TRANSLATIONS ? 1 : 0].push_back(scan_probe_translations[i]);
+    endfunction
+
+    // Nothing else returns around the burst
+    function void drive_scan_probe(ref bit claimed[2]);
+      if (scan_probe_burst_at < 0 || cycle < scan_probe_burst_at - SCAN_QUIET
+          || cycle > scan_probe_return_at + SCAN_QUIET)
+        return;
+      claimed = '{1, 1};
+      if (cycle < scan_probe_burst_at)
+        return;
+      if (!scan_probe_started)
+        scan_probe_start();
+      for (int lane = 0; lane < 2; lane++) begin
+        int tag;
+        if (presenting[lane] || scan_probe_next[lane] >= scan_probe_items[lane].size()
+            || cycle < scan_probe_burst_at + scan_probe_next[lane])
+          continue;
+        tag = scan_probe_items[lane][scan_probe_next[lane]];
+        scan_probe_next[lane]++;
+        scan_probe_presented[tag] = cycle;
+        present_item(lane, tag);
+      end
+      if (cycle == scan_probe_return_at && !presenting[0] && scan_probe_tag >= 0) begin
+        scan_probe_presented[scan_probe_tag] = cycle;
+        present_item(0, scan_probe_tag);
+      end
+    endfunction
+
+    // Port view of the burst, one line per cycle
+    function void scan_probe_sample(port_sample_t s);
+      string text;
+      if (scan_probe_burst_at < 0 || cycle < scan_probe_burst_at || cycle > scan_probe_return_at + 12)
+        return;
+      text = "";
+      for (int lane = 0; lane < 2; lane++) begin
+        int tag;
+        tag = presented_tag[lane];
+        if (!rsp_valid[lane])
+          text = {text, $sformatf(" | lane %0d idle, ready %0d", lane, s.rsp_ready[lane])};
+        else
+          text = {text, $sformatf(" | lane %0d %s tag %0d bank %0d%s", lane,
+                                  tag == scan_probe_tag ? "probe" : held[tag].kind == KIND_BARRIER ? "barrier" : "translation",
+                                  tag, held[tag].tag[1:0], s.rsp_ready[lane] ? " taken" : " waits")};
+      end
+      scan_probe_trace.push_back({text, s.xtrig_out ? " | xtrig_out" : ""});
+      scan_probe_trace_cycle.push_back(cycle);
     endfunction
 
   endclass
