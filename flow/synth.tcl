@@ -35,7 +35,8 @@ foreach module [tee -q -s result.string select -list-mod $top/t:* %M A:liberty_c
   }
 }
 
-synth -top $top -flatten -hieropt -run :fine -noabc
+# State registers keep their RTL encoding, which keeps their RTL names.
+synth -top $top -flatten -hieropt -nofsm -run :fine -noabc
 
 # ---- Clocks behind a root gate ----------------------------------------------
 
