@@ -22,7 +22,9 @@ more by a reviewer with only the requirements and the plan: C1 to C4 on the
 revised plan, and C5 to C9 on the structure as built (section 12 of the TLBX
 Specification). The structure with the M6 and M7 trunk and tap-cell copies
 was reviewed in the same way, which gave C10 to C15. The rules changed to
-mend B2 to B8 were reviewed in the same way, which gave D1 to D7.
+mend B2 to B8 were reviewed in the same way, which gave D1 to D7. The
+barrier counts and the timeout scan's queue compare that mend D1 to D3 were
+reviewed in the same way, which gave E1 to E9.
 
 The table below lists every finding. The cover column names the testbench run
 or flow run that covers it. Whether that run has been made, and its result,
@@ -544,4 +546,81 @@ is recorded in the runs table, not here.
        for one cycle, where it takes it for its read and its write-back.
      - minor
      - Corrected in the TLBX Interface, section 7.2.
+     - none needed
+   * - E1
+     - A translation of an agent counted long before the agent's next
+       barrier leaves its return stamp in the agent's register, and after
+       2^15 cycles the stamp compare reads it as later than the barrier's
+       return, so a legal barrier fails.
+     - serious
+     - The registers are cleared when the barrier is issued, so only
+       translations counted since then are compared. The TLBX
+       Specification, section 8.6, now says so and bounds the compare.
+     - not covered
+   * - E2
+     - Lane 1 is held by an engine write-back for 11 cycles. Lane 0, with
+       no conflict of its own, returns two barriers and then a failing
+       translation. The first barrier parks, the second finds the park
+       full and waits at the buffer head, and the translation raises
+       ``xtrig_out`` about 17 cycles after its return.
+     - serious
+     - Not fixed. A park with one entry per agent of the lane and a path
+       of its own to the verdict would remove the hold. The TLBX
+       Specification, sections 5.2 and 8.6, and the TLBX Interface,
+       section 7.3, now state the hold. The budget holds with no bank
+       conflict in either lane.
+     - not covered
+   * - E3
+     - The plan did not say when a barrier stops being outstanding. If
+       that were its count at the table read, the agent could issue a
+       second barrier before the first is checked.
+     - moderate
+     - A barrier stays outstanding until its check (TLBX Specification,
+       section 8.6, and TLBX Interface, section 4.1).
+     - not covered
+   * - E4
+     - The plan did not define the scan's outstanding test, so a return
+       read from the table in time but whose tag is still busy for two
+       edges could be reported.
+     - serious
+     - The TLBX Specification, section 8.9, gives the test: busy, not
+       being released by a lane read in the cycle or the two before, and
+       in neither intake queue. test=timeout_queue covers the queue part
+       only.
+     - not covered
+   * - E5
+     - A return handshaken in the cycle of the scan's age test could be
+       both judged and reported.
+     - minor
+     - Section 8.9 states the order: judged if it reaches a queue before
+       the quarantine write, otherwise reported and stray.
+     - not covered
+   * - E6
+     - The park, the counts at the table read and the wait for the other
+       lane are in neither Murphi model.
+     - moderate
+     - Not done. Section 16.5 lists the gap.
+     - not covered
+   * - E7
+     - No section bounds the time of a scan, on which the stamp range of
+       section 8.1 rests.
+     - minor
+     - Not done.
+     - not covered
+   * - E8
+     - The plan did not say how a barrier is judged when an earlier
+       translation of its agent was reported as a timeout before the
+       barrier's check.
+     - minor
+     - Section 8.6 now states that the barrier does not fail for it and
+       that the report raises the trigger.
+     - none needed
+   * - E9
+     - Rules stated in more than one place, the read stage's priority not
+       given, and edge 3 calling the tag released where section 7.1 keeps
+       it busy for two edges.
+     - minor
+     - Section 8.6 gives the read stage's priority and section 5.1 the
+       release decision. The repeated statements of the same-stamp rule
+       and of the kind bit in the TLBX Interface remain.
      - none needed

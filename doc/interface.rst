@@ -311,8 +311,9 @@ in ``AGENT_EN`` are set, and while ``STATUS.xtrig_in_seen`` is clear or
 ``CTRL.xtrig_stop`` is clear. Each lane presents at most one request per
 cycle. The issue stamp of a request is the stamp of its handshake cycle.
 Requests of one agent leave on one lane in the order in which the agent
-made them. An agent has at most one barrier outstanding and at most
-``AGENT_CFG.limit`` requests outstanding. A request reported as timed out no
+made them. An agent has at most one barrier outstanding, from its grant
+until its order is checked, and at most ``AGENT_CFG.limit`` requests
+outstanding. A request reported as timed out no
 longer counts for its agent, against either bound. A tag is not reused until
 its return has been taken and looked up.
 
@@ -576,8 +577,9 @@ return stamp is earlier than the barrier's or equal to it, whichever lanes
 the two returns use. Returns in the same cycle on the two lanes thus count
 with the translation first. A barrier is judged only once the other lane has
 read every earlier or same-cycle return from the table, so neither lane's
-stalls change its verdict, and while it waits for that the returns behind it
-go on. A translation issued after the barrier is not counted against it.
+stalls change its verdict. While it waits for that, the returns behind it go
+on, except behind a second waiting barrier of the same lane (TLBX
+Specification, section 8.6). A translation issued after the barrier is not counted against it.
 The kind bit of a return plays no part in this order, so a wrong kind bit
 changes neither a verdict nor the check rate.
 

@@ -173,7 +173,7 @@ Edge  Step
 ====  =========================================================================================================================================================
 1     payload and return stamp written into the lane's four-entry intake queue beside the west edge
 2     OAT bank ``tag[1:0]`` granted to the queue head, row ``tag[9:2]`` registered into the macro, with the parts of the tag's outstanding test
-3     OAT entry (page, issue stamp, agent, kind) registered in the lane's three-entry lookup buffer, with the write-buffer bypass and the outstanding verdict, the tag released, and the return's count registered for its agent (section 8.6)
+3     OAT entry (page, issue stamp, agent, kind) registered in the lane's three-entry lookup buffer, with the write-buffer bypass and the outstanding verdict, the tag's release decided (section 7.1), and the return's count registered for its agent (section 8.6)
 4     history bank ``page[2:0]`` granted and row ``page[10:3]`` registered into both macros of the bank, or for a barrier its check registered for its agent, unless it waits in the park (section 8.6)
 5     256-bit history row registered in the lane from the bank read bus, with the pending retire sampled in cycle 4, and a barrier's order registered by its agent
 6     four version windows, with the pending retire applied, registered as a match, with a barrier's order
@@ -187,10 +187,11 @@ A failing return with no bank conflict sets ``xtrig_out`` at edge 7, so the
 pin rises 7 cycles after the return handshake, against a budget of 9. The
 two spare edges are kept for a repeater register on the bank address and one
 on the read bus, if the first layout needs them. The budget holds when
-neither lane meets an OAT or history bank conflict, because no barrier then
-waits in a park (section 8.6). Barriers do not delay a translation otherwise,
-except that a barrier leaving the park takes the read stage for one cycle
-ahead of the return behind it. The testbench reports it as
+neither lane meets an OAT or history bank conflict (section 10), because no
+barrier then waits (section 8.6). When the other lane is stalled, a barrier
+leaving the park takes the read stage for one cycle ahead of the return
+behind it, and a second barrier that finds the park full holds the returns
+behind it until the other lane has counted its earlier returns. The testbench reports it as
 ``FIGURE trigger_latency_cycles``, which was 7 cycles in the stale run
 (``test=stale``).
 
@@ -434,9 +435,9 @@ that the MMU has already reported.
 8.6 Barriers
 ------------
 
-An agent has at most one barrier outstanding, and it issues on one request
-lane only, in order, so its barrier order is the handshake order on that
-lane. A barrier fails when any translation that its agent issued before the
+An agent has at most one barrier outstanding, from its grant until its
+check below, and it issues on one request lane only, in order, so its
+barrier order is the handshake order on that lane. A barrier fails when any translation that its agent issued before the
 barrier (earlier issue stamp) returned later than the barrier (later return
 stamp). A translation with the same return stamp as its barrier counts as
 returned first.
@@ -448,8 +449,13 @@ kind bit of the return plays no part. A stray return, or the late return of
 a timed-out request, is never counted. Translations never wait, so the
 counts of the two lanes reach an agent in the order of their table reads,
 which can differ from the order of their return stamps. For each lane the
-agent keeps the return stamp of the last counted translation that was issued
-before its barrier.
+agent keeps the return stamp of the last translation issued before its
+barrier and counted since the barrier's issue. Such a translation returned
+after the barrier's issue, so its stamp and the barrier's return stamp lie
+less than 2^14 + D cycles apart (section 8.4). A translation reported as a
+timeout is taken off the agent's counts at the report (section 8.9), so a
+barrier checked after that report does not fail for it, and the report
+raises the trigger instead.
 
 A barrier is checked by its agent once every return of the other lane with
 an earlier or equal return stamp has been counted. Its own lane counted its
@@ -465,12 +471,15 @@ barrier's. While that stamp is no later than the barrier's, the barrier
 leaves the lookup buffer for the lane's one-entry park, and the returns
 behind it go on. The flag is worked out from the other queue a cycle
 ahead, so a return that has left that queue by then is counted before the
-check. When the flag clears, the barrier takes the read stage ahead of the
-lookup buffer and is checked there. If a second barrier must wait while the
-park is full, it waits at the head of the lookup buffer. With no bank
-conflict in either lane both lanes read the table in the cycle after each
-handshake, so no barrier waits. The lane that holds the earliest return can
-always move on, so the lanes cannot lock.
+check. When the flag clears, the barrier takes the read stage in the next
+cycle and is checked there. The read stage goes first to a refused history
+read offered again, then to the barrier in the park, then to the head of the
+lookup buffer. If a second barrier must wait while the park is full, it
+waits at the head of the lookup buffer, and the returns behind it wait too,
+until the other lane has counted its earlier returns. With no bank conflict
+in either lane both lanes read the table in the cycle after each handshake,
+so no barrier waits. The lane that holds the earliest return can always
+move on, so the lanes cannot lock.
 
 The agent registers the order a cycle after the check, and the lane takes it
 into the match at edge 6. A barrier fails on status ERROR, and with OK or
@@ -511,14 +520,17 @@ reported between 2^14 and 2^14 + 2^12 cycles after its issue, plus the time
 of the scan. Its tag stays quarantined until its late return, which is then a
 stray return, or until ``rst_n``.
 
-A return that has been handshaken but not yet read from the table is in its
-lane's intake queue, and the scan leaves its tag to the lane. The scan
-compares the tag with the tags of both intake queues before it quarantines
-it, and moves on when one matches, so the return is judged. A return
-handshaken in time was handshaken before the age test that found the
-request old, so it is in a queue from that cycle on, and the registered
-compare shows it from the step after. A return handshaken after the age
-test is past the bound and may be reported.
+The scan takes a tag as outstanding while its busy bit is set, no lane read
+of it is releasing it in the current cycle or the two before, and it is in
+neither intake queue. A return that has been handshaken but not yet read
+from the table is in its lane's intake queue, so the scan leaves its tag to
+the lane and moves on, and the return is judged. A return handshaken in
+time was handshaken before the cycle of the age test, so from that cycle on
+it is in a queue or is being read, and the registered queue compare shows it
+from the step after, before the quarantine write. A return handshaken in the
+cycle of the age test or later is past the bound. It is judged if it reaches
+a queue before the quarantine write, and otherwise it is reported and its
+return is stray, never both.
 
 A shootdown whose completion is not in time by the rule of the TLBX
 Interface, section 4.3, is a failure and is reported by its generator. The
@@ -1289,7 +1301,9 @@ The items below lie outside both models and are covered by the testbench.
 * The counts of each lane for barriers, the park and the barrier's wait
   for the other lane (section 8.6). The message model judges a barrier at
   the end of the cycle of its return, and it does not model the lane
-  pipelines.
+  pipelines. The park and the counts at the table read were not added to
+  the pipeline model, so the lock argument of section 8.6 is not
+  model-checked.
 * The OAT write buffers (section 7.1). The message model writes the entry
   at the handshake, and a return can read it at once, which is what the
   buffer bypass gives.
