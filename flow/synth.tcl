@@ -10,8 +10,76 @@ set reports $::env(REPORTS_DIR)
 
 # ---- Read ------------------------------------------------------------------
 
-read_rtlil $results/1_1_yosys_canonicalize.rtlil
+# The sources are read again instead of the canonical RTLIL. Its opt_clean
+# -purge keeps a single alias of each register, chosen by name order, and so
+# drops RTL names such as the queue of tlbx_req_arb, which a local of an
+# unnamed block aliases. A plain opt_clean keeps every alias of a register
+# and leaves the register's own wire on its output.
+source $::env(SCRIPTS_DIR)/synth_preamble.tcl
+read_design_sources
 hierarchy -check -top $top
+opt_clean
+
+# ---- Register names in the flat RTL ------------------------------------------
+
+# Q bits of each register cell, and the wire that each alias is tied to
+proc register_bits {text} {
+  set bits    [dict create]
+  set aliases [dict create]
+  foreach line [split $text \n] {
+    switch -glob -- $line {
+      {  cell *} {
+        set cell [lindex [regexp -all -inline {\S+} $line] 2]
+      }
+      {    connect \\Q *} {
+        set words [lrange [regexp -all -inline {\S+} $line] 2 end]
+        dict set bits $cell [lsearch -all -inline -not -regexp $words {^[{}]$}]
+      }
+      {  connect *} {
+        dict set aliases {*}[lrange [regexp -all -inline {\S+} $line] 1 2]
+      }
+    }
+  }
+  list $bits $aliases
+}
+
+# A register bit takes the name of the wire that opt_clean -purge leaves on
+# its output once the RTL is flattened and split into bits. Of its aliases a
+# top-level output port wins, otherwise the first name in order, which can be
+# a wire of the top or of another unit. The flops are matched at the end by
+# the names that rename -wire gives them inside their units, which are this
+# flat design's register wires or their aliases. Both copies come from the
+# same flat design, so their register cells and bit order agree.
+design -save rtl
+flatten
+splitnets
+opt_clean
+design -save flat
+splitnets -ports
+lassign [register_bits [tee -q -s result.string dump $top]] unit_bits unit_aliases
+
+design -load flat
+opt_clean -purge
+splitnets -ports
+lassign [register_bits [tee -q -s result.string dump $top/t:\$*dff*]] flat_bits
+design -load rtl
+
+set register_names [dict create]
+dict for {cell bits} $unit_bits {
+  if {![dict exists $flat_bits $cell]} {
+    continue
+  }
+  foreach unit_name $bits flat_name [dict get $flat_bits $cell] {
+    if {[string match {\\*} $flat_name]} {
+      dict set register_names $unit_name [string range $flat_name 1 end]
+    }
+  }
+}
+dict for {alias wire} $unit_aliases {
+  if {[dict exists $register_names $wire]} {
+    dict set register_names $alias [dict get $register_names $wire]
+  }
+}
 
 # Kit cells placed by hand in the RTL (root gates, synchronizers, clock muxes
 # and the divided-clock buffer) pass through synthesis unchanged.
@@ -35,7 +103,8 @@ foreach module [tee -q -s result.string select -list-mod $top/t:* %M A:liberty_c
   }
 }
 
-synth -top $top -flatten -hieropt -run :fine -noabc
+# State registers keep the RTL encoding, so every state bit keeps its RTL name.
+synth -top $top -flatten -hieropt -nofsm -run :fine -noabc
 
 # ---- Clocks behind a root gate ----------------------------------------------
 
@@ -74,8 +143,9 @@ clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE -min_net_size 4
 
 # ---- Registers ---------------------------------------------------------------
 
-# Registers keep the name of the wire they drive, which keeps equivalence
-# points matched to the RTL.
+# Each flop is named after the wire it drives in its unit, with its cell type
+# appended. The name is replaced by the register's flat RTL name once the top
+# is flat.
 splitnets
 yosys rename -wire t:*DFF*
 
@@ -120,8 +190,52 @@ flatten
 opt_clean -purge
 splitnets
 
-# Leaf gates get their test enable from the scan_en port.
+# ---- Register names ----------------------------------------------------------
+
+# Layout keeps instance names but not net names, so every flop takes the name
+# of its register in the flat RTL. A net of that name is renamed first, since
+# an instance and a net must not share a name in Verilog. A port cannot give
+# way, so a flop whose register is a one-bit output port keeps its unit name.
+# Every flop left with its unit name is listed in synth_register_names.txt.
 yosys cd $top
+set ports [dict create]
+foreach port [split [string trim [tee -q -s result.string select -list x:*]] \n] {
+  dict set ports [string range $port [string length $top/] end] 1
+}
+set nets [dict create]
+foreach net [split [string trim [tee -q -s result.string select -list w:*]] \n] {
+  dict set nets [string range $net [string length $top/] end] 1
+}
+
+set names_report [open $reports/synth_register_names.txt w]
+set renamed 0
+foreach flop [split [string trim [tee -q -s result.string select -list t:DFF* a:keep %d]] \n] {
+  set flop [string range $flop [string length $top/] end]
+  regsub {\$_[A-Z]+_[A-Z0-9]+_$} $flop {} unit_name
+  if {![dict exists $register_names \\$unit_name]} {
+    puts $names_report [format "%-64s %s" $flop "no named wire in its unit"]
+    continue
+  }
+  set name [dict get $register_names \\$unit_name]
+  if {[dict exists $ports $name]} {
+    puts $names_report [format "%-64s %s" $flop "register is the output port $name"]
+    continue
+  }
+  if {[dict exists $nets $name]} {
+    set net ${name}_q
+    while {[dict exists $nets $net]} {
+      append net _q
+    }
+    yosys rename $name $net
+    dict set nets $net 1
+  }
+  yosys rename $flop $name
+  incr renamed
+}
+close $names_report
+puts "synth: $renamed flops named after their registers"
+
+# Leaf gates get their test enable from the scan_en port.
 foreach gate [split [string trim [tee -q -s result.string select -list t:ICG* a:keep %d]] \n] {
   connect -port [string range $gate [string length $top/] end] SE scan_en
 }
