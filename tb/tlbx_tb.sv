@@ -2628,6 +2628,7 @@ module tlbx_tb;
     longint      burst_at;
     longint      return_at;
     longint      start;
+    longint      settle_at;
     int          burst;
     load = default_workload();
     load.issue      = 8'd64;
@@ -2668,7 +2669,20 @@ module tlbx_tb;
     while (mmu.live_count > burst + 1 && cycle < burst_at - 200)
       wait_cycles(1);
     require(mmu.live_count == burst + 1, "nothing held but the burst and the probe");
-    read_outcome(opening);
+
+    // Opening counts. A return counts in CHECKS at its verdict, several
+    // cycles after its handshake, so CHECKS is read again until it holds
+    // every earlier return the reference has judged.
+    require(reference.counts[COUNT_CHECKS].may == 0, "every earlier return judged for certain");
+    settle_at = cycle;
+    do
+      read_outcome(opening);
+    while (opening[0] != 32'(reference.counts[COUNT_CHECKS].must) && cycle < burst_at - 100);
+    $display("timeout_queue: earlier returns judged by stamp %0d, CHECKS %0d",
+             reference.stamp(cycle), opening[0]);
+    if (opening[0] != 32'(reference.counts[COUNT_CHECKS].must))
+      bench_error($sformatf("timeout_queue: CHECKS reads %0d %0d cycles after the last return before the burst, expected %0d",
+                            opening[0], cycle - settle_at, reference.counts[COUNT_CHECKS].must));
 
     wait_cycles(return_at + PROBE_VERDICT_CYCLES - cycle);
     read_outcome(closing);
