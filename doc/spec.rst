@@ -152,7 +152,9 @@ nearest the planned size. The planned size is therefore 77,000 cells at 12
 agents, the figure of the first synthesis at that count. The OAT, the
 history and the check lanes are 2 to 5 times the first planning figures,
 and an agent is about half of its own. Agent ``a`` issues on request lane
-``a[0]`` only.
+``a[0]`` only. The barrier counts of section 8.6 added two stamp registers
+and their compares to each agent, which now takes about 1,240 cells, and
+the block synthesizes to 85,212 cells (make-signoff-12).
 
 5. Check Pipeline
 =================
@@ -639,15 +641,19 @@ overstates it because the lanes have priority at the banks, each lane needs
   1 + 1/8 + 1/16 + 0.042 + 0.010 = 1.24 cycles per check,
 
 so the two lanes give 2 / 1.24 = 1.61 checks per cycle, with 7% margin over
-1.5. The testbench measures both figures, which are given in the table
-below.
+1.5. Barriers are returns and checks like translations. With no bank
+conflict no barrier waits (section 8.6), so barriers among the returns do
+not change the rate or the trigger latency. The testbench measures these
+figures, which are given in the table below.
 
-=================================  ===========  ========  ============================
-Figure                             Requirement  Measured  Run
-=================================  ===========  ========  ============================
-``FIGURE peak_checks_per_kcycle``  2,000        2,000     ``test=peak`` in func-3
-``FIGURE checks_per_kcycle``       1,500        1,655     ``test=workload`` in func-3
-=================================  ===========  ========  ============================
+==========================================  ===========  ========  ======================================
+Figure                                      Requirement  Measured  Run
+==========================================  ===========  ========  ======================================
+``FIGURE peak_checks_per_kcycle``           2,000        2,000     ``test=peak`` in func-3
+``FIGURE checks_per_kcycle``                1,500        1,655     ``test=workload`` in func-3
+``FIGURE barrier_rate_checks_per_kcycle``   2,000        2,000     ``test=barrier_rate`` in bench-26
+``FIGURE barrier_trigger_latency_cycles``   at most 9    7         ``test=barrier_latency`` in bench-26
+==========================================  ===========  ========  ======================================
 
 11. Floorplan
 =============
