@@ -9,10 +9,13 @@ set platform  $::env(PLATFORM_DIR)
 
 # ---- Sizing rule ------------------------------------------------------------
 
-set utilization 0.46
-set aspect      1.5
-set row_height  0.27
-set width_step  0.432
+set utilization   0.46
+set aspect        1.5
+set row_height    0.27
+set width_step    0.432
+set margin_x      1.728
+set margin_y      1.62
+set outline_limit 80500.0
 
 # ---- Results ----------------------------------------------------------------
 
@@ -73,6 +76,12 @@ set used        [expr {[dict get $synthesized cells] + [dict get $synthesized ma
 set rule_height [expr {round(sqrt($used / $utilization / $aspect) / $row_height) * $row_height}]
 set rule_width  [expr {round($rule_height * $aspect / $width_step) * $width_step}]
 
+# A die over the outline limit gives way to the largest core that fits
+while {($rule_width + 2 * $margin_x) * ($rule_height + 2 * $margin_y) > $outline_limit} {
+  set rule_height [expr {$rule_height - $row_height}]
+  set rule_width  [expr {round($rule_height * $aspect / $width_step) * $width_step}]
+}
+
 # ---- Floorplan and final databases ------------------------------------------
 
 set stages [dict create]
@@ -109,7 +118,7 @@ dict with start {
     fail sizing [format "floorplan core %.3f x %.3f um, the rule gives %.3f x %.3f um" \
       $width $height $rule_width $rule_height]
   } else {
-    pass sizing [format "floorplan core %.3f x %.3f um from %.1f um2 at %.0f %%" \
+    pass sizing [format "floorplan core %.3f x %.3f um from %.1f um2 at %.0f %%, within the outline limit" \
       $width $height $used [expr {100 * $utilization}]]
   }
 }

@@ -100,7 +100,7 @@ and `.ci/run` runs it, then the flow through placement with its checks. With the
 | `make audit AUDIT=FILE` | audits a netlist or database against the approved list and reports the SLVT share |
 | `make selftest` | shows each own check rejecting its bad input |
 | `make clock_check` | insertion delay, skew by root gate branch and clock-gate share of the final database, at SS and FF |
-| `make utilization_check` | holds the core to the 46% sizing rule, reports the final utilization and the SLVT share |
+| `make utilization_check` | holds the core to the 46% sizing rule within the outline limit, reports the final utilization and the SLVT share |
 | `make audit_stages` | audits the synthesized netlist and the netlist of every saved stage database against the approved list |
 | `make checks_selftest` | shows the clock and utilization checks rejecting their bad inputs |
 | `make bench` | the twelve bench runs under Verilator outside sign-off |
