@@ -85,7 +85,7 @@ and `.ci/run` runs it, then the flow through placement with its checks. With the
 | Target | What it does |
 |---|---|
 | `make approved` | derives the approved cell list and filtered Liberty from the installed libraries |
-| `make synth` | ORFS synthesis with the project's Yosys script |
+| `make synth` | ORFS synthesis with the project's Yosys script, which keeps every RTL register as a flop under its own name |
 | `make floorplan pdn place` | the project's own stages, each saving a database under build/pnr; placement swaps in scan flops and stitches the chains |
 | `make cts groute route gds` | clock trees, global and detailed routing with fill, and the GDS streamed with the platform's KLayout technology |
 | `make eco` | repair of slew, load and timing on extracted parasitics on the routed database, then incremental global route, detailed route of the changed nets and fill, in one session (flow/eco.tcl); part of the chain between detailed route and finish |
@@ -103,7 +103,7 @@ and `.ci/run` runs it, then the flow through placement with its checks. With the
 | `make utilization_check` | holds the core to the 46% sizing rule within the outline limit, reports the final utilization and the SLVT share |
 | `make audit_stages` | audits the synthesized netlist and the netlist of every saved stage database against the approved list |
 | `make checks_selftest` | shows the clock and utilization checks rejecting their bad inputs |
-| `make bench` | the twelve bench runs under Verilator outside sign-off |
+| `make bench` | every bench run under Verilator outside sign-off |
 | `make model` | both Murphi models (outside CI) |
 | `make xsim` | four-state reset simulation of a netlist under Icarus (`XSIM_NETLIST`, default the synthesized one) |
 | `make idle_power` | idle against full-load standard-cell power from gate-level activity (`POWER_NETLIST` and `POWER_SPEF`, default the final ones) |
