@@ -153,16 +153,8 @@ agents, the figure of the first synthesis at that count. The OAT, the
 history and the check lanes are 2 to 5 times the first planning figures,
 and an agent is about half of its own. Agent ``a`` issues on request lane
 ``a[0]`` only. The barrier counts of section 8.6 added two stamp registers
-and their compares to each agent, which now takes about 1,240 cells.
-
-Synthesis keeps every register of the RTL as a flop under the register's
-own name. A register whose input is a constant, or that equals another
-register, is not folded away, because its initial value is undefined, so
-the final netlist can be proved against the RTL register by register. This
-keeps 517 flops that folding would remove, most of them the duplicated and
-constant bits of the AXI4 write data and strobes, the lane bits of agent
-numbers and tags, and the constant fields of the capture records. The block
-synthesizes to 86,808 cells with 11,027 flops (make-signoff-12).
+and their compares to each agent, which now takes about 1,240 cells, and
+the block synthesizes to 85,212 cells (make-signoff-12).
 
 5. Check Pipeline
 =================

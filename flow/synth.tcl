@@ -103,31 +103,8 @@ foreach module [tee -q -s result.string select -list-mod $top/t:* %M A:liberty_c
   }
 }
 
-# ---- Coarse synthesis --------------------------------------------------------
-
-# The synth script is run step by step with -keepdc wherever it applies, so
-# that every RTL register stays a flop of its own for the register-by-register
-# comparison with the RTL. Without it a register whose D input is constant is
-# replaced by that constant although its initial value is undefined, and equal
-# registers are merged. fsm is left out so that state registers keep the RTL
-# encoding and their RTL names.
-hierarchy -check -top $top
-yosys proc
-check
-flatten
-opt_expr -keepdc
-opt_clean
-check
-opt -nodffe -nosdff -keepdc
-opt -hier -keepdc
-wreduce -keepdc
-peepopt
-opt_clean
-alumacc
-share
-opt -hier -keepdc
-memory -nomap
-opt_clean
+# State registers keep the RTL encoding, so every state bit keeps its RTL name.
+synth -top $top -flatten -hieropt -nofsm -run :fine -noabc
 
 # ---- Clocks behind a root gate ----------------------------------------------
 
@@ -152,11 +129,7 @@ close $gated_report
 
 # ---- Fine mapping ------------------------------------------------------------
 
-opt -fast -full -hier -keepdc
-memory_map
-opt -full -keepdc
-techmap
-opt -fast -hier -keepdc
+synth -top $top -hieropt -run fine:check -noabc
 
 # ---- Leaf clock gates --------------------------------------------------------
 
@@ -180,7 +153,7 @@ yosys rename -wire t:*DFF*
 set register_vt    [lindex $::env(SYNTH_VT) 0]
 set sequential_lib [lsearch -inline -all $::env(LIB_FILES) *SEQ_${register_vt}_*]
 dfflibmap -liberty $sequential_lib -dont_use DFFHQx4_* -dont_use SDF*
-opt -keepdc
+opt
 
 # ---- Logic mapping -----------------------------------------------------------
 

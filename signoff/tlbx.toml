@@ -73,10 +73,12 @@ reason = "lockup latch where a scan chain passes from the lite_clk tree to the c
 
 # ---- Constant outputs and unread inputs ---------------------------------------
 
-# The zero fields of the request, shootdown and write data ports, and the
-# lane bit of the agent number, come from output registers. Synthesis keeps
-# every RTL register as a flop, so these outputs are not tied off and are
-# not listed here.
+[[allow]]
+what   = "constant_output"
+names  = [
+  "axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]",
+]
+reason = "a page table entry is an 8-byte word at PT_BASE + 8*page, so the low three address bits are 0 (TLBX Interface, 2.5 AXI4 Write Master)"
 
 [[allow]]
 what   = "constant_output"
@@ -88,9 +90,64 @@ reason = "every write is one INCR beat of 8 bytes: awlen 0, awsize 3, awburst 1 
 [[allow]]
 what   = "constant_output"
 names  = [
+  "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]", "axi_wdata[32]", "axi_wdata[33]",
+  "axi_wdata[34]", "axi_wdata[35]", "axi_wdata[36]", "axi_wdata[37]", "axi_wdata[38]", "axi_wdata[39]",
+  "axi_wdata[40]", "axi_wdata[41]", "axi_wdata[42]", "axi_wdata[43]", "axi_wdata[44]", "axi_wdata[45]",
+  "axi_wdata[46]", "axi_wdata[47]", "axi_wdata[48]", "axi_wdata[49]", "axi_wdata[50]", "axi_wdata[51]",
+  "axi_wdata[52]", "axi_wdata[53]", "axi_wdata[54]", "axi_wdata[55]", "axi_wdata[56]", "axi_wdata[57]",
+  "axi_wdata[58]", "axi_wdata[59]", "axi_wdata[60]", "axi_wdata[61]", "axi_wdata[62]", "axi_wdata[63]",
+  "axi_wdata[92]", "axi_wdata[93]", "axi_wdata[94]", "axi_wdata[95]", "axi_wdata[96]", "axi_wdata[97]",
+  "axi_wdata[98]", "axi_wdata[99]", "axi_wdata[100]", "axi_wdata[101]", "axi_wdata[102]", "axi_wdata[103]",
+  "axi_wdata[104]", "axi_wdata[105]", "axi_wdata[106]", "axi_wdata[107]", "axi_wdata[108]", "axi_wdata[109]",
+  "axi_wdata[110]", "axi_wdata[111]", "axi_wdata[112]", "axi_wdata[113]", "axi_wdata[114]", "axi_wdata[115]",
+  "axi_wdata[116]", "axi_wdata[117]", "axi_wdata[118]", "axi_wdata[119]", "axi_wdata[120]", "axi_wdata[121]",
+  "axi_wdata[122]", "axi_wdata[123]", "axi_wdata[124]", "axi_wdata[125]", "axi_wdata[126]", "axi_wdata[127]",
+]
+reason = "the entry stands in both halves of wdata, and bits 63:28 of a page table entry are zero (TLBX Interface, 3.4 Entry and Page Table Entry)"
+
+[[allow]]
+what   = "constant_output"
+names  = [
   "lite_bresp", "lite_rresp",
 ]
 reason = "the AXI4-Lite slave always answers OKAY (TLBX Interface, 2.6 AXI4-Lite Slave)"
+
+[[allow]]
+what   = "constant_output"
+names  = [
+  "mmu_inv_data[54]", "mmu_inv_data[55]", "mmu_inv_data[56]", "mmu_inv_data[57]", "mmu_inv_data[58]", "mmu_inv_data[59]",
+  "mmu_inv_data[60]", "mmu_inv_data[61]", "mmu_inv_data[62]", "mmu_inv_data[63]",
+]
+reason = "bits 63:54 of a shootdown are the zero field (TLBX Interface, 3.3 Shootdown and Completion)"
+
+[[allow]]
+what   = "constant_output"
+names  = [
+  "mmu_req0_data[70]", "mmu_req0_data[71]", "mmu_req0_data[72]", "mmu_req0_data[73]", "mmu_req0_data[74]", "mmu_req0_data[75]",
+  "mmu_req0_data[76]", "mmu_req0_data[77]", "mmu_req0_data[78]", "mmu_req0_data[79]", "mmu_req0_data[80]", "mmu_req0_data[81]",
+  "mmu_req0_data[82]", "mmu_req0_data[83]", "mmu_req0_data[84]", "mmu_req0_data[85]", "mmu_req0_data[86]", "mmu_req0_data[87]",
+  "mmu_req0_data[88]", "mmu_req0_data[89]", "mmu_req0_data[90]", "mmu_req0_data[91]", "mmu_req0_data[92]", "mmu_req0_data[93]",
+  "mmu_req0_data[94]", "mmu_req0_data[95]", "mmu_req1_data[70]", "mmu_req1_data[71]", "mmu_req1_data[72]", "mmu_req1_data[73]",
+  "mmu_req1_data[74]", "mmu_req1_data[75]", "mmu_req1_data[76]", "mmu_req1_data[77]", "mmu_req1_data[78]", "mmu_req1_data[79]",
+  "mmu_req1_data[80]", "mmu_req1_data[81]", "mmu_req1_data[82]", "mmu_req1_data[83]", "mmu_req1_data[84]", "mmu_req1_data[85]",
+  "mmu_req1_data[86]", "mmu_req1_data[87]", "mmu_req1_data[88]", "mmu_req1_data[89]", "mmu_req1_data[90]", "mmu_req1_data[91]",
+  "mmu_req1_data[92]", "mmu_req1_data[93]", "mmu_req1_data[94]", "mmu_req1_data[95]",
+]
+reason = "bits 95:70 of a request are the zero field (TLBX Interface, 3.1 Request)"
+
+[[allow]]
+what   = "constant_output"
+names  = [
+  "mmu_req0_data[11]", "mmu_req1_data[11]",
+]
+reason = "request lane r serves the agents whose number has bit 0 equal to r, so agent bit 0 is r (TLBX Specification, 7.1 Outstanding-Access Table; the arbiter in tlbx_req_arb). Tag bit 0 is r as well, but the port register that holds a withdrawn request's tag has no reset, so the netlist does not make it a constant"
+
+[[allow]]
+what   = "constant_output"
+names  = [
+  "mmu_req0_data[15]", "mmu_req1_data[15]",
+]
+reason = "bit 15 is the top bit of the 5-bit agent field, and agent numbers run from 0 to 11 at NUM_AGENTS 12 (TLBX Interface, 3.1 Request)"
 
 [[allow]]
 what   = "unread_input"
