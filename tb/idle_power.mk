@@ -47,11 +47,16 @@ $(POWER_DIR)/idle.saif: $(POWER_DIR)/obj/power_tb scripts/record_activity.py
 
 # ---- Power ------------------------------------------------------------------
 
+# A parasitic line that names a pin missing from the netlist leaves its net
+# partly annotated, so the figures are not taken.
 idle_power: $(POWER_DIR)/full.saif $(POWER_DIR)/idle.saif scripts/idle_power.tcl
 	$(POWER_STA) POWER_SPEF=$(POWER_SPEF) \
 	  POWER_FULL_SAIF=$(POWER_DIR)/full.saif POWER_IDLE_SAIF=$(POWER_DIR)/idle.saif \
 	  sta -no_splash -threads $(THREADS) -exit scripts/idle_power.tcl > $(POWER_DIR)/idle_power.log 2>&1; \
-	  status=$$?; grep -v "^Warning" $(POWER_DIR)/idle_power.log | tail -8; exit $$status
+	  status=$$?; grep -v "^Warning" $(POWER_DIR)/idle_power.log | tail -8; \
+	  unread=$$(grep -c "^Warning 1652:" $(POWER_DIR)/idle_power.log); \
+	  if [ "$$unread" -ne 0 ]; then echo "IDLE POWER FAIL: $$unread parasitic lines name pins that are not in the netlist"; exit 1; fi; \
+	  exit $$status
 
 # The script must reject an idle activity that leaves most pins unannotated,
 # and the full-load activity taken as idle
