@@ -545,6 +545,116 @@ did not produce the figure.
      - 0 router violations
      - 12,330 (sign-off)
      - `2026-12-25-make-signoff-11`_
+   * - place-14
+     - 7830117
+     - placement of make-signoff-12a: die held at the outline limit, 46.74% at the floorplan, 49.94% placed
+     - +2.5
+     - 0.0
+     - \-
+     - \-
+     - \-
+     - \-
+     - `2026-12-26-make-signoff-12`_
+   * - cts-14
+     - 7830117
+     - clock stage of make-signoff-12a, which was stopped in global route when the naming fix came
+     - +20.9
+     - 0
+     - +14.6
+     - \-
+     - \-
+     - \-
+     - `2026-12-26-make-signoff-12`_
+   * - place-15
+     - 0055deb
+     - placement of make-signoff-12: 46.74% at the floorplan, 49.92% placed, 12 chains of 874 to 875
+     - -7.9
+     - -0.013
+     - \-
+     - \-
+     - \-
+     - \-
+     - `2026-12-26-make-signoff-12`_
+   * - cts-15
+     - 0055deb
+     - clock stage of make-signoff-12
+     - +20.2
+     - 0
+     - +15.0
+     - \-
+     - \-
+     - \-
+     - `2026-12-26-make-signoff-12`_
+   * - grt-15
+     - 0055deb
+     - global route of make-signoff-12, 7,454 hold buffers, trunk rule kept on every net
+     - +9.1
+     - 0
+     - +26.5
+     - 0
+     - \-
+     - \-
+     - `2026-12-26-make-signoff-12`_
+   * - route-15
+     - 0055deb
+     - detailed route of make-signoff-12, 29 min 23 s, 18.6 GB peak
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0 router violations
+     - \-
+     - `2026-12-26-make-signoff-12`_
+   * - eco-11
+     - 0055deb
+     - ECO stage of make-signoff-12: before +45.3 ps and +1.6 ps; 20 cells added, 39 nets routed again, no wire put back, 171 trunk patches on 54 nets
+     - +45.3
+     - 0
+     - +7.8
+     - \-
+     - 0 router violations
+     - \-
+     - `2026-12-26-make-signoff-12`_
+   * - place-16
+     - d7c3006
+     - placement of make-signoff-13, every RTL register kept: 47.16% at the floorplan
+     - -15.6
+     - -0.214
+     - \-
+     - \-
+     - \-
+     - \-
+     - `2026-12-26-make-signoff-12`_
+   * - cts-16
+     - d7c3006
+     - clock stage of make-signoff-13
+     - +20.2
+     - 0
+     - +14.2
+     - \-
+     - \-
+     - \-
+     - `2026-12-26-make-signoff-12`_
+   * - grt-16
+     - d7c3006
+     - global route of make-signoff-13: GRT-0116, congestion over the north row of history banks on the banks' read buses
+     - \-
+     - \-
+     - \-
+     - 431
+     - \-
+     - \-
+     - `2026-12-26-make-signoff-12`_
+   * - grt-trial-13
+     - d7c3006
+     - global route alone on make-signoff-13's clock-stage database with the M4 to M7 adjustment at 0.12
+     - \-
+     - \-
+     - \-
+     - 278
+     - \-
+     - \-
+     - `2026-12-26-make-signoff-12`_
 
 .. list-table:: Verification runs
    :header-rows: 1
@@ -844,6 +954,62 @@ did not produce the figure.
      - 0a3b9c1 with make-signoff-11's views
      - whole sign-off run on make-signoff-11 with --record: 27 pass; rtl open (3,005 registers differ); goals fails only on its stale pending row, die 80,355 um2; own checks pass, lite skew 79.5 ps
      - `2026-12-25-make-signoff-11`_
+   * - ci-19
+     - f441f29
+     - CI rehearsal from a clean clone with an empty HOME: CI PASS in 1,110 s
+     - \-
+   * - bench-25
+     - 0711d76 on the RTL of f441f29
+     - the new runs barrier_rate, barrier_latency and timeout_queue fail as written: 1,838 checks per kcycle, xtrig_out up to 12 cycles after a failing translation, tag 0 reported as a request timeout at R - I = 16,383
+     - `2026-12-26-make-signoff-12`_
+   * - bench-26
+     - 0a1da83
+     - 27 of 27 runs pass; barrier_rate 2,000 checks per kcycle, barrier_latency 7 cycles, timeout_queue passes, workload 1,650, peak 2,000, stale 7 cycles
+     - `2026-12-26-make-signoff-12`_
+   * - func-4
+     - 4646f58
+     - PASS: bench 16 of 16 items, coverage 99.1% of lines and 98.7% of branches, mutants 26 of 30 and 19 of 20 (control)
+     - `2026-12-26-make-signoff-12`_
+   * - ci-20
+     - 0a1da83
+     - CI rehearsal from a clean clone with an empty HOME, beside make-signoff-12: CI PASS in 1,167 s
+     - \-
+   * - rtl-bisect
+     - abf7ceb to 1922508
+     - the rtl check on synthesized databases passes at abf7ceb, e3283d1, 225ce85 and f852807, and fails at 1922508, whose only RTL commit is b630d91
+     - `2026-12-26-make-signoff-12`_
+   * - rtl-probe-1
+     - 7830117
+     - the rtl check on make-signoff-12a's placed database: FAIL, 2,515 registers differ, 230 RTL registers unpaired
+     - `2026-12-26-make-signoff-12`_
+   * - rtl-probe-2
+     - 0055deb
+     - the rtl check on the synthesized database with flops named after the flat RTL: FAIL, 2,823 registers differ, 156 RTL registers unpaired
+     - `2026-12-26-make-signoff-12`_
+   * - rtl-probe-3
+     - 0055deb with two RTL readers of the lane bits changed
+     - the same netlist against RTL that ignores the lane bits in the arbiter's member test and the table's in-flight compare: FAIL, 1,847 registers differ
+     - `2026-12-26-make-signoff-12`_
+   * - rtl-probe-4
+     - d7c3006
+     - the rtl check on the synthesized database of the synthesis that keeps every RTL register: PASS, 11,028 of 11,028 registers, 508 outputs, 2,674 macro inputs
+     - `2026-12-26-make-signoff-12`_
+   * - ci-21
+     - 1238511
+     - CI rehearsal from a clean clone with an empty HOME, beside make-signoff-12 and make-signoff-13: CI PASS in 1,108 s
+     - \-
+   * - ci-22
+     - 2426630
+     - CI rehearsal from a clean clone with an empty HOME, beside the sign-off of make-signoff-12: CI PASS in 1,221 s
+     - \-
+   * - signoff-12
+     - 2426630 with make-signoff-12's views
+     - whole sign-off run on make-signoff-12 with --record: FAIL, 25 pass; rtl open (3,056 registers differ); parasitics (286 output-port nets with partial parasitics), power and IR fail on flops named like their port bits; setup +45.3 ps, hold +7.8 ps, lvs 0 opens, routing 0 violations, die 80,355 um2
+     - `2026-12-26-make-signoff-12`_
+   * - checks-12
+     - 2426630 on make-signoff-12
+     - own checks: clock check core 349.9 ps and 75.9 ps, lite 388.7 ps and 67.0 ps at SS, 95.3% gated; scan shift, four-state reset, LEF read-back, utilization, stage audit and self-tests pass; idle power 11.8% with 5,980 unread SPEF lines, FAIL once the check rejects them
+     - `2026-12-26-make-signoff-12`_
 
 .. _2026-12-22-synth: 2026-12-22-synth.rst
 .. _2026-12-22-place: 2026-12-22-place.rst
@@ -873,3 +1039,4 @@ did not produce the figure.
 .. _2026-12-25-make-signoff-8: 2026-12-25-make-signoff-8.rst
 .. _2026-12-25-make-signoff-10: 2026-12-25-make-signoff-10.rst
 .. _2026-12-25-make-signoff-11: 2026-12-25-make-signoff-11.rst
+.. _2026-12-26-make-signoff-12: 2026-12-26-make-signoff-12.rst

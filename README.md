@@ -2,48 +2,48 @@
 
 TLBX is a block of server-processor validation silicon that sits beside the MMU of one core cluster. Twelve agents send randomized translation requests and barriers to the MMU over two request lanes. Four mutation generators rewrite tracked page table entries in memory over an AXI4 write master and shoot them down on the MMU's invalidation port. Two check lanes hold every returned translation against the history of its page, kept in eight SRAM banks, and raise the debug cross-trigger within 9 cycles of an illegal return. The block is hardened flat as the level `tlbx` in ASAP7 with the yield-approved cell list, at an 800 MHz core clock, with 22 SRAM macros.
 
-![Routed tlbx, run make-signoff-11](runs/img/2026-12-25-make-signoff-11-final.png)
+![Routed tlbx, run make-signoff-12](runs/img/2026-12-26-make-signoff-12-final.png)
 
-The picture shows the final database of make-signoff-11: the eight history bank pairs in two rows with their read pins towards the spine, the wider gap between the middle pairs of the south row where the clock enters, the OAT pairs at the west end, the capture pair at the south-east corner and the logic in the spine.
+The picture shows the final database of make-signoff-12: the eight history bank pairs in two rows with their read pins towards the spine, the wider gap between the middle pairs of the south row where the clock enters, the OAT pairs at the west end, the capture pair at the south-east corner and the logic in the spine.
 
-**The design is not signed off.** This revision mends seven faults found at the ports of the block (review findings B2 to B8, listed under RTL freeze), and each has a bench run that fails on the RTL before it. Its layout, make-signoff-11 (f4b7edf, with the ECO stage of b5d30aa), is the layout of the committed views. Its sign-off run (signoff-11) passed 27 checks, among them slack in both modes at SS, TT and FF, clocks, electrical rules, parasitics, DRC, LVS with no open net, routing with no violation, IR drop, power, crossings, equivalence with the synthesized netlist, the gate-level bench, coverage, mutants, lock and rebuilt. The outline goal passes with a die of 80,355 um2, and the goals check failed only on a pending row that this revision removes. One check stays open: the final netlist does not match the RTL by the `rtl` check (3,005 registers' next states differ), and its cause is not yet found. It stands in signoff/pending (runs/2026-12-25-make-signoff-11.rst, runs/2026-12-25-make-signoff-10.rst).
+**The design is not signed off.** This revision mends three faults of the check lanes and the timeout scan (review findings D1 to D3, listed under RTL freeze), and each has a bench run that fails on the RTL before it. With barriers among the returns and no bank conflict the block now takes 2,000 returns per kcycle and raises `xtrig_out` 7 cycles after a failing translation, and a legal return with `R - I = 2^14 - 1` that waits in its intake queue is judged, not reported as a timeout (bench-26). Its layout, make-signoff-12 (0055deb), is the layout of the committed views. Its sign-off run (signoff-12) passed 25 checks, among them slack in both modes at SS, TT and FF, clocks, electrical rules, DRC, LVS with no open net, routing with no violation, crossings, equivalence with the synthesized netlist, the gate-level bench, coverage, mutants, lock and rebuilt, and the outline goal with a die of 80,355 um2. Four checks stay open, each in signoff/pending (runs/2026-12-26-make-signoff-12.rst). The final netlist does not match the RTL by the `rtl` check (3,056 registers differ). Its cause is found: synthesis folds registers whose input is constant, or equal to another register, and since b630d91 registers with a reset read such bits. A synthesis that keeps every RTL register passes the check on its synthesized database, but its layout (make-signoff-13) overflowed global route over the north row of history banks, so it is not in this revision. The parasitics, power and IR checks fail because synthesis now names each output register's flop exactly like its port bit, which the extracted SPEF cannot tell apart from the port net.
 
 ## Targets and measured results
 
-Each figure names the run that made it and the commit of that run. The runs table and a record of each run are kept under runs/. make-signoff-11 ran the files of f4b7edf with the ECO stage of b5d30aa, and its synthesis was reused from make-signoff-9 (same inputs).
+Each figure names the run that made it and the commit of that run. The runs table and a record of each run are kept under runs/. make-signoff-12 ran the files of 0055deb, and its views were built and signed off after the documents and checks of the later commits were pulled in, which change no stage input.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Setup, both modes, SS, 5% OCV | WNS >= 0 | +22.8 ps (func SS), +612 ps (shift SS) | make-signoff-11, f4b7edf | met |
-| Hold, both modes, SS and FF | WNS >= 0 | +11.4 ps (func FF), +10.2 ps (shift FF) | make-signoff-11, f4b7edf | met |
-| Clock skew | <= 80 ps | 68.4 ps core and 79.5 ps lite at SS, 42.9 ps core at FF, sign-off parasitics, divider left out; port skew 33.1 ps core and 49.0 ps lite passes | make-signoff-11, f4b7edf | met, lite with 0.5 ps to spare |
-| Insertion delay | <= 350 ps core, <= 420 ps lite | 338.4 ps core, 400.3 ps lite at SS from the pin; 226.0 ps core at FF | make-signoff-11, f4b7edf | met |
-| Clock slew | <= 60 ps at TT | 28.6 ps | make-signoff-11, f4b7edf | met |
-| Idle standard-cell power | <= 15% of full load | 12.4% (3.605 of 28.997 mW, TT) on the final netlist with SS parasitics | make-signoff-11, f4b7edf | met |
-| Static IR drop per rail | <= 3% | 1.89% VDD, 1.81% VSS (13.2 mV) | make-signoff-11, f4b7edf | met |
-| Power on the workload | reported | 123.9 mW, the SRAMs from their typical-only view (estimate) | make-signoff-11, f4b7edf | reported |
-| DRC, LVS | clean | drc and lvs pass, 0 of 99,439 nets open (no ASAP7 device deck for LVS: connectivity traced) | make-signoff-11, f4b7edf | met |
-| Routing rules | no violation | 0 violations, 0 opens, 0 shorts | make-signoff-11, f4b7edf | met |
-| Final netlist against the RTL | match | 46 outputs, 3,005 registers and 2,211 macro inputs differ (`rtl` check) | make-signoff-11, f4b7edf | open |
-| Outline | die <= 80,500 um2 | 80,355 um2 (346.46 x 231.93 um) | make-signoff-11, f4b7edf | met |
-| Flops behind clock gates | >= 90% | 95.0% (9,335 of 9,827), no register behind two gates or behind a gate below its tap | make-signoff-11, f4b7edf | met |
-| SLVT share of instances | <= 32% | 1.4% of logic cells | make-signoff-11, f4b7edf | met |
-| Instances outside the approved list | none, every saved stage | none in the synthesized netlist or any saved stage database | make-signoff-11, f4b7edf | met |
-| Checks per kcycle, uniform workload | >= 1,500 | 1,655 | func-3, 0e09c49 (test=workload) | met |
-| Checks per kcycle, no bank conflict | >= 2,000 | 2,000 | func-3, 0e09c49 (test=peak) | met |
-| Trigger latency | <= 9 cycles | 7 with no barriers (test=stale); not met with barriers on the other lane by review finding D1 | func-3, 0e09c49 | open |
-| Starting utilization | 46% | 46.04% at the floorplan, 48.55% placed | ci-17, b5d30aa | met |
-| Outline aspect | 3:2 | 346.46 x 231.93 um die (1.494), 343.01 x 228.69 um core (1.500) | ci-17, b5d30aa | met |
-| Scan | 12 chains within 5% | 9,816 scan flops in 12 chains of 818, one lockup latch; shift simulation of the final netlist passes (1,074 cycles, 3,072 bits) | make-signoff-11, f4b7edf | met |
-| Coverage | 90% of lines and branches | 98.9% and 98.5% by the design's own bench | make-signoff-11, f4b7edf | met |
-| Size | 77,000 cells at 12 agents (planned) | 80,762 cells with 12 agents, 4.9% over the plan after the mends | synthesis of make-signoff-9, ed202a5 | reported |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30 and 19 of 20 with every bench run; 25 of 30 by the twelve runs of design.json alone, which is what a release counts (survivors 0, 9 and 19: a barrier count on a timed-out translation issued after its barrier, a reset of the AXI4-Lite slave's W check that the next edge clears anyway, and scan_mode at the lite multiplexer) | make-signoff-11, f4b7edf | met with every run, not by design.json alone |
+| Setup, both modes, SS, 5% OCV | WNS >= 0 | +45.3 ps (func SS), +488 ps (shift SS), with 286 output-port nets read with partial parasitics | make-signoff-12, 0055deb | met |
+| Hold, both modes, SS and FF | WNS >= 0 | +11.5 ps (func FF), +7.8 ps (shift FF), same caveat | make-signoff-12, 0055deb | met |
+| Clock skew | <= 80 ps | 75.9 ps core and 67.0 ps lite at SS, 51.1 ps core at FF, sign-off parasitics, divider left out; port skew 45.7 ps core and 35.6 ps lite passes | make-signoff-12, 0055deb | met |
+| Insertion delay | <= 350 ps core, <= 420 ps lite | 349.9 ps core, 388.7 ps lite at SS from the pin; 233.6 ps core at FF | make-signoff-12, 0055deb | met, core with 0.1 ps to spare |
+| Clock slew | <= 60 ps at TT | 33.9 ps | make-signoff-12, 0055deb | met |
+| Idle standard-cell power | <= 15% of full load | 11.8% (3.565 of 30.325 mW, TT) on the final netlist, not taken: 5,980 lines of the SS parasitics name pins missing from the netlist, and the idle power check now fails on that | make-signoff-12, 0055deb | open |
+| Static IR drop per rail | <= 3% | not measured: the IR run stops on the SPEF names of the output registers; 1.89% VDD and 1.81% VSS in make-signoff-11 | make-signoff-12, 0055deb | open |
+| Power on the workload | reported | not measured, for the same reason; 123.9 mW in make-signoff-11 | make-signoff-12, 0055deb | open |
+| DRC, LVS | clean | drc and lvs pass, 0 of 105,853 nets open (no ASAP7 device deck for LVS: connectivity traced) | make-signoff-12, 0055deb | met |
+| Routing rules | no violation | 0 violations, 0 opens, 0 shorts | make-signoff-12, 0055deb | met |
+| Final netlist against the RTL | match | 46 outputs, 3,056 registers and 2,211 macro inputs differ (`rtl` check); a synthesis that keeps every RTL register passes on its synthesized database (rtl-probe-4) | make-signoff-12, 0055deb | open |
+| Outline | die <= 80,500 um2 | 80,355 um2 (346.46 x 231.93 um) | make-signoff-12, 0055deb | met |
+| Flops behind clock gates | >= 90% | 95.3% (10,018 of 10,510), no register behind two gates or behind a gate below its tap | make-signoff-12, 0055deb | met |
+| SLVT share of instances | <= 32% | 1.6% of logic cells | make-signoff-12, 0055deb | met |
+| Instances outside the approved list | none, every saved stage | none in the synthesized netlist or any saved stage database | make-signoff-12, 0055deb | met |
+| Checks per kcycle, uniform workload | >= 1,500 | 1,649 | signoff-12 (test=workload) | met |
+| Checks per kcycle, no bank conflict | >= 2,000 | 2,000 without barriers (test=peak), 2,000 with barriers among the returns (test=barrier_rate) | signoff-12; bench-26, 0a1da83 | met |
+| Trigger latency | <= 9 cycles | 7 with no barriers (test=stale) and 7 with barriers among the returns (test=barrier_latency), no bank conflict | signoff-12; bench-26, 0a1da83 | met |
+| Starting utilization | 46% | 46.74% at the floorplan, the die held at the outline limit; 49.92% placed | make-signoff-12, 0055deb | met within the outline rule |
+| Outline aspect | 3:2 | 346.46 x 231.93 um die (1.494), 343.01 x 228.69 um core (1.500) | make-signoff-12, 0055deb | met |
+| Scan | 12 chains within 5% | 10,499 scan flops in 12 chains of 874 to 875, one lockup latch; shift simulation of the final netlist passes (1,131 cycles, 3,073 bits) | make-signoff-12, 0055deb | met |
+| Coverage | 90% of lines and branches | 99.1% and 98.7% with every bench run, 98.7% and 98.4% by the design's own bench | signoff-12 | met |
+| Size | 77,000 cells at 12 agents (planned) | 85,212 cells with 12 agents, 10.7% over the plan after the mends and the barrier counts | synthesis of make-signoff-12, 0055deb | reported |
+| Mutants | 26 of 30, 14 of 20 | 26 of 30 and 19 of 20 with every bench run; 25 of 30 by the twelve runs of design.json alone, which is what a release counts (survivors 0, 3, 9 and 19: a barrier count on a timed-out translation issued after its barrier, the member test of the arbiter's withdrawal on lane 1, a reset of the AXI4-Lite slave's W check that the next edge clears anyway, and scan_mode at the lite multiplexer; control survivor 107, the update engine's start) | signoff-12 | met with every run, not by design.json alone |
 
 Figures that rest on the SRAM macros use their typical-only timing view and are estimates.
 
 ## RTL freeze
 
-The RTL is frozen at commit 10d2419. Later RTL changes need a reason from a report, a review or a failing test. Four have been made since. In f8dead2 the lite root multiplexer takes scan_clk from the core root, for the shift-mode hold misses of the sign-off run on route-1. In 3bc3685 the capture unit writes the older of two waiting lane records first (review finding B1), and the bench run capture_order fails on the RTL before it. In 4d85896 the capture buffer stops at 256 records, where a record waiting in its slot had been written as a 257th over record 0; the bench run capture_full fails on the RTL before it. In b01e977 the register file loads its fields, page-table settings and counters only on a write, an event, a clear or reset, with the reset inside each load enable, so that synthesis puts them behind leaf gates. make-signoff-5e's idle breakdown had found 562 of its flops on free taps taking 0.57 mW of the idle figure. The new module was proven equivalent to the former one by induction in Yosys (runs/2026-12-24-idle-and-leaves.rst). Six more mend faults found at the ports (review findings B2 to B8), and each has a bench run that fails on the RTL before it: b94a10b orders barriers by the kind in the table rather than the kind bit of the return (barrier_kind, rate_kind), b630d91 withdraws the granted requests of a stopped agent and counts them in agents_parked (stop_withdraw), 4c1d1c3 lets a capture slot reload in the cycle it writes (capture_lane), a6faa9e reads CAP_DATA3 as 0 (cap_high_word), 8011ad1 paces the scrubber with a bounded lag and delays expiry by 2^10 cycles (scrub_load, expiry_bound), and 84fcb87 passes rst_lite_n to the core side only through a core_clk synchronizer (lite_cut). Two more followed from the checks of those mends: 430960d lets the scrubber take a lane's bank only once it has fallen 512 cycles behind, as the specification states, after the peak run read 1,999 checks per kcycle under the sign-off bench's seed, and 98f9abb registers the timeout scan's age test, so that the macro's unknown output after reset no longer reached xtrig_out in the four-state simulation. The paced scrubber runs in every cycle, so it runs on the free clock with no unit gate; a gate with its enable held at 1 passes no clock in the flow's static timing, which had left the scrubber unconstrained at placement.
+The RTL is frozen at commit 10d2419. Later RTL changes need a reason from a report, a review or a failing test. Four have been made since. In f8dead2 the lite root multiplexer takes scan_clk from the core root, for the shift-mode hold misses of the sign-off run on route-1. In 3bc3685 the capture unit writes the older of two waiting lane records first (review finding B1), and the bench run capture_order fails on the RTL before it. In 4d85896 the capture buffer stops at 256 records, where a record waiting in its slot had been written as a 257th over record 0; the bench run capture_full fails on the RTL before it. In b01e977 the register file loads its fields, page-table settings and counters only on a write, an event, a clear or reset, with the reset inside each load enable, so that synthesis puts them behind leaf gates. make-signoff-5e's idle breakdown had found 562 of its flops on free taps taking 0.57 mW of the idle figure. The new module was proven equivalent to the former one by induction in Yosys (runs/2026-12-24-idle-and-leaves.rst). Six more mend faults found at the ports (review findings B2 to B8), and each has a bench run that fails on the RTL before it: b94a10b orders barriers by the kind in the table rather than the kind bit of the return (barrier_kind, rate_kind), b630d91 withdraws the granted requests of a stopped agent and counts them in agents_parked (stop_withdraw), 4c1d1c3 lets a capture slot reload in the cycle it writes (capture_lane), a6faa9e reads CAP_DATA3 as 0 (cap_high_word), 8011ad1 paces the scrubber with a bounded lag and delays expiry by 2^10 cycles (scrub_load, expiry_bound), and 84fcb87 passes rst_lite_n to the core side only through a core_clk synchronizer (lite_cut). Two more followed from the checks of those mends: 430960d lets the scrubber take a lane's bank only once it has fallen 512 cycles behind, as the specification states, after the peak run read 1,999 checks per kcycle under the sign-off bench's seed, and 98f9abb registers the timeout scan's age test, so that the macro's unknown output after reset no longer reached xtrig_out in the four-state simulation. The paced scrubber runs in every cycle, so it runs on the free clock with no unit gate; a gate with its enable held at 1 passes no clock in the flow's static timing, which had left the scrubber unconstrained at placement. Review findings D1 to D3 were mended next, and each has a bench run that fails on the RTL before it: 4882d5c counts every return with its agent at its table read, keeps per agent the return stamp of the last older translation of each lane, and parks a barrier that must wait for the other lane, so that no translation waits for the barrier order (barrier_rate, barrier_latency), and it lets the timeout scan leave to its lane a tag whose return waits in an intake queue (timeout_queue).
 
 ## Scan
 
@@ -54,19 +54,21 @@ Every functional flop is a scan flop in one of 12 chains, stitched by location o
 Closed: the specification and interface documents, the review table, both Murphi models, the full-size RTL of every unit, pipelined until placement meets the period at SS, the self-checking bench with its three figures met, the mutant and coverage checks in CI, the approved cell list and its audit, the SDCs of both modes, synthesis, the floorplan, the power grid, placement with 12 stitched scan chains, the clock trees, global routing with no overflow, detailed routing with no router violation, the scan shift simulation, the four-state reset simulation, the idle power script, `make signoff` from a clean checkout through GDS and the whole sign-off run (make-signoff-2), in which DRC, LVS, IR drop, equivalence, crossings and structure pass, review finding B1 and the capture buffer's stop at 256 records in the RTL, the directed stall case of finding S1, design.json's flow SDC entry, and the core clock insertion and skew (334.6 ps and 54.4 ps at SS in make-signoff-8).
 
 Open:
-- The final netlist against the RTL (`rtl` check) fails in make-signoff-11 and make-signoff-10 and failed the same way on make-signoff-9's final database (46 outputs, 3,005 registers, 2,211 macro inputs). The synthesized netlist holds the present RTL, and the `equiv` check against it and the gate-level bench pass. 584 of the register points run through the generators' state, which synthesis re-encodes into nine flops. With the encoding kept (rtl-trial-1, synthesis only) those clear, but 2,520 registers stay unpaired behind 253 RTL registers that the check finds no partner for (the request arbiter's lane queues, the AXI writer's data, the capture records and others). make-signoff-8, before the mends, passed the check. The cause is not yet found (runs/2026-12-25-make-signoff-10.rst).
-- The lite_clk skew of make-signoff-11 is 79.5 ps at SS against the 80 ps limit, up from 69.8 ps in make-signoff-10 on the former floorplan. It passes with 0.5 ps to spare, and its leaves were not traced.
+- The final netlist against the RTL (`rtl` check) fails in make-signoff-12, as in every layout since commit b630d91 (46 outputs, 3,056 registers, 2,211 macro inputs). Synthesis folds registers whose input is constant, or equal to another register, because their initial value is undefined, and since b630d91 registers with a reset read such bits, the lane bit of agent numbers and tags. The check starts the unpaired RTL copies from any value, so their readers differ. The synthesis of d7c3006 keeps every RTL register and passes the check on its synthesized database (rtl-probe-4), at 517 more flops, but its layout make-signoff-13 overflowed global route by 431 over the north row of history banks, on the banks' read buses, so this revision keeps the synthesis of 0055deb (runs/2026-12-26-make-signoff-12.rst).
+- The parasitics, power and IR checks fail in make-signoff-12. The synthesis of 0055deb names each output register's flop exactly like its port bit (286 flops), and the extracted SPEF's name map then lets the reader take the internal nodes of those port nets for pins of the flops (STA-1652), so 286 nets are read with partial parasitics and the power and IR runs stop. LVS finds no open net. The idle power check now fails on the same lines (11.8% of full load is not taken), and the slack figures carry the same caveat on those port nets.
+- The core_clk insertion of make-signoff-12 is 349.9 ps at SS against the 350 ps limit, with 0.1 ps to spare, and its latest leaves were not traced.
 - The ECO stage leaves patches on the outline of the clock trunks' widened segments, because the router writes those nets back after it has read them with the patches (runs/2026-12-25-make-signoff-10.rst). They add no shape.
 - The extraction rules hold one width per layer, so the trunk's triple width is not credited in the extracted clock figures (review finding C14). The core insertion, missed by five structures before the leaf groups were split at macros (578.0 ps, then about 410, 402.1, 384.7 and 352.0 ps), is met at 334.6 ps in make-signoff-8 on those figures.
 - Global route of trial t1 returned a failing exit code after writing its database and reports; the cause was not found. The global routes of make-signoff-7 and make-signoff-8 ended normally.
 - The worst setup path of make-signoff-4 (scrubber to a west bank's write data, 1.2 ns across the die) was closed by the ECO's repair and by the margins, not at its cause. In make-signoff-8 it is not the worst path (that is u_lane0.replay_page to a bank's ce_in, +26.0 ps).
-- Review findings D1 to D3 are not fixed (doc/design_review.rst). With barriers returned on both lanes, the accounting waits of the TLBX Specification, section 8.6, can delay a translation with no bank conflict past the 9-cycle trigger budget (D1) and take the conflict-free rate below two checks per cycle (D2). The fix found, a per-lane accounting queue that lets every translation's verdict go ahead, changes the lane pipeline and was not made. A legal return at `R - I = 2^14 - 1` that waits in the intake queue can be reported as a request timeout (D3). The stale and peak runs have no barriers, and the workload run with its default barrier threshold measures about 1,655 checks per kcycle.
+- Review finding E2 is not fixed (doc/design_review.rst). When the other lane is stalled, a second barrier that finds its lane's park full waits at the head of the lookup buffer and holds the returns behind it, so a failing translation behind it can raise the trigger after more than 9 cycles. With no bank conflict in either lane no barrier waits. A park with one entry per agent of the lane would remove the hold.
+- Review findings E6 and E7 are not done: the park and the counts at the table read are in neither Murphi model, so the lock argument of the TLBX Specification, section 8.6, is not model-checked, and no section bounds the time of a timeout scan.
 - The generators and the AXI writer drop a new capture record while their previous one still waits at the shared capture input, so a second stray B response one cycle after the first is counted but not captured. The timeout scan's records wait the same way. No bench run checks it.
 - When `rst_lite_n` asserts, the AXI4-Lite front end's own flops still see the reset asynchronously, so a request toggle that changes at that edge can be metastable for one cycle before the register file samples it. It resolves to a whole request or none.
 - The bench's reference model marks a request as timed out 32 cycles before 2^14 unless a run flags it as returned within the bound, so a run whose MMU returns requests near the bound must flag them.
 - The bench takes about 85 seconds for all its runs under the sign-off command, over the aim of 40 seconds.
 - make-signoff-9 on the mended RTL: at the clock stage the lite_clk tree read 423.1 ps estimated, over the 420 ps limit, and on global-route wires the core tree read 354.0 ps, over the 350 ps limit, after global route took the trunk's rule off the spine net (GRT-0273). On the routed database with sign-off parasitics both trees pass (core 338.4 ps and 68.4 ps, lite 400.3 ps and 79.5 ps in make-signoff-11), but the spine's lost rule and the lite read-data leaves are not traced (runs/2026-12-25-make-signoff-9.rst).
-- `make signoff` of a commit that already holds its own views has not been run in one invocation from a clean checkout. make-signoff-11 reused make-signoff-9's synthesis, and the sign-off command and the project's own checks ran by hand after its views.
+- `make signoff` of a commit that already holds its own views has not been run in one invocation from a clean checkout. make-signoff-12 ran every stage from synthesis in a clean clone of 0055deb, and the views, the sign-off command and the project's own checks ran after the later commits were pulled in.
 
 ## Release 1.2
 
@@ -85,7 +87,7 @@ and `.ci/run` runs it, then the flow through placement with its checks. With the
 | Target | What it does |
 |---|---|
 | `make approved` | derives the approved cell list and filtered Liberty from the installed libraries |
-| `make synth` | ORFS synthesis with the project's Yosys script, which keeps every RTL register as a flop under its own name |
+| `make synth` | ORFS synthesis with the project's Yosys script, which names every flop after its register in the flat RTL |
 | `make floorplan pdn place` | the project's own stages, each saving a database under build/pnr; placement swaps in scan flops and stitches the chains |
 | `make cts groute route gds` | clock trees, global and detailed routing with fill, and the GDS streamed with the platform's KLayout technology |
 | `make eco` | repair of slew, load and timing on extracted parasitics on the routed database, then incremental global route, detailed route of the changed nets and fill, in one session (flow/eco.tcl); part of the chain between detailed route and finish |
