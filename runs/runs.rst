@@ -1010,6 +1010,10 @@ did not produce the figure.
      - 2426630 on make-signoff-12
      - own checks: clock check core 349.9 ps and 75.9 ps, lite 388.7 ps and 67.0 ps at SS, 95.3% gated; scan shift, four-state reset, LEF read-back, utilization, stage audit and self-tests pass; idle power 11.8% with 5,980 unread SPEF lines, FAIL once the check rejects them
      - `2026-12-26-make-signoff-12`_
+   * - ci-23
+     - b72b757
+     - CI rehearsal from a clean clone with an empty HOME, the commit that records make-signoff-12: CI PASS in 1,209 s
+     - \-
 
 .. _2026-12-22-synth: 2026-12-22-synth.rst
 .. _2026-12-22-place: 2026-12-22-place.rst
