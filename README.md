@@ -29,15 +29,15 @@ Each figure names the run that made it and the commit of that run. The runs tabl
 | Flops behind clock gates | >= 90% | 95.3% (10,018 of 10,510), no register behind two gates or behind a gate below its tap | make-signoff-12, 0055deb | met |
 | SLVT share of instances | <= 32% | 1.6% of logic cells | make-signoff-12, 0055deb | met |
 | Instances outside the approved list | none, every saved stage | none in the synthesized netlist or any saved stage database | make-signoff-12, 0055deb | met |
-| Checks per kcycle, uniform workload | >= 1,500 | 1,649 | signoff-12 (test=workload) | met |
-| Checks per kcycle, no bank conflict | >= 2,000 | 2,000 without barriers (test=peak), 2,000 with barriers among the returns (test=barrier_rate) | signoff-12; bench-26, 0a1da83 | met |
-| Trigger latency | <= 9 cycles | 7 with no barriers (test=stale) and 7 with barriers among the returns (test=barrier_latency), no bank conflict | signoff-12; bench-26, 0a1da83 | met |
+| Checks per kcycle, uniform workload | >= 1,500 | 1,649 | signoff-12, 2426630 (test=workload) | met |
+| Checks per kcycle, no bank conflict | >= 2,000 | 2,000 without barriers (test=peak), 2,000 with barriers among the returns (test=barrier_rate) | signoff-12, 2426630; bench-26, 0a1da83 | met |
+| Trigger latency | <= 9 cycles | 7 with no barriers (test=stale) and 7 with barriers among the returns (test=barrier_latency), no bank conflict | signoff-12, 2426630; bench-26, 0a1da83 | met |
 | Starting utilization | 46% | 46.74% at the floorplan, the die held at the outline limit; 49.92% placed | make-signoff-12, 0055deb | met within the outline rule |
 | Outline aspect | 3:2 | 346.46 x 231.93 um die (1.494), 343.01 x 228.69 um core (1.500) | make-signoff-12, 0055deb | met |
 | Scan | 12 chains within 5% | 10,499 scan flops in 12 chains of 874 to 875, one lockup latch; shift simulation of the final netlist passes (1,131 cycles, 3,073 bits) | make-signoff-12, 0055deb | met |
 | Coverage | 90% of lines and branches | 99.1% and 98.7% with every bench run, 98.7% and 98.4% by the design's own bench | signoff-12 | met |
 | Size | 77,000 cells at 12 agents (planned) | 85,212 cells with 12 agents, 10.7% over the plan after the mends and the barrier counts | synthesis of make-signoff-12, 0055deb | reported |
-| Mutants | 26 of 30, 14 of 20 | 26 of 30 and 19 of 20 with every bench run; 25 of 30 by the twelve runs of design.json alone, which is what a release counts (survivors 0, 3, 9 and 19: a barrier count on a timed-out translation issued after its barrier, the member test of the arbiter's withdrawal on lane 1, a reset of the AXI4-Lite slave's W check that the next edge clears anyway, and scan_mode at the lite multiplexer; control survivor 107, the update engine's start) | signoff-12 | met with every run, not by design.json alone |
+| Mutants | 26 of 30, 14 of 20 | 26 of 30 and 19 of 20 with every bench run; 25 of 30 by the twelve runs of design.json alone, which is what a release counts (survivors 0, 3, 9 and 19: a barrier count on a timed-out translation issued after its barrier, the member test of the arbiter's withdrawal on lane 1, a reset of the AXI4-Lite slave's W check that the next edge clears anyway, and scan_mode at the lite multiplexer; control survivor 107, the update engine's start) | signoff-12, 2426630 | met with every run, not by design.json alone |
 
 Figures that rest on the SRAM macros use their typical-only timing view and are estimates.
 
