@@ -35,7 +35,7 @@ Each figure names the run that made it and the commit of that run. The runs tabl
 | Starting utilization | 46% | 46.74% at the floorplan, the die held at the outline limit; 49.92% placed | make-signoff-12, 0055deb | met within the outline rule |
 | Outline aspect | 3:2 | 346.46 x 231.93 um die (1.494), 343.01 x 228.69 um core (1.500) | make-signoff-12, 0055deb | met |
 | Scan | 12 chains within 5% | 10,499 scan flops in 12 chains of 874 to 875, one lockup latch; shift simulation of the final netlist passes (1,131 cycles, 3,073 bits) | make-signoff-12, 0055deb | met |
-| Coverage | 90% of lines and branches | 99.1% and 98.7% with every bench run, 98.7% and 98.4% by the design's own bench | signoff-12 | met |
+| Coverage | 90% of lines and branches | 99.1% and 98.7% with every bench run, 98.7% and 98.4% by the design's own bench | signoff-12, 2426630 | met |
 | Size | 77,000 cells at 12 agents (planned) | 85,212 cells with 12 agents, 10.7% over the plan after the mends and the barrier counts | synthesis of make-signoff-12, 0055deb | reported |
 | Mutants | 26 of 30, 14 of 20 | 26 of 30 and 19 of 20 with every bench run; 25 of 30 by the twelve runs of design.json alone, which is what a release counts (survivors 0, 3, 9 and 19: a barrier count on a timed-out translation issued after its barrier, the member test of the arbiter's withdrawal on lane 1, a reset of the AXI4-Lite slave's W check that the next edge clears anyway, and scan_mode at the lite multiplexer; control survivor 107, the update engine's start) | signoff-12, 2426630 | met with every run, not by design.json alone |
 
