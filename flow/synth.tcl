@@ -103,8 +103,31 @@ foreach module [tee -q -s result.string select -list-mod $top/t:* %M A:liberty_c
   }
 }
 
-# State registers keep the RTL encoding, so every state bit keeps its RTL name.
-synth -top $top -flatten -hieropt -nofsm -run :fine -noabc
+# ---- Coarse synthesis --------------------------------------------------------
+
+# The synth script is run step by step with -keepdc wherever it applies, so
+# that every RTL register stays a flop of its own for the register-by-register
+# comparison with the RTL. Without it a register whose D input is constant is
+# replaced by that constant although its initial value is undefined, and equal
+# registers are merged. fsm is left out so that state registers keep the RTL
+# encoding and their RTL names.
+hierarchy -check -top $top
+yosys proc
+check
+flatten
+opt_expr -keepdc
+opt_clean
+check
+opt -nodffe -nosdff -keepdc
+opt -hier -keepdc
+wreduce -keepdc
+peepopt
+opt_clean
+alumacc
+share
+opt -hier -keepdc
+memory -nomap
+opt_clean
 
 # ---- Clocks behind a root gate ----------------------------------------------
 
@@ -129,7 +152,11 @@ close $gated_report
 
 # ---- Fine mapping ------------------------------------------------------------
 
-synth -top $top -hieropt -run fine:check -noabc
+opt -fast -full -hier -keepdc
+memory_map
+opt -full -keepdc
+techmap
+opt -fast -hier -keepdc
 
 # ---- Leaf clock gates --------------------------------------------------------
 
@@ -153,7 +180,7 @@ yosys rename -wire t:*DFF*
 set register_vt    [lindex $::env(SYNTH_VT) 0]
 set sequential_lib [lsearch -inline -all $::env(LIB_FILES) *SEQ_${register_vt}_*]
 dfflibmap -liberty $sequential_lib -dont_use DFFHQx4_* -dont_use SDF*
-opt
+opt -keepdc
 
 # ---- Logic mapping -----------------------------------------------------------
 
@@ -195,8 +222,10 @@ splitnets
 # Layout keeps instance names but not net names, so every flop takes the name
 # of its register in the flat RTL. A net of that name is renamed first, since
 # an instance and a net must not share a name in Verilog. A port cannot give
-# way, so a flop whose register is a one-bit output port keeps its unit name.
-# Every flop left with its unit name is listed in synth_register_names.txt.
+# way, so a flop whose register is an output port, or a bit of one, keeps its
+# unit name. A flop named like a port bit would also let the extracted SPEF's
+# name map take the port net's nodes for the flop's pins. Every flop left with
+# its unit name is listed in synth_register_names.txt.
 yosys cd $top
 set ports [dict create]
 foreach port [split [string trim [tee -q -s result.string select -list x:*]] \n] {
@@ -217,7 +246,8 @@ foreach flop [split [string trim [tee -q -s result.string select -list t:DFF* a:
     continue
   }
   set name [dict get $register_names \\$unit_name]
-  if {[dict exists $ports $name]} {
+  regsub {\[[0-9]+\]$} $name {} port_name
+  if {[dict exists $ports $name] || [dict exists $ports $port_name]} {
     puts $names_report [format "%-64s %s" $flop "register is the output port $name"]
     continue
   }

@@ -734,7 +734,7 @@ module tlbx
 
   logic [NUM_GENERATORS-1:0]                    wr_valid;
   logic [NUM_GENERATORS-1:0][AXI_ADDR_BITS-1:0] wr_addr;
-  logic [NUM_GENERATORS-1:0][63:0]              wr_pte;
+  entry_t [NUM_GENERATORS-1:0]                  wr_entry;
   logic [NUM_GENERATORS-1:0]                    wr_ready;
   logic [NUM_GENERATORS-1:0]                    b_valid;
   logic [1:0]                                   b_resp;
@@ -778,7 +778,7 @@ module tlbx
       .upd_done_entry (upd_done_entry),
       .wr_valid       (wr_valid[g]),
       .wr_addr        (wr_addr[g]),
-      .wr_pte         (wr_pte[g]),
+      .wr_entry       (wr_entry[g]),
       .wr_ready       (wr_ready[g]),
       .b_valid        (b_valid[g]),
       .b_resp         (b_resp),
@@ -813,7 +813,7 @@ module tlbx
     .now         (now),
     .wr_valid    (wr_valid),
     .wr_addr     (wr_addr),
-    .wr_pte      (wr_pte),
+    .wr_entry    (wr_entry),
     .wr_ready    (wr_ready),
     .b_valid     (b_valid),
     .b_resp      (b_resp),

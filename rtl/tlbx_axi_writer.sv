@@ -12,7 +12,7 @@ module tlbx_axi_writer
   // Generator requests
   input  logic [NUM_GENERATORS-1:0]                    wr_valid,
   input  logic [NUM_GENERATORS-1:0][AXI_ADDR_BITS-1:0] wr_addr,
-  input  logic [NUM_GENERATORS-1:0][63:0]              wr_pte,
+  input  entry_t [NUM_GENERATORS-1:0]                  wr_entry,
   output logic [NUM_GENERATORS-1:0]                    wr_ready,
   output logic [NUM_GENERATORS-1:0]                    b_valid,
   output logic [1:0]                                   b_resp,
@@ -101,20 +101,30 @@ module tlbx_axi_writer
   end
 
   logic [AXI_ADDR_BITS-1:0] chosen_addr;
-  logic [63:0]              chosen_pte;
+  entry_t                   chosen_entry;
+  logic [AXI_ADDR_BITS-1:3] aw_line;
+  entry_t                   w_entry;
+  logic                     strb_high;
+  logic                     strb_low;
 
-  assign chosen_addr = wr_addr[grant];
-  assign chosen_pte  = wr_pte[grant];
+  assign chosen_addr  = wr_addr[grant];
+  assign chosen_entry = wr_entry[grant];
 
-  // An 8-byte entry sits in one half of the 16-byte data bus
   always_ff @(posedge clk) begin
     if (load) begin
-      axi_awid   <= grant;
-      axi_awaddr <= chosen_addr;
-      axi_wdata  <= {chosen_pte, chosen_pte};
-      axi_wstrb  <= chosen_addr[3] ? 16'hFF00 : 16'h00FF;
+      axi_awid  <= grant;
+      aw_line   <= chosen_addr[AXI_ADDR_BITS-1:3];
+      w_entry   <= chosen_entry;
+      strb_high <= chosen_addr[3];
+      strb_low  <= !chosen_addr[3];
     end
   end
+
+  // An 8-byte entry sits in one half of the 16-byte data bus. Entries are
+  // 8-byte aligned and zero above the entry bits, so only those are held.
+  assign axi_awaddr = {aw_line, 3'b000};
+  assign axi_wdata  = {2{{(64 - ENTRY_BITS){1'b0}}, w_entry}};
+  assign axi_wstrb  = {{8{strb_high}}, {8{strb_low}}};
 
   // ---- Outstanding writes -------------------------------------------------
 
@@ -179,24 +189,37 @@ module tlbx_axi_writer
 
   // ---- Stray capture ------------------------------------------------------
 
+  // The register takes a new record in the cycle in which the shared capture
+  // input takes the previous one, so strays in consecutive cycles are all kept.
+  logic                  cap_take;
+  logic [1:0]            stray_status;
+  logic [STAMP_BITS-1:0] stray_stamp;
+  logic [1:0]            stray_id;
+
+  assign cap_take = stray && (!cap_valid || cap_ready);
+
   always_ff @(posedge clk) begin
     if (reset) begin
       cap_valid <= 1'b0;
-    end else if (cap_valid) begin
-      cap_valid <= !cap_ready;
     end else begin
-      cap_valid <= stray;
+      cap_valid <= cap_take || (cap_valid && !cap_ready);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (stray && !cap_valid) begin
-      cap_record              <= '0;
-      cap_record.reason       <= REASON_STRAY_RESPONSE;
-      cap_record.status       <= b_pin_resp;
-      cap_record.return_stamp <= now;
-      cap_record.generator    <= b_pin_id;
+    if (cap_take) begin
+      stray_status <= b_pin_resp;
+      stray_stamp  <= now;
+      stray_id     <= b_pin_id;
     end
+  end
+
+  always_comb begin
+    cap_record              = '0;
+    cap_record.reason       = REASON_STRAY_RESPONSE;
+    cap_record.status       = stray_status;
+    cap_record.return_stamp = stray_stamp;
+    cap_record.generator    = stray_id;
   end
 
 endmodule

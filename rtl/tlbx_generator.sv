@@ -38,7 +38,7 @@ module tlbx_generator
   // Memory write
   output logic                     wr_valid,
   output logic [AXI_ADDR_BITS-1:0] wr_addr,
-  output logic [63:0]              wr_pte,
+  output entry_t                   wr_entry,
   input  logic                     wr_ready,
   input  logic                     b_valid,
   input  logic [1:0]               b_resp,
@@ -101,9 +101,11 @@ module tlbx_generator
   logic                  initializing;
   logic [INDEX_BITS-1:0] init_index;
   logic [1:0]            op;
+  logic [PAGE_BITS-1:2]  page_index;
   logic [PAGE_BITS-1:0]  page;
   entry_t                entry;
   logic [STAMP_BITS-1:0] done_time;
+  logic [AXI_ADDR_BITS-1:3] wr_line;
   logic [11:0]           gap_count;
   logic                  last_page;
   logic                  write_error;
@@ -113,6 +115,9 @@ module tlbx_generator
   logic [STAMP_BITS-1:0] shoot_start;
   logic                  record_write_error;
   logic                  record_timeout;
+
+  // A generator owns the pages whose low bits equal its number
+  assign page = {page_index, ID};
 
   assign last_page   = (init_index == INDEX_BITS'(INIT_PAGES - 1));
   assign write_error = b_resp[1];
@@ -127,7 +132,6 @@ module tlbx_generator
       state        <= IDLE;
       inv_valid    <= 1'b0;
       initializing <= 1'b0;
-      init_busy    <= 1'b0;
       init_done    <= 1'b0;
       gap_count    <= '0;
     end else begin
@@ -138,16 +142,15 @@ module tlbx_generator
           end
           if (init_request) begin
             initializing <= 1'b1;
-            init_busy    <= 1'b1;
             init_done    <= 1'b0;
             init_index   <= '0;
-            page         <= PAGE_BITS'(ID);
+            page_index   <= '0;
             op           <= UPDATE_INIT;
             state        <= PICK;
           end else if (run && (gap_count == '0)) begin
-            page  <= {lfsr[PAGE_BITS:3] & page_mask, ID};
-            op    <= UPDATE_NEW;
-            state <= PICK;
+            page_index <= lfsr[PAGE_BITS:3] & page_mask;
+            op         <= UPDATE_NEW;
+            state      <= PICK;
           end
         end
 
@@ -167,7 +170,7 @@ module tlbx_generator
         end
 
         UPDATE_WAIT: begin
-          wr_addr <= {pt_base + (AXI_ADDR_BITS - 3)'(page), 3'b000};
+          wr_line <= pt_base + (AXI_ADDR_BITS - 3)'(page);
           if (upd_done) begin
             case (op)
               UPDATE_INIT: begin
@@ -226,12 +229,11 @@ module tlbx_generator
         NEXT: begin
           if (initializing && !last_page) begin
             init_index <= init_index + 1'b1;
-            page       <= {init_index + 1'b1, ID};
+            page_index <= init_index + 1'b1;
             op         <= UPDATE_INIT;
             state      <= PICK;
           end else begin
             initializing <= 1'b0;
-            init_busy    <= 1'b0;
             init_done    <= init_done || initializing;
             gap_count    <= {gap, 4'h0};
             state        <= IDLE;
@@ -276,25 +278,42 @@ module tlbx_generator
       ev_mutation <= (state == UPDATE_WAIT) && upd_done && (op == UPDATE_RETIRE);
       ev_berr     <= record_write_error;
       ev_timeout  <= record_timeout;
-      if (cap_valid) begin
-        cap_valid <= !cap_ready;
-      end else begin
-        cap_valid <= record_write_error || record_timeout;
-      end
+      cap_valid   <= cap_take || (cap_valid && !cap_ready);
     end
   end
 
+  // The record register takes a new record in the cycle in which the shared
+  // capture input takes the previous one.
+  logic                  cap_take;
+  logic                  cap_timeout;
+  logic [PAGE_BITS-1:0]  cap_page;
+  logic [1:0]            cap_status;
+  logic [STAMP_BITS-1:0] cap_issue;
+  logic [STAMP_BITS-1:0] cap_stamp;
+  entry_t                cap_entry;
+
+  assign cap_take = (record_write_error || record_timeout) && (!cap_valid || cap_ready);
+
   always_ff @(posedge clk) begin
-    if (!cap_valid && (record_write_error || record_timeout)) begin
-      cap_record                <= '0;
-      cap_record.reason         <= record_timeout ? REASON_SHOOTDOWN_TIMEOUT : REASON_WRITE_ERROR;
-      cap_record.page           <= page;
-      cap_record.status         <= record_timeout ? 2'b00 : b_resp;
-      cap_record.issue_stamp    <= record_timeout ? shoot_start : '0;
-      cap_record.return_stamp   <= now;
-      cap_record.entry          <= entry;
-      cap_record.generator      <= ID;
+    if (cap_take) begin
+      cap_timeout <= record_timeout;
+      cap_page    <= page;
+      cap_status  <= record_timeout ? 2'b00 : b_resp;
+      cap_issue   <= record_timeout ? shoot_start : '0;
+      cap_stamp   <= now;
+      cap_entry   <= entry;
     end
+  end
+
+  always_comb begin
+    cap_record              = '0;
+    cap_record.reason       = cap_timeout ? REASON_SHOOTDOWN_TIMEOUT : REASON_WRITE_ERROR;
+    cap_record.page         = cap_page;
+    cap_record.status       = cap_status;
+    cap_record.issue_stamp  = cap_issue;
+    cap_record.return_stamp = cap_stamp;
+    cap_record.entry        = cap_entry;
+    cap_record.generator    = ID;
   end
 
   // ---- Outputs ------------------------------------------------------------
@@ -305,8 +324,11 @@ module tlbx_generator
   assign upd_req_entry = entry;
   assign upd_req_stamp = done_time;
 
+  assign init_busy = initializing;
+
   assign wr_valid = (state == WRITE);
-  assign wr_pte   = {{(64 - ENTRY_BITS){1'b0}}, entry};
+  assign wr_addr  = {wr_line, 3'b000};
+  assign wr_entry = entry;
 
   assign inv_data.zero = '0;
   assign inv_data.asid = asid;

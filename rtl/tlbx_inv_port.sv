@@ -57,10 +57,22 @@ module tlbx_inv_port
 
   // ---- Request port -------------------------------------------------------
 
-  logic       inv_taken;
-  shootdown_t port_data;
+  logic                 inv_taken;
+  shootdown_t           port_data;
+  shootdown_t           chosen;
+  logic [ASID_BITS-1:0] port_asid;
+  logic [35:2]          port_vpn;
 
-  assign inv_taken    = mmu_inv_valid && mmu_inv_ready;
+  assign inv_taken = mmu_inv_valid && mmu_inv_ready;
+  assign chosen    = inv_data[grant];
+
+  // A generator's pages have their low bits equal to its number, which is
+  // also the shootdown id, so last_grant supplies both.
+  assign port_data.zero = '0;
+  assign port_data.asid = port_asid;
+  assign port_data.vpn  = {port_vpn, last_grant};
+  assign port_data.id   = last_grant;
+
   assign mmu_inv_data = port_data;
 
   always_ff @(posedge clk) begin
@@ -77,7 +89,8 @@ module tlbx_inv_port
 
   always_ff @(posedge clk) begin
     if (load) begin
-      port_data <= inv_data[grant];
+      port_asid <= chosen.asid;
+      port_vpn  <= chosen.vpn[35:2];
     end
   end
 

@@ -889,21 +889,28 @@ module tlbx_oat
 
   // ---- Timeout capture -------------------------------------------------------
 
+  logic [STAMP_BITS-1:0] timeout_stamp;
+  word_t                 timeout_word;
+  logic [TAG_BITS-1:0]   timeout_tag;
+
   always_ff @(posedge gclk) begin
     if (quarantine) begin
-      timeout_cap_record.zero         <= '0;
-      timeout_cap_record.generator    <= '0;
-      timeout_cap_record.entry        <= '0;
-      timeout_cap_record.return_stamp <= now;
-      timeout_cap_record.issue_stamp  <= scan_word.issue_stamp;
-      timeout_cap_record.status       <= STATUS_OK;
-      timeout_cap_record.kind         <= scan_word.kind;
-      timeout_cap_record.agent        <= scan_word.agent;
-      timeout_cap_record.page         <= scan_word.page;
-      timeout_cap_record.tag          <= scan_tag;
-      timeout_cap_record.lane         <= 1'b0;
-      timeout_cap_record.reason       <= REASON_REQUEST_TIMEOUT;
+      timeout_stamp <= now;
+      timeout_word  <= scan_word;
+      timeout_tag   <= scan_tag;
     end
+  end
+
+  always_comb begin
+    timeout_cap_record              = '0;
+    timeout_cap_record.return_stamp = timeout_stamp;
+    timeout_cap_record.issue_stamp  = timeout_word.issue_stamp;
+    timeout_cap_record.status       = STATUS_OK;
+    timeout_cap_record.kind         = timeout_word.kind;
+    timeout_cap_record.agent        = timeout_word.agent;
+    timeout_cap_record.page         = timeout_word.page;
+    timeout_cap_record.tag          = timeout_tag;
+    timeout_cap_record.reason       = REASON_REQUEST_TIMEOUT;
   end
 
   assign timeout_cap_valid = (scan_state == SCAN_REPORT);

@@ -479,17 +479,33 @@ module tlbx_req_arb
       end
     end
 
+    // Only the fields that vary are held. The zero field and the agent's low
+    // bit, which is the lane number, are constants at the port.
+    logic [35:0]            port_vpn;
+    logic [ASID_BITS-1:0]   port_asid;
+    logic [1:0]             port_access;
+    logic [AGENT_BITS-1:1]  port_pair;
+    logic                   port_kind;
+    logic [TAG_BITS-1:0]    port_tag;
+
     always_ff @(posedge clk) begin
       if (load) begin
-        port_data[lane].zero   <= '0;
-        port_data[lane].vpn    <= incoming.kind ? '0 : {vpn_hi, incoming.page};
-        port_data[lane].asid   <= asid;
-        port_data[lane].access <= incoming.access;
-        port_data[lane].agent  <= incoming.agent;
-        port_data[lane].kind   <= incoming.kind;
-        port_data[lane].tag    <= tags[0];
+        port_vpn    <= incoming.kind ? '0 : {vpn_hi, incoming.page};
+        port_asid   <= asid;
+        port_access <= incoming.access;
+        port_pair   <= incoming.agent[AGENT_BITS-1:1];
+        port_kind   <= incoming.kind;
+        port_tag    <= tags[0];
       end
     end
+
+    assign port_data[lane].zero   = '0;
+    assign port_data[lane].vpn    = port_vpn;
+    assign port_data[lane].asid   = port_asid;
+    assign port_data[lane].access = port_access;
+    assign port_data[lane].agent  = {port_pair, 1'(lane)};
+    assign port_data[lane].kind   = port_kind;
+    assign port_data[lane].tag    = port_tag;
 
     // ---- Issue record --------------------------------------------------------
 
