@@ -201,7 +201,8 @@ behind it until the other lane has counted its earlier returns. The testbench re
 -------------
 
 Each lane has its own OAT and history arbitration, so a conflict stalls one
-lane for one cycle and never the other. The loser of a conflict wins the
+lane for one cycle, and holds the other lane only behind a second waiting
+barrier (section 8.6). The loser of a conflict wins the
 next one. A lookup leaves the intake queue only while the lookup buffer can
 take its entry, because the table's read data is not held for a stalled
 lane. A history read that loses its bank still leaves the lookup buffer, and
