@@ -507,7 +507,14 @@ sections 5.1 and 7.3), so records of the two lanes are written in the order
 of their verdicts, also when both wait while a write to ``CAP_INDEX`` holds
 the buffer, and two whose verdicts fall in the same cycle are written lane 0
 first. A record of a generator, the timeout scan or the writer is written
-only when no record of a return waits. A record of a return is dropped only
+only when no record of a return waits. Such records pass one holding
+register, which takes at most one record every two cycles. The writer and
+each generator hold one record each and take a new one at the edge at which
+the previous one is taken. While no record of a return waits, stray B
+responses two or more cycles apart are therefore all captured, and so are
+two in consecutive cycles. A record that finds its source still holding an earlier one,
+such as the third of three stray B responses in consecutive cycles, is
+dropped and still counted in its counter. A record of a return is dropped only
 when 256 records are held, or when its lane's previous record still waits
 behind a write to ``CAP_INDEX`` or a record of the other lane, so records of
 one lane that arrive in consecutive cycles are all kept while the other lane

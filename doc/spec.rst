@@ -324,7 +324,14 @@ when its slot still holds a record at that edge because a write to
 first. A dropped record's failure is still counted and still raises
 ``xtrig_out``. The generators, the timeout scan and the writer share a
 second input, which is taken only in a cycle in which neither lane slot
-holds a record, and hold their record until it is taken. The record format
+holds a record, and hold their record until it is taken. The second input
+holds one record and takes the next only once it is empty, so it takes at
+most one record every two cycles. The writer and each generator take a new
+record at the edge at which their previous one is taken, so two stray B
+responses in consecutive cycles are both captured. A record that finds its
+source still holding an earlier one, such as the third of three stray B
+responses in consecutive cycles, is dropped and still counted. The timeout
+scan waits with its record instead. The record format
 and the reason codes are part of the register interface and are given in the
 TLBX Interface, section 3.5.
 

@@ -63,7 +63,6 @@ Open:
 - The worst setup path of make-signoff-4 (scrubber to a west bank's write data, 1.2 ns across the die) was closed by the ECO's repair and by the margins, not at its cause. In make-signoff-8 it is not the worst path (that is u_lane0.replay_page to a bank's ce_in, +26.0 ps).
 - Review finding E2 is not fixed (doc/design_review.rst). When the other lane is stalled, a second barrier that finds its lane's park full waits at the head of the lookup buffer and holds the returns behind it, so a failing translation behind it can raise the trigger after more than 9 cycles. With no bank conflict in either lane no barrier waits. A park with one entry per agent of the lane would remove the hold.
 - Review findings E6 and E7 are not done: the park and the counts at the table read are in neither Murphi model, so the lock argument of the TLBX Specification, section 8.6, is not model-checked, and no section bounds the time of a timeout scan.
-- The generators and the AXI writer drop a new capture record while their previous one still waits at the shared capture input, so a second stray B response one cycle after the first is counted but not captured. The timeout scan's records wait the same way. No bench run checks it.
 - When `rst_lite_n` asserts, the AXI4-Lite front end's own flops still see the reset asynchronously, so a request toggle that changes at that edge can be metastable for one cycle before the register file samples it. It resolves to a whole request or none.
 - The bench's reference model marks a request as timed out 32 cycles before 2^14 unless a run flags it as returned within the bound, so a run whose MMU returns requests near the bound must flag them.
 - The bench takes about 85 seconds for all its runs under the sign-off command, over the aim of 40 seconds.
