@@ -143,13 +143,6 @@ names  = [
 reason = "request lane r serves the agents whose number has bit 0 equal to r, so agent bit 0 is r (TLBX Specification, 7.1 Outstanding-Access Table; the arbiter in tlbx_req_arb). Tag bit 0 is r as well, but the port register that holds a withdrawn request's tag has no reset, so the netlist does not make it a constant"
 
 [[allow]]
-what   = "constant_output"
-names  = [
-  "mmu_req0_data[15]", "mmu_req1_data[15]",
-]
-reason = "bit 15 is the top bit of the 5-bit agent field, and agent numbers run from 0 to 11 at NUM_AGENTS 12 (TLBX Interface, 3.1 Request)"
-
-[[allow]]
 what   = "unread_input"
 names  = [
   "lite_araddr[0]", "lite_araddr[1]", "lite_awaddr[0]", "lite_awaddr[1]",
