@@ -880,11 +880,13 @@ module tlbx
   logic     [NUM_SOURCES-1:0] source_valid;
   capture_t [NUM_SOURCES-1:0] source_record;
   logic     [NUM_SOURCES-1:0] source_ready;
+  logic                       other_cap_next;
   logic                       other_cap_valid;
   capture_t                   other_cap_record;
   logic                       other_cap_ready;
 
   assign source_valid  = {writer_cap_valid, oat_cap_valid, gen_cap_valid};
+  assign other_cap_next = |source_valid;
   assign source_record = {writer_cap_record, oat_cap_record, gen_cap_record};
 
   always_comb begin
@@ -924,6 +926,7 @@ module tlbx
     .lane_cap_next    (lane_cap_next),
     .lane_cap_valid   (lane_cap_valid),
     .lane_cap_record  (lane_cap_record),
+    .other_cap_next   (other_cap_next),
     .other_cap_valid  (other_cap_valid),
     .other_cap_record (other_cap_record),
     .other_cap_ready  (other_cap_ready),

@@ -17,6 +17,7 @@ module tlbx_capture
   /* verilator lint_on UNUSEDSIGNAL */
 
   // Generator, table and writer records
+  input  logic                       other_cap_next,
   input  logic                       other_cap_valid,
   /* verilator lint_off UNUSEDSIGNAL */
   input  capture_t                   other_cap_record,
@@ -195,11 +196,14 @@ module tlbx_capture
   // The gate enable is registered, so each term opens the edge at the end of
   // the next cycle. A verdict opens the edge that loads its slot, and the load
   // opens the edge that writes the record. A lane record that is not loaded
-  // opens no edge, which keeps the gate shut after the buffer fills.
+  // opens no edge, which keeps the gate shut after the buffer fills. A record
+  // waiting at a source opens the gate before it reaches the holding register,
+  // so the register is emptied in the cycle after it loads.
   assign wake = reset
              || (|lane_cap_next)
              || (|slot_load)
              || (|slot_valid)
+             || other_cap_next
              || other_cap_valid;
 
   always_ff @(posedge gclk) begin
