@@ -2721,6 +2721,221 @@ module tlbx_tb;
     final_checks();
   endtask
 
+  // ---- Stray B responses close together ------------------------------------------
+
+  // Stray returns of test=stray_burst that hold both lane slots, the cycle
+  // of that stream in which the responses start, and the wait for the last
+  // record
+  localparam int          STRAY_LANE_TAGS            = 32;
+  localparam int          STRAY_LANE_LEAD            = 10;
+  localparam int          STRAY_SETTLE               = 64;
+
+  // What becomes of the record of each response in a round
+  typedef enum int {
+    RECORD_KEPT,
+    RECORD_DROPPED,
+    RECORD_OPEN
+  } record_fate_t;
+
+  // The position of the first record of the given reason and detection stamp
+  function automatic int record_position(capture_t records[$], logic [3:0] reason, logic [15:0] stamp);
+    foreach (records[i])
+      if (records[i].reason == reason && records[i].return_stamp == stamp)
+        return i;
+    return -1;
+  endfunction
+
+  // One round of stray B responses, one per ID, with their handshakes
+  // spacing cycles apart and the fate of each record given. Every record
+  // that is written must match its response, in handshake order and once.
+  task automatic stray_round(string name, int ids[$], int spacing, record_fate_t fates[$], int lane_tags);
+    memory_response_t taken[$];
+    capture_t         records[$];
+    bit               kept[$];
+    logic [31:0]      strays_before;
+    logic [31:0]      strays_after;
+    logic [15:0]      detected[$];
+    int               count_before;
+    int               count_after;
+    int               least;
+    int               most;
+    int               expected_before;
+    int               lanes_before;
+    int               lane_returns;
+    int               written;
+    int               next;
+    longint           start;
+
+    read_register(REG_STRAYS, strays_before);
+    read_count(count_before);
+    expected_before = reference.captures.size();
+    lanes_before    = mmu.stray_returns.size();
+    memory.strays_taken.delete();
+
+    // Stray returns from the next cycle, then the responses
+    wait_cycles(1);
+    for (int i = 0; i < lane_tags; i++)
+      mmu.queue_stray(10'h200 + i);
+    start = cycle + (lane_tags > 0 ? 1 + STRAY_LANE_LEAD : 8);
+    foreach (ids[i]) begin
+      memory_response_t response;
+      response = '{id: ids[i], response: 2'b00, due: start + i * spacing, handshake: -1};
+      memory.stray_schedule.push_back(response);
+    end
+    while (memory.stray_schedule.size() > 0 || mmu.stray_tags.size() > 0 || mmu.presenting[0] || mmu.presenting[1])
+      wait_cycles(1);
+    wait_cycles(STRAY_SETTLE);
+
+    // Handshakes in the planned cycles, with axi_bready high. A record's
+    // stamp is that of its handshake plus 1 (TLBX Interface, section 3.5).
+    taken        = memory.strays_taken;
+    lane_returns = mmu.stray_returns.size() - lanes_before;
+    require(taken.size() == ids.size(), $sformatf("%s: %0d responses taken", name, ids.size()));
+    foreach (taken[i]) begin
+      require(taken[i].handshake == taken[i].due,
+              $sformatf("%s: response %0d taken in the cycle it was presented", name, i));
+      detected.push_back(16'(reference.stamp(taken[i].handshake) + 1));
+      kept.push_back(0);
+    end
+    require(lane_returns == lane_tags, $sformatf("%s: %0d stray returns taken", name, lane_tags));
+
+    // Counts
+    least = 0;
+    most  = lane_tags;
+    foreach (fates[i]) begin
+      least += int'(fates[i] == RECORD_KEPT);
+      most  += int'(fates[i] != RECORD_DROPPED);
+    end
+    read_register(REG_STRAYS, strays_after);
+    read_count(count_after);
+    if (strays_after - strays_before != ids.size() + lane_tags)
+      bench_error($sformatf("%s: STRAYS rose by %0d, expected %0d", name, strays_after - strays_before,
+                            ids.size() + lane_tags));
+    if (count_after - count_before < least || count_after - count_before > most)
+      bench_error($sformatf("%s: CAP_COUNT rose by %0d, expected %0d%s", name, count_after - count_before,
+                            least, most > least ? $sformatf(" to %0d", most) : ""));
+
+    // Records of the responses in handshake order, each at most once
+    read_records(count_before, count_after - 1, records);
+    next    = 0;
+    written = 0;
+    foreach (records[i]) begin
+      int    match;
+      string text;
+      text = $sformatf("%s: capture %0d (reason %0d generator %0d stamp %04h)", name, count_before + i,
+                       records[i].reason, records[i].generator, records[i].return_stamp);
+      if (records[i].reason == REASON_STRAY_RETURN && lane_tags > 0)
+        continue;
+      if (records[i].reason != REASON_STRAY_RESPONSE) begin
+        bench_error({text, ": not a record of a stray B response"});
+        continue;
+      end
+      match = -1;
+      for (int j = next; j < taken.size() && match < 0; j++)
+        if (records[i].generator == 2'(taken[j].id) && records[i].return_stamp == detected[j])
+          match = j;
+      if (match < 0) begin
+        string wanted;
+        wanted = "";
+        for (int j = next; j < taken.size(); j++)
+          wanted = {wanted, $sformatf(" %0d/%04h", taken[j].id, detected[j])};
+        bench_error({text, ": matches no later response, ID/stamp expected among", wanted});
+        continue;
+      end
+      if (records[i].lane != 0 || records[i].tag != 0 || records[i].page != 0 || records[i].agent != 0
+          || records[i].kind != 0 || records[i].status != 2'b00 || records[i].issue_stamp != 0
+          || records[i].entry != 0)
+        bench_error($sformatf("%s: lane %0d tag %0d page %0d agent %0d kind %0d status %0d issue %04h entry %07h, expected status OKAY and the rest zero",
+                              text, records[i].lane, records[i].tag, records[i].page, records[i].agent,
+                              records[i].kind, records[i].status, records[i].issue_stamp, records[i].entry));
+      kept[match] = 1;
+      next        = match + 1;
+      written++;
+    end
+    foreach (taken[j]) begin
+      if (!kept[j] && fates[j] == RECORD_KEPT)
+        bench_error($sformatf("%s: no record of response %0d, ID %0d taken at stamp %04h, expected stamp %04h",
+                              name, j, taken[j].id, 16'(reference.stamp(taken[j].handshake)), detected[j]));
+      if (kept[j] && fates[j] == RECORD_DROPPED)
+        bench_error($sformatf("%s: record of response %0d written, expected dropped behind the record of response %0d",
+                              name, j, j - 1));
+    end
+    $display("- %s: %0d of %0d stray B responses captured", name, written, taken.size());
+
+    // The first record must be written behind a lane record taken after the
+    // second response, or the stream did not hold the shared input.
+    if (lane_tags > 0 && kept[0]) begin
+      int  first;
+      bit  behind;
+      first  = record_position(records, REASON_STRAY_RESPONSE, detected[0]);
+      behind = 0;
+      for (int i = 0; i < first; i++) begin
+        logic [15:0] after;
+        after = records[i].return_stamp - detected[1];
+        if (records[i].reason == REASON_STRAY_RETURN && !after[15])
+          behind = 1;
+      end
+      require(behind, $sformatf("%s: first record written behind a return taken after the second response", name));
+    end
+
+    // The scoreboard takes the exact stamps, and every record not bound to
+    // be kept as optional
+    next = 0;
+    for (int i = expected_before; i < reference.captures.size(); i++)
+      if (reference.captures[i].reason == REASON_STRAY_RESPONSE && next < taken.size()) begin
+        reference.captures[i].stamp_low  = longint'(detected[next]);
+        reference.captures[i].stamp_high = longint'(detected[next]);
+        reference.captures[i].optional   = fates[next] != RECORD_KEPT;
+        next++;
+      end
+  endtask
+
+  // Initialized, parked and quiet, with stray returns and B responses captured
+  task automatic stray_bring_up();
+    workload_t load;
+    load = default_workload();
+    bring_up(load);
+    wait_status(STATUS_GENS_PARKED, 1, 2000, "gens_parked");
+    wait_status(STATUS_AGENTS_PARKED, 1, 2000, "agents_parked");
+    require(memory.quiet(), "no write outstanding after initialization");
+    set_capture_stray(1);
+    expect_idle = 1;
+  endtask
+
+  // Stray B responses with nothing else going on, from a lone one to a burst
+  // of four, then a pair that arrives while stray returns hold the lanes.
+  // The writer holds one record and takes the next as the shared input takes
+  // it (TLBX Interface, section 5.6), so the third of a burst finds the
+  // second still held and is dropped. The fourth depends on the exact cycle
+  // in which the shared input takes the second, and the second behind lane
+  // records on how long they hold the input, so both are left open.
+  task automatic run_stray_burst();
+    stray_bring_up();
+    stray_round("lone response",        '{2},          1, '{RECORD_KEPT}, 0);
+    stray_round("back to back",         '{2, 1},       1, '{RECORD_KEPT, RECORD_KEPT}, 0);
+    stray_round("back to back, one ID", '{3, 3},       1, '{RECORD_KEPT, RECORD_KEPT}, 0);
+    stray_round("2 cycles apart",       '{0, 3},       2, '{RECORD_KEPT, RECORD_KEPT}, 0);
+    stray_round("3 cycles apart",       '{1, 2},       3, '{RECORD_KEPT, RECORD_KEPT}, 0);
+    stray_round("4 cycles apart",       '{2, 0},       4, '{RECORD_KEPT, RECORD_KEPT}, 0);
+    stray_round("5 cycles apart",       '{3, 1},       5, '{RECORD_KEPT, RECORD_KEPT}, 0);
+    stray_round("burst of 3",           '{0, 1, 2},    1, '{RECORD_KEPT, RECORD_KEPT, RECORD_DROPPED}, 0);
+    stray_round("burst of 4",           '{3, 2, 1, 0}, 1, '{RECORD_KEPT, RECORD_KEPT, RECORD_DROPPED, RECORD_OPEN}, 0);
+    stray_round("behind stray returns", '{1, 2},       1, '{RECORD_KEPT, RECORD_OPEN}, STRAY_LANE_TAGS);
+    expect_idle = 0;
+    final_checks();
+  endtask
+
+  // Four stray B responses two and then three cycles apart. With no record
+  // of a return waiting, responses two or more cycles apart are all captured
+  // (TLBX Interface, section 5.6).
+  task automatic run_stray_train();
+    stray_bring_up();
+    stray_round("four 2 cycles apart",  '{0, 1, 2, 3}, 2, '{RECORD_KEPT, RECORD_KEPT, RECORD_KEPT, RECORD_KEPT}, 0);
+    stray_round("four 3 cycles apart",  '{3, 2, 1, 0}, 3, '{RECORD_KEPT, RECORD_KEPT, RECORD_KEPT, RECORD_KEPT}, 0);
+    expect_idle = 0;
+    final_checks();
+  endtask
+
   // ---- Sequencer ---------------------------------------------------------------
 
   initial begin
@@ -2785,6 +3000,8 @@ module tlbx_tb;
       "barrier_rate":  run_barrier_rate();
       "barrier_latency": run_barrier_latency();
       "timeout_queue": run_timeout_queue();
+      "stray_burst":   run_stray_burst();
+      "stray_train":   run_stray_train();
       default:    bench_error({"unknown test ", test_name});
     endcase
     finish_run();

@@ -21,6 +21,7 @@ package tlbx_tb_memory_pkg;
     int           id;
     logic [1:0]   response;
     longint       due;
+    longint       handshake;
   } memory_response_t;
 
   class memory_model;
@@ -57,12 +58,17 @@ package tlbx_tb_memory_pkg;
     logic [15:0]        strobe_queue[$];
     memory_response_t   responses[$];
     memory_commit_t     commits[$];
-    bit                 presenting_stray = 0;
-    bit                 aw_waiting       = 0;
-    bit                 w_waiting        = 0;
+    bit                 presenting_stray     = 0;
+    bit                 presenting_scheduled = 0;
+    bit                 aw_waiting           = 0;
+    bit                 w_waiting            = 0;
     logic [41:0]        aw_held;
     logic [127:0]       w_held;
-    int                 errors_sent      = 0;
+    int                 errors_sent          = 0;
+
+    // Stray B responses presented from set cycles, and their handshakes
+    memory_response_t   stray_schedule[$];
+    memory_response_t   strays_taken[$];
 
     function new();
       foreach (table_known[page])
@@ -71,7 +77,7 @@ package tlbx_tb_memory_pkg;
 
     function bit quiet();
       return address_queue_addr.size() == 0 && data_queue.size() == 0
-          && responses.size() == 0 && !bvalid;
+          && responses.size() == 0 && stray_schedule.size() == 0 && !bvalid;
     endfunction
 
     // ---- Drive ---------------------------------------------------------------
@@ -95,6 +101,12 @@ package tlbx_tb_memory_pkg;
         bvalid           = 1;
         bid              = stray_id[1:0];
         bresp            = 2'b00;
+      end else if (stray_schedule.size() > 0 && stray_schedule[0].due <= cycle) begin
+        presenting_stray     = 1;
+        presenting_scheduled = 1;
+        bvalid               = 1;
+        bid                  = stray_schedule[0].id[1:0];
+        bresp                = stray_schedule[0].response;
       end else if (responses.size() > 0 && responses[0].due <= cycle) begin
         bvalid = 1;
         bid    = responses[0].id[1:0];
@@ -114,9 +126,11 @@ package tlbx_tb_memory_pkg;
         data_queue.delete();
         strobe_queue.delete();
         responses.delete();
-        presenting_stray = 0;
-        aw_waiting       = 0;
-        w_waiting        = 0;
+        stray_schedule.delete();
+        presenting_stray     = 0;
+        presenting_scheduled = 0;
+        aw_waiting           = 0;
+        w_waiting            = 0;
         return;
       end
 
@@ -155,7 +169,14 @@ package tlbx_tb_memory_pkg;
                data_queue.pop_front(), strobe_queue.pop_front());
 
       if (bvalid && s.bready) begin
-        if (presenting_stray)
+        if (presenting_scheduled) begin
+          memory_response_t taken;
+          taken           = stray_schedule.pop_front();
+          taken.handshake = cycle;
+          strays_taken.push_back(taken);
+          presenting_scheduled = 0;
+          presenting_stray     = 0;
+        end else if (presenting_stray)
           presenting_stray = 0;
         else
           void'(responses.pop_front());
@@ -199,9 +220,10 @@ package tlbx_tb_memory_pkg;
       end
       commits.push_back(record);
 
-      response.id       = id;
-      response.response = record.error ? 2'b10 : 2'b00;
-      response.due      = cycle + random_range(response_delay_min, response_delay_max);
+      response.id        = id;
+      response.response  = record.error ? 2'b10 : 2'b00;
+      response.due       = cycle + random_range(response_delay_min, response_delay_max);
+      response.handshake = -1;
       responses.push_back(response);
     endfunction
 
