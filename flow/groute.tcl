@@ -33,12 +33,12 @@ set_global_routing_layer_adjustment M4-M7 0.20
 
 pin_access
 
-# The trunk's rule takes three tracks and two spaces on M6 and M7. With 50
-# congestion iterations a round, ndr-1 was still overflowing when it was
-# stopped, and with 10 the router gave up the rule on the three nets that did
-# not fit and ended with no overflow.
+# The trunk's rule takes three tracks and two spaces on M6 and M7. The banks'
+# read buses run along the spine on M6, where 10 rounds of rip-up left 288
+# gcells one track over (make-signoff-14). 40 rounds clear them at the same
+# adjustments and keep the trunk's rule on every net.
 global_route \
-  -congestion_iterations 10 \
+  -congestion_iterations 40 \
   -congestion_report_file $build/6_1_congestion.rpt \
   -verbose
 
