@@ -5,7 +5,7 @@
 BENCH_DIR      = $(BUILD)/bench
 BENCH_RUNS    ?= workload peak stale parked resets aging bypass barrier stray berr dropped regs \
                  stall capture_order capture_full \
-                 barrier_kind rate_kind stop_withdraw capture_lane \
+                 barrier_kind rate_kind stop_withdraw stop_lone capture_lane \
                  cap_high_word expiry_bound scrub_load lite_cut slot_expiry \
                  barrier_rate barrier_latency timeout_queue stray_burst stray_train
 BENCH_PERIOD  ?= 1.25

@@ -2410,6 +2410,106 @@ module tlbx_tb;
     final_checks();
   endtask
 
+  // ---- One agent stopped alone ---------------------------------------------------
+
+  // Agents of test=stop_lone, three on each request lane, and the order in
+  // which each is stopped alone
+  localparam logic [31:0] LONE_ENABLE                = 32'h0000_003F;
+  localparam int          LONE_ORDER[6]              = '{3, 2, 1, 5, 0, 4};
+  localparam int          LONE_LEAST                 = 20;
+
+  // One agent is stopped by its AGENT_EN bit while its lane's port is held
+  // and the port queue is full. With three agents on the lane taking grants
+  // in turn, the queue holds requests of the stopped agent and of both
+  // others. Only the request at the port may still be taken for the stopped
+  // agent, and it must be the first handshake after the port is released.
+  // The others keep their queued requests, so once new requests stop and
+  // every return is in, STATUS.agents_parked must read 1.
+  task automatic lone_stop_round(workload_t load, int agent);
+    logic [31:0] running;
+    logic [31:0] status;
+    logic [95:0] shown;
+    int          lane;
+    int          handshakes;
+    int          taken;
+    share_t      earlier;
+    longint      start;
+    lane    = agent % 2;
+    running = LONE_ENABLE & ~(32'd1 << agent);
+    wait_cycles(STOP_TRAFFIC);
+
+    // Full queue behind the held port
+    mmu.port_held[lane] = 1;
+    wait_cycles(STOP_HOLD);
+    #(period_ns * 0.5);
+    require((lane == 0 ? mmu_req0_valid : mmu_req1_valid) === 1'b1,
+            $sformatf("a request at port %0d before agent %0d stops", lane, agent));
+    shown = lane == 0 ? mmu_req0_data : mmu_req1_data;
+    reference.agent_enable_changed(running);
+    write_register(REG_AGENT_EN, running);
+    wait_cycles(STOP_SETTLE);
+    #(period_ns * 0.5);
+    if ((lane == 0 ? mmu_req0_valid : mmu_req1_valid) !== 1'b1
+        || (lane == 0 ? mmu_req0_data : mmu_req1_data) !== shown)
+      bench_error($sformatf("stop of agent %0d: the request held at port %0d left before its handshake", agent, lane));
+
+    // Released port
+    earlier = issue_snapshot();
+    mmu.port_held[lane] = 0;
+    handshakes = 0;
+    taken      = 0;
+    repeat (STOP_WATCH) begin
+      wait_cycles(1);
+      #(period_ns * 0.5);
+      if ((lane == 0 ? mmu_req0_valid && mmu_req0_ready : mmu_req1_valid && mmu_req1_ready) === 1'b1) begin
+        logic [95:0] data;
+        data = lane == 0 ? mmu_req0_data : mmu_req1_data;
+        handshakes++;
+        if (handshakes == 1 && data !== shown)
+          bench_error($sformatf("stop of agent %0d: port %0d handshook tag %0d first, tag %0d was held there",
+                                agent, lane, data[9:0], shown[9:0]));
+        if (int'(data[15:11]) == agent) begin
+          taken++;
+          if (data !== shown || taken > 1)
+            bench_error($sformatf("stop of agent %0d: port %0d handshook its tag %0d after the stop, only tag %0d was at the port",
+                                  agent, lane, data[9:0], shown[9:0]));
+        end
+      end
+    end
+    check_agent_shares(earlier, running, LONE_LEAST, $sformatf("after agent %0d stopped alone", agent));
+
+    // No new requests, and every queued request of a running agent returns
+    write_register(REG_AGENT_CFG, {1'b0, load.limit, load.page_mask, load.barrier, 8'd0});
+    start = cycle;
+    do begin
+      wait_cycles(16);
+      read_status(status);
+    end while (status[STATUS_AGENTS_PARKED] !== 1'b1 && cycle - start < PARTIAL_DRAIN);
+    if (status[STATUS_AGENTS_PARKED] !== 1'b1)
+      bench_error($sformatf("stop of agent %0d: STATUS.agents_parked clear %0d cycles after AGENT_CFG stopped new requests, %0d requests outstanding in the bench",
+                            agent, cycle - start, reference.live_tags()));
+
+    // Every agent of the run again
+    write_register(REG_AGENT_CFG, {1'b0, load.limit, load.page_mask, load.barrier, load.issue});
+    reference.agent_enable_changed(LONE_ENABLE);
+    write_register(REG_AGENT_EN, LONE_ENABLE);
+  endtask
+
+  task automatic run_stop_lone();
+    workload_t load;
+    load = default_workload();
+    load.barrier      = 0;
+    load.gen_enable   = 0;
+    load.agent_enable = LONE_ENABLE;
+    mmu.latency_max   = 20;
+    bring_up(load);
+    set_run(1, 0);
+    foreach (LONE_ORDER[i])
+      lone_stop_round(load, LONE_ORDER[i]);
+    quiesce(0);
+    final_checks();
+  endtask
+
   // ---- Records of one lane -------------------------------------------------------
 
   // Bursts of test=capture_lane
@@ -2968,6 +3068,7 @@ module tlbx_tb;
       "barrier_kind":  watchdog_cycles = 60000;
       "rate_kind":     watchdog_cycles = 70000;
       "stop_withdraw": watchdog_cycles = 50000;
+      "stop_lone":     watchdog_cycles = 60000;
       "capture_lane":  watchdog_cycles = 50000;
       default:   watchdog_cycles = 70000;
     endcase
@@ -2996,6 +3097,7 @@ module tlbx_tb;
       "barrier_kind":  run_barrier_kind();
       "rate_kind":     run_rate_kind();
       "stop_withdraw": run_stop_withdraw();
+      "stop_lone":     run_stop_lone();
       "capture_lane":  run_capture_lane();
       "barrier_rate":  run_barrier_rate();
       "barrier_latency": run_barrier_latency();
