@@ -2821,6 +2821,137 @@ module tlbx_tb;
     final_checks();
   endtask
 
+  // ---- Barrier checked after a later translation's timeout ------------------------
+
+  // Agent and stamps of test=barrier_timeout, relative to the start of the
+  // timeout window in which the three kept requests are issued. The scan
+  // that reports them starts five windows later. Requests of the other lane
+  // are kept from shortly before the scan as its fillers.
+  localparam int          ACROSS_AGENT               = 7;
+  localparam logic [31:0] ACROSS_FILL_ENABLE         = 32'h0000_0555;
+  localparam int          ACROSS_WINDOW              = 4096;
+  localparam longint      ACROSS_COLLECT_FROM        = 64;
+  localparam longint      ACROSS_COLLECT_LAST        = 3000;
+  localparam longint      ACROSS_SCAN                = 5 * ACROSS_WINDOW;
+  localparam longint      ACROSS_FILL_FROM           = ACROSS_SCAN - 700;
+  localparam longint      ACROSS_FILL_TO             = ACROSS_SCAN - 300;
+  localparam int          ACROSS_FILL_LEAST          = 16;
+  localparam longint      ACROSS_SCAN_LAST           = ACROSS_SCAN + 3000;
+  localparam int          ACROSS_VERDICT_CYCLES      = 64;
+
+  function automatic bit stamp_before(logic [15:0] earlier, logic [15:0] later);
+    logic [15:0] difference;
+    difference = later - earlier;
+    return difference != 0 && !difference[15];
+  endfunction
+
+  // An agent issues a translation, a barrier and a translation after the
+  // barrier, and the MMU keeps all three past 2^14 cycles. The scan reports
+  // the later translation first, and the barrier then returns ahead of the
+  // earlier translation, before the scan reaches either of them, so both are
+  // judged. The earlier translation is still outstanding when the barrier is
+  // checked, and the barrier must fail, because the timeout of a translation
+  // issued after it takes nothing off its count (TLBX Specification,
+  // sections 8.6 and 8.9).
+  //
+  // The order in which the scan visits the tags is not specified. The tags
+  // are chosen for a scan that goes up through the OAT banks, and the run
+  // checks from the capture records that it reached its case.
+  task automatic run_barrier_timeout();
+    workload_t   load;
+    capture_t    records[$];
+    logic [31:0] count_before;
+    logic [31:0] count_after;
+    logic [15:0] reported_at;
+    logic [15:0] barrier_at;
+    longint      window;
+    int          fillers_between;
+    int          earlier;
+    int          barrier;
+    int          later;
+    bit          later_reported;
+    bit          kept_reported;
+    bit          barrier_failed;
+    load = default_workload();
+    load.barrier      = 8'd32;
+    load.limit        = 4'd2;
+    load.gen_enable   = 4'h0;
+    load.agent_enable = 32'd1 << ACROSS_AGENT;
+    mmu.latency_max   = 20;
+    bring_up(load);
+
+    // Three requests kept early in a timeout window
+    window = (reference.stamp(cycle) / ACROSS_WINDOW + 1) * ACROSS_WINDOW;
+    wait_cycles(reference.origin() + window + ACROSS_COLLECT_FROM - cycle);
+    mmu.arm_across(ACROSS_AGENT);
+    set_run(1, 0);
+    while (!mmu.across_held() && reference.stamp(cycle) < window + ACROSS_COLLECT_LAST)
+      wait_cycles(1);
+    set_run(0, 0);
+    require(mmu.across_held(), $sformatf("a translation, a barrier and a later translation of agent %0d kept", ACROSS_AGENT));
+    earlier = mmu.across_earlier;
+    barrier = mmu.across_barrier;
+    later   = mmu.across_later;
+    reference.return_before_scan[earlier] = 1;
+    reference.return_before_scan[barrier] = 1;
+    $display("barrier_timeout: agent %0d kept tags %0d, barrier %0d and %0d, issued at stamps %0d, %0d and %0d",
+             ACROSS_AGENT, earlier, barrier, later, reference.stamp(reference.oat[earlier].issued),
+             reference.stamp(reference.oat[barrier].issued), reference.stamp(reference.oat[later].issued));
+    require(reference.stamp(reference.oat[later].issued) < window + ACROSS_WINDOW, "the three requests in one timeout window");
+
+    // Fillers of the other lane ahead of the scan
+    wait_cycles(reference.origin() + window + ACROSS_FILL_FROM - cycle);
+    reference.agent_enable_changed(ACROSS_FILL_ENABLE);
+    write_register(REG_AGENT_EN, ACROSS_FILL_ENABLE);
+    mmu.across_fill = 1;
+    set_run(1, 0);
+    wait_cycles(reference.origin() + window + ACROSS_FILL_TO - cycle);
+    set_run(0, 0);
+    fillers_between = 0;
+    foreach (mmu.across_fillers[i])
+      if (mmu.across_fillers[i] % 4 == ACROSS_AGENT % 2 + 1)
+        fillers_between++;
+    $display("barrier_timeout: %0d fillers kept, %0d of them in OAT bank %0d", mmu.across_fillers.size(),
+             fillers_between, ACROSS_AGENT % 2 + 1);
+    require(fillers_between >= ACROSS_FILL_LEAST, "fillers in the OAT bank between the kept tags");
+
+    // Scan, then the barrier and the earlier translation
+    read_register(REG_CAP_COUNT, count_before);
+    while (!mmu.across_done() && reference.stamp(cycle) < window + ACROSS_SCAN_LAST)
+      wait_cycles(1);
+    require(mmu.across_done(), "xtrig_out raised by the scan, then the barrier and the earlier translation returned");
+    wait_cycles(ACROSS_VERDICT_CYCLES);
+    mmu.across_release();
+    read_register(REG_CAP_COUNT, count_after);
+    if (count_after > count_before)
+      read_records(count_before, count_after - 1, records);
+
+    barrier_at     = 16'(reference.stamp(mmu.across_returned[barrier]));
+    later_reported = 0;
+    kept_reported  = 0;
+    barrier_failed = 0;
+    foreach (records[i]) begin
+      $display("barrier_timeout: record reason %0d tag %0d lane %0d issue stamp %0d, stamp %0d",
+               records[i].reason, records[i].tag, records[i].lane, records[i].issue_stamp, records[i].return_stamp);
+      if (records[i].reason == REASON_REQUEST_TIMEOUT && records[i].tag == later) begin
+        later_reported = 1;
+        reported_at    = records[i].return_stamp;
+      end
+      if (records[i].reason == REASON_REQUEST_TIMEOUT && (records[i].tag == barrier || records[i].tag == earlier))
+        kept_reported = 1;
+      if (records[i].reason == REASON_BARRIER_ORDER && records[i].tag == barrier)
+        barrier_failed = 1;
+    end
+    require(later_reported && stamp_before(reported_at, barrier_at),
+            $sformatf("the timeout of tag %0d reported before the barrier returned at stamp %0d", later, barrier_at));
+    require(!kept_reported, "the barrier and the earlier translation returned before the scan reached them");
+    if (!barrier_failed)
+      bench_error($sformatf("barrier tag %0d of agent %0d returned ahead of tag %0d, issued before it, and passed after the timeout of tag %0d, issued after it",
+                            barrier, ACROSS_AGENT, earlier, later));
+    quiesce(0);
+    final_checks();
+  endtask
+
   // ---- Stray B responses close together ------------------------------------------
 
   // Stray returns of test=stray_burst that hold both lane slots, the cycle
@@ -3069,6 +3200,7 @@ module tlbx_tb;
       "rate_kind":     watchdog_cycles = 70000;
       "stop_withdraw": watchdog_cycles = 50000;
       "stop_lone":     watchdog_cycles = 60000;
+      "barrier_timeout": watchdog_cycles = 80000;
       "capture_lane":  watchdog_cycles = 50000;
       default:   watchdog_cycles = 70000;
     endcase
@@ -3102,6 +3234,7 @@ module tlbx_tb;
       "barrier_rate":  run_barrier_rate();
       "barrier_latency": run_barrier_latency();
       "timeout_queue": run_timeout_queue();
+      "barrier_timeout": run_barrier_timeout();
       "stray_burst":   run_stray_burst();
       "stray_train":   run_stray_train();
       default:    bench_error({"unknown test ", test_name});

@@ -418,6 +418,7 @@ package tlbx_tb_mmu_pkg;
       claimed = '{presenting[0], presenting[1]};
       drive_bound(claimed);
       drive_scan_probe(claimed);
+      drive_across(claimed);
       drive_flow(claimed);
       drive_injection(s, claimed);
       drive_order(claimed);
@@ -611,6 +612,7 @@ package tlbx_tb_mmu_pkg;
 
       flow_sample(s);
       scan_probe_sample(s);
+      across_sample(s);
       for (int lane = 0; lane < 2; lane++)
         if (rsp_valid[lane] && s.rsp_ready[lane])
           returned(lane);
@@ -772,6 +774,7 @@ package tlbx_tb_mmu_pkg;
         answer_pinned(tag);
       bound_request(lane, tag);
       scan_probe_request(lane, tag);
+      across_request(tag);
       flow_request(tag);
     endfunction
 
@@ -1712,6 +1715,152 @@ package tlbx_tb_mmu_pkg;
       end
       scan_probe_trace.push_back({text, s.xtrig_out ? " | xtrig_out" : ""});
       scan_probe_trace_cycle.push_back(cycle);
+    endfunction
+
+    // ---- Barrier across a timeout report -------------------------------------------
+
+    // Three requests of one agent are kept, a translation, the agent's next
+    // barrier and a translation issued after that barrier. For an agent of
+    // request lane r the first two take tags of OAT bank r + 2 and the last
+    // one a tag of bank r. Requests of the other lane taken while fill is
+    // set are kept too. When xtrig_out rises, the barrier returns alone, and
+    // the earlier translation follows on the same return lane in the next
+    // cycle.
+    typedef enum int {
+      ACROSS_EARLIER,
+      ACROSS_BARRIER,
+      ACROSS_LATER,
+      ACROSS_HELD,
+      ACROSS_RETURNING,
+      ACROSS_DONE
+    } across_step_t;
+
+    localparam int      ACROSS_LANE = 1;
+
+    int                 across_agent     = -1;
+    across_step_t       across_step      = ACROSS_EARLIER;
+    int                 across_earlier   = -1;
+    int                 across_barrier   = -1;
+    int                 across_later     = -1;
+    bit                 across_fill      = 0;
+    int                 across_fillers[$];
+    longint             across_rise      = -1;
+    longint             across_returned[int];
+
+    function void arm_across(int agent);
+      across_agent   = agent;
+      across_step    = ACROSS_EARLIER;
+      across_earlier = -1;
+      across_barrier = -1;
+      across_later   = -1;
+      across_fill    = 0;
+      across_fillers.delete();
+      across_rise    = -1;
+      across_returned.delete();
+    endfunction
+
+    function bit across_held();
+      return across_step >= ACROSS_HELD;
+    endfunction
+
+    function bit across_done();
+      return across_step == ACROSS_DONE;
+    endfunction
+
+    function void across_keep(int tag);
+      held[tag].hold = HOLD_SCENARIO;
+      void'(order.pop_back());
+      void'(order_numbers.pop_back());
+    endfunction
+
+    // A barrier of the wrong bank lets the kept translation go and starts over
+    function void across_request(int tag);
+      int near_bank;
+      int far_bank;
+      if (across_agent < 0)
+        return;
+      near_bank = across_agent % 2;
+      far_bank  = near_bank + 2;
+      if (across_fill && held[tag].agent % 2 != near_bank) begin
+        across_fillers.push_back(tag);
+        across_keep(tag);
+        return;
+      end
+      if (held[tag].agent != across_agent)
+        return;
+      case (across_step)
+        ACROSS_EARLIER: begin
+          if (held[tag].kind == KIND_TRANSLATION && held[tag].tag[1:0] == 2'(far_bank)) begin
+            across_earlier = tag;
+            held[tag].hold = HOLD_SCENARIO;
+            across_step    = ACROSS_BARRIER;
+          end
+        end
+        ACROSS_BARRIER: begin
+          if (held[tag].kind != KIND_BARRIER)
+            return;
+          if (held[tag].tag[1:0] == 2'(far_bank)) begin
+            across_barrier     = tag;
+            held[tag].reason   = REASON_BARRIER_ORDER;
+            across_keep(tag);
+            across_step        = ACROSS_LATER;
+          end else begin
+            held[across_earlier].hold = HOLD_NONE;
+            across_earlier            = -1;
+            across_step               = ACROSS_EARLIER;
+          end
+        end
+        ACROSS_LATER: begin
+          if (held[tag].kind == KIND_TRANSLATION && held[tag].tag[1:0] == 2'(near_bank)) begin
+            across_later = tag;
+            across_keep(tag);
+            across_step  = ACROSS_HELD;
+          end
+        end
+        default: ;
+      endcase
+    endfunction
+
+    function void across_sample(port_sample_t s);
+      if (across_step == ACROSS_HELD && across_rise < 0 && s.xtrig_out) begin
+        across_rise = cycle;
+        across_step = ACROSS_RETURNING;
+      end
+      for (int lane = 0; lane < 2; lane++)
+        if (rsp_valid[lane] && s.rsp_ready[lane] && !presented_fake[lane]
+            && (presented_tag[lane] == across_barrier || presented_tag[lane] == across_earlier
+                || presented_tag[lane] == across_later))
+          across_returned[presented_tag[lane]] = cycle;
+    endfunction
+
+    function void drive_across(ref bit claimed[2]);
+      if (across_step != ACROSS_RETURNING)
+        return;
+      claimed = '{1, 1};
+      if (presenting[0] || presenting[1])
+        return;
+      if (!across_returned.exists(across_barrier))
+        present_item(ACROSS_LANE, across_barrier);
+      else if (!across_returned.exists(across_earlier))
+        present_item(ACROSS_LANE, across_earlier);
+      else
+        across_step = ACROSS_DONE;
+    endfunction
+
+    // The later translation and the fillers return as usual from now on
+    function void across_release();
+      across_fill = 0;
+      if (across_later >= 0 && held[across_later].live) begin
+        held[across_later].hold = HOLD_SCHEDULED;
+        held[across_later].return_at = cycle;
+        scheduled.push_back(across_later);
+      end
+      foreach (across_fillers[i])
+        if (held[across_fillers[i]].live) begin
+          held[across_fillers[i]].hold      = HOLD_SCHEDULED;
+          held[across_fillers[i]].return_at = cycle + i / 2;
+          scheduled.push_back(across_fillers[i]);
+        end
     endfunction
 
   endclass

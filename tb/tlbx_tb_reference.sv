@@ -117,6 +117,10 @@ package tlbx_tb_reference_pkg;
     // reported early as a timeout
     bit                 return_in_bound[1024];
 
+    // A tag that the MMU returns late, but before the timeout scan reaches
+    // it, is judged and never reported
+    bit                 return_before_scan[1024];
+
     // ---- Register view, kept up to date by the sequencer -----------------------
 
     logic [39:0]  pt_base;
@@ -189,8 +193,9 @@ package tlbx_tb_reference_pkg;
 
     function void reset_state();
       foreach (oat[tag]) begin
-        oat[tag]             = '{default: 0};
-        return_in_bound[tag] = 0;
+        oat[tag]                = '{default: 0};
+        return_in_bound[tag]    = 0;
+        return_before_scan[tag] = 0;
       end
       foreach (agent_live[agent]) begin
         agent_live[agent]     = 0;
@@ -648,8 +653,9 @@ package tlbx_tb_reference_pkg;
     function void release_tag(int tag);
       if (!oat[tag].live)
         return;
-      oat[tag].live        = 0;
-      return_in_bound[tag] = 0;
+      oat[tag].live           = 0;
+      return_in_bound[tag]    = 0;
+      return_before_scan[tag] = 0;
       if (oat[tag].timed_out)
         return;
       agent_live[oat[tag].agent]--;
@@ -801,6 +807,8 @@ package tlbx_tb_reference_pkg;
         if (!oat[tag].live || oat[tag].timed_out || cycle - oat[tag].issued < REQUEST_TIMEOUT - 32)
           continue;
         if (return_in_bound[tag] && cycle - oat[tag].issued < REQUEST_TIMEOUT)
+          continue;
+        if (return_before_scan[tag])
           continue;
         agent_live[oat[tag].agent]--;
         if (oat[tag].kind == KIND_BARRIER)
