@@ -35,7 +35,8 @@ plusargs  = ["+test=stall", "+test=capture_order", "+test=capture_full",
              "+test=capture_lane", "+test=cap_high_word +verilator+rand+reset+2 +verilator+seed+6",
              "+test=expiry_bound", "+test=scrub_load", "+test=lite_cut",
              "+test=slot_expiry", "+test=barrier_rate", "+test=barrier_latency",
-             "+test=timeout_queue", "+test=stray_burst", "+test=stray_train"]
+             "+test=timeout_queue", "+test=stray_burst", "+test=stray_train",
+             "+test=stop_lone", "+test=barrier_timeout"]
 
 # ---- Ports outside the locked prefixes -------------------------------------
 
