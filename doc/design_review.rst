@@ -599,8 +599,13 @@ is recorded in the runs table, not here.
      - The park, the counts at the table read and the wait for the other
        lane are in neither Murphi model.
      - moderate
-     - Not done. Section 16.5 lists the gap.
-     - not covered
+     - A third Murphi model, the barrier model of the TLBX Specification,
+       section 16.4, runs both lanes and two agents cycle by cycle with
+       conflicts in any cycle. It passes with 677,668 states: every order
+       follows section 8.6, no barrier is checked before an earlier return
+       is counted, and no state locks. It reaches a second barrier held
+       behind a full park (E2). Section 16.6 lists what it leaves out.
+     - ``make model``, barrier model
    * - E7
      - No section bounds the time of a scan, on which the stamp range of
        section 8.1 rests.

@@ -1166,14 +1166,17 @@ applies both resets at these minimum lengths.
 -----------
 
 The ordering rules between the generators, the page table memory, the MMU
-and the agents are model-checked with two Murphi models. ``make model`` runs
-both with the Rumur checker, stops each run after 300 seconds and fails on
-any error or timeout. The models are not run in CI. The message model
-covers the messages between a generator, the page table memory, the MMU and
-an agent. The pipeline model covers one history bank cycle by cycle, with
-the update engine, the scrubber and both check lanes from edge 4 to edge 7.
-The sizes and run figures in the table below were measured with 4 verifier
-threads in run model-2.
+and the agents are model-checked with three Murphi models. ``make model``
+runs them with the Rumur checker, stops each run after 300 seconds and fails
+on any error, any cover property not reached or a timeout. The models are
+not run in CI. The message model covers the messages between a generator,
+the page table memory, the MMU and an agent. The pipeline model covers one
+history bank cycle by cycle, with the update engine, the scrubber and both
+check lanes from edge 4 to edge 7. The barrier model covers both check lanes
+from edge 1 to edge 5 and the agents' barrier counts cycle by cycle. The
+sizes and run figures in the table below were measured with 4 verifier
+threads, in run model-2 for the first two models and when it was added for
+the barrier model.
 
 .. list-table::
    :header-rows: 1
@@ -1194,6 +1197,13 @@ threads in run model-2.
        read-modify-writes and either read order
      - 2,380,295
      - 209 s
+   * - barrier
+     - 2 lanes with 4-entry intake queues and 3-entry lookup buffers, agent
+       0 with 2 translations and a barrier, agent 1 with a barrier, returns
+       in any order on either lane, and OAT and history conflicts in any
+       cycle
+     - 677,668
+     - 108 s
 
 16.2 Message Model
 ------------------
@@ -1276,7 +1286,99 @@ completion. The model checks the properties below.
      - From every state the lanes drain, the update engine and the scrubber
        go idle and the pending register clears.
 
-16.4 Rules Settled by the Models
+16.4 Barrier Model
+------------------
+
+Each firing of the model's clock rule is one cycle of both check lanes and
+both agents, with the registers of the RTL. A lane holds its four-entry
+intake queue, the table read request worked out a cycle ahead, the lookup
+register, the three-entry lookup buffer, the park with its wait flag, the
+read stage with a refused history read offered again, and the count record
+of edge 3. The wait flags compare the oldest return stamp in the other
+lane's intake queue a cycle ahead, and the read stage goes first to a
+refused read, then to the parked barrier, then to the buffer head
+(section 8.6). An agent holds its issue record, event registers, outstanding
+and older counts, barrier stamp, the late stamp of each lane and the order
+register, which the row stage reads in the cycle after the check. A table
+read takes the kind, agent and issue stamp from the OAT entry.
+
+Agent 0 issues two translations and a barrier in any order on request lane
+0, and agent 1 a barrier on request lane 1, each in any cycle. The MMU
+returns any outstanding request from the cycle after its handshake, on
+either return lane and at most one per lane in a cycle, while the intake
+queue has room. In any cycle either lane can lose its table read while both
+lanes read the table, and either lane or both can have a history read
+refused. A translation leaves the model at its history read, and a barrier
+at the row stage.
+
+Stamps are the model's own cycle count. No compare mixes an issue stamp
+with a return stamp, so each set is renumbered from 0 after every cycle
+with its order and equality kept. A register that nothing reads before it
+is loaded again is cleared, such as the order register after the row stage
+and the barrier and late stamps while no barrier is outstanding, so that
+states differ only in live values. Ghost state follows each request, and
+for a barrier it holds the verdict that section 8.6 gives on the true
+stamps, taken at the end of the barrier's return cycle. The model checks
+the properties below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Property
+     - Check
+   * - Order
+     - The order that the row stage reads for each barrier equals the rule
+       of section 8.6. It is a failure exactly when a translation that the
+       barrier's agent issued before it has a later return stamp, and a
+       translation with the same return stamp counts as first.
+   * - Wait
+     - No barrier is checked while a return of either lane with an earlier
+       or equal return stamp is still to be counted.
+   * - Once
+     - Each return is read from the table and counted once, and each barrier
+       is checked and judged once. A table read never finds the lookup
+       buffer full, and each intake queue holds its stamps in order.
+   * - Progress
+     - No state is reached in which every rule leaves the state unchanged
+       (Rumur's stuttering deadlock detection). No input is forced, so a
+       lock of the lanes ends in such a state once the agents and the MMU
+       have nothing left to send. The state in which every request is
+       judged and no agent has one left goes back to the start, so that it
+       is not taken for a lock.
+   * - Reach
+     - The run fails unless a barrier is parked, a second barrier waits at
+       the buffer head behind a full park (review finding E2), and both a
+       failing and a passing order are read.
+
+The model passes with the figures of section 16.1. Three switches at the top of the model each take one
+part of the mechanism out, and each gives an error, as the table below
+shows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Switch set to false
+     - Error
+   * - ``OTHER_LANE_WAIT``
+     - A barrier is checked before an earlier return is counted. Agent 0's
+       barrier returns on lane 1 in the same cycle as its translation, issued
+       after it, on lane 0. Lane 0 loses its next table read, and the barrier
+       is checked before the translation's count has reached the agent.
+   * - ``LATE_STAMPS``
+     - A barrier passes whose translation returned later. Agent 0 issues a
+       translation and then its barrier. The barrier returns on lane 1 in
+       the same cycle as agent 1's barrier on lane 0, and the translation
+       returns on lane 1 a cycle later. Lane 0 loses its next table read, so
+       agent 0's barrier waits in the park, and the translation is counted
+       before the check.
+   * - ``PARK_RECHECK`` (the park's wait flag is kept from its load)
+     - Deadlock. A barrier that parks while a return with an earlier or
+       equal stamp waits in the other lane's intake queue never leaves the
+       park.
+
+16.5 Rules Settled by the Models
 --------------------------------
 
 The rules below were settled while the models were written. Each is stated
@@ -1295,41 +1397,64 @@ in the section given.
 5. A new entry differs from every live version of its row (section 9.2),
    and a withdrawn page is neither mutated nor judged (section 8.8).
 
-16.5 Limits
+16.6 Limits
 -----------
 
-The items below lie outside both models and are covered by the testbench.
+The items below lie outside the models and are covered by the testbench.
 
 * Write stamps, the settled bit and modulo aliasing. At message level every
-  later return follows the history write, and the pipeline model reduces
-  stamp ages to an expiry age.
-* Two generators, several pages, several banks and more than one agent.
+  later return follows the history write, the pipeline model reduces stamp
+  ages to an expiry age, and the barrier model keeps only the order of
+  stamps.
+* Two generators, several pages, several banks and more than two agents.
   The generators share no page and their pages fall in different banks, so
   they meet only at the shootdown port, the AXI IDs and the request ports of
   the update engine. A message model with two agents passed 10.7 million
   states before its liveness pass overran the 300-second limit, so the
-  models were cut to one generator and one agent.
+  message and pipeline models were cut to one generator and one agent. The
+  barrier model has one agent on each request lane, where the block has
+  six.
 * The rule that an update port that has waited 8 cycles takes the bank
   from the lanes. Returns are finite in the pipeline model, so the lanes
   always free the bank.
-* The counts of each lane for barriers, the park and the barrier's wait
-  for the other lane (section 8.6). The message model judges a barrier at
-  the end of the cycle of its return, and it does not model the lane
-  pipelines. The park and the counts at the table read were not added to
-  the pipeline model, so the lock argument of section 8.6 is not
-  model-checked.
 * The OAT write buffers (section 7.1). The message model writes the entry
   at the handshake, and a return can read it at once, which is what the
-  buffer bypass gives.
+  buffer bypass gives. The barrier model reads the entry at the table read
+  in the same way.
+* The kind bit of a return. It was left out of the barrier model to keep
+  the run inside the limit. The lanes carry it only into the capture record
+  of a stray return, and the counts and checks take the kind from the OAT
+  entry (section 8.6).
+* Stray returns, timeouts and their counts at the report, withdrawn
+  requests, the outstanding limit and resets, in the barrier model. Every
+  return there is outstanding.
+* The trigger latency. The barrier model checks order and progress, not
+  the budget of section 5.2, so it reaches review finding E2 but does not
+  measure it.
 * The AXI4-Lite domain, ``rst_lite_n``, capture, the counters and the
   cross-trigger path.
 
 The message model treats a completion that arrives after a shootdown
 timeout as a stray and leaves the old version superseded. The block instead
 retires the version at the late completion (section 8.9), so that path is
-checked by neither model.
+checked by none of the models.
 
-16.6 Counterexamples
+The barrier model draws an OAT conflict whenever both lanes read the table,
+not only when they read one bank, and lets either lane lose it, which
+includes every conflict of the block. Its progress check finds a state
+that never changes, but not a loop of two or more states that never
+drains. No such loop is expected, because every request only moves
+forward and the inputs are finite, but the check does not rule one out.
+
+A second barrier of one agent is in no run of ``make model``. Its issue
+record reloads the barrier stamp and clears the late stamps (review finding
+E1). With ``AGENT_COUNT`` set to 1 and ``BARRIERS`` to 2, the barrier model
+found no error in 26,238 states, apart from the cover of review finding E2,
+which needs two agents. In that run the next barrier's handshake can follow
+as soon as ``barrier_busy`` falls, which is earlier than the request path
+allows.
+
+16.7 Counterexamples
 --------------------
 
 Each case in the table below was found by setting one switch in a model
