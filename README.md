@@ -62,7 +62,7 @@ Open:
 - Global route of trial t1 returned a failing exit code after writing its database and reports; the cause was not found. The global routes of make-signoff-7 and make-signoff-8 ended normally.
 - The worst setup path of make-signoff-4 (scrubber to a west bank's write data, 1.2 ns across the die) was closed by the ECO's repair and by the margins, not at its cause. In make-signoff-8 it is not the worst path (that is u_lane0.replay_page to a bank's ce_in, +26.0 ps).
 - Review finding E2 is not fixed (doc/design_review.rst). When the other lane is stalled, a second barrier that finds its lane's park full waits at the head of the lookup buffer and holds the returns behind it, so a failing translation behind it can raise the trigger after more than 9 cycles. With no bank conflict in either lane no barrier waits. A park with one entry per agent of the lane would remove the hold.
-- Review findings E6 and E7 are not done: the park and the counts at the table read are in neither Murphi model, so the lock argument of the TLBX Specification, section 8.6, is not model-checked, and no section bounds the time of a timeout scan.
+- Review finding E7 is not done: no section bounds the time of a timeout scan, which waits for a cycle in which no lane reads its OAT bank. The barrier model of the TLBX Specification, section 16.4 (review finding E6), checks the park, the counts at the table read and the wait for the other lane with two agents, and leaves out the kind bit of a return, strays, timeouts and more than one agent a lane (section 16.6).
 - When `rst_lite_n` asserts, the AXI4-Lite front end's own flops still see the reset asynchronously, so a request toggle that changes at that edge can be metastable for one cycle before the register file samples it. It resolves to a whole request or none.
 - The bench's reference model marks a request as timed out 32 cycles before 2^14 unless a run flags it as returned within the bound, so a run whose MMU returns requests near the bound must flag them.
 - The bench takes about 85 seconds for all its runs under the sign-off command, over the aim of 40 seconds.
@@ -86,7 +86,7 @@ and `.ci/run` runs it, then the flow through placement with its checks. With the
 | Target | What it does |
 |---|---|
 | `make approved` | derives the approved cell list and filtered Liberty from the installed libraries |
-| `make synth` | ORFS synthesis with the project's Yosys script, which names every flop after its register in the flat RTL |
+| `make synth` | ORFS synthesis with the project's Yosys script, which keeps every RTL register as a flop and names it after its register in the flat RTL |
 | `make floorplan pdn place` | the project's own stages, each saving a database under build/pnr; placement swaps in scan flops and stitches the chains |
 | `make cts groute route gds` | clock trees, global and detailed routing with fill, and the GDS streamed with the platform's KLayout technology |
 | `make eco` | repair of slew, load and timing on extracted parasitics on the routed database, then incremental global route, detailed route of the changed nets and fill, in one session (flow/eco.tcl); part of the chain between detailed route and finish |
@@ -105,7 +105,7 @@ and `.ci/run` runs it, then the flow through placement with its checks. With the
 | `make audit_stages` | audits the synthesized netlist and the netlist of every saved stage database against the approved list |
 | `make checks_selftest` | shows the clock and utilization checks rejecting their bad inputs |
 | `make bench` | every bench run under Verilator outside sign-off |
-| `make model` | both Murphi models (outside CI) |
+| `make model` | the three Murphi models (outside CI) |
 | `make xsim` | four-state reset simulation of a netlist under Icarus (`XSIM_NETLIST`, default the synthesized one) |
 | `make idle_power` | idle against full-load standard-cell power from gate-level activity (`POWER_NETLIST` and `POWER_SPEF`, default the final ones) |
 | `make xsim_selftest`, `make idle_power_selftest` | show both scripts rejecting their bad inputs |
