@@ -655,6 +655,66 @@ did not produce the figure.
      - \-
      - \-
      - `2026-12-26-make-signoff-12`_
+   * - place-17
+     - c6f76ae
+     - placement of make-signoff-14: 46.85% at the floorplan, 50.04% placed, 12 chains of 883 to 884
+     - -0.8
+     - -0.001
+     - \-
+     - \-
+     - \-
+     - 12,566.9
+     - `2026-12-26-make-signoff-14`_
+   * - cts-17
+     - c6f76ae
+     - clock stage of make-signoff-14
+     - +23.5
+     - 0
+     - +14.9
+     - \-
+     - \-
+     - \-
+     - `2026-12-26-make-signoff-14`_
+   * - grt-17
+     - c6f76ae
+     - global route of make-signoff-14 with 10 rounds of rip-up: GRT-0116, one track over on M6 and M7 along the spine's read buses
+     - \-
+     - \-
+     - \-
+     - 288
+     - \-
+     - \-
+     - `2026-12-26-make-signoff-14`_
+   * - grt-trial-14a
+     - c6f76ae
+     - global route alone on cts-17, as grt-17 (10 rounds, 0.20 above M3)
+     - \-
+     - \-
+     - \-
+     - 288
+     - \-
+     - \-
+     - `2026-12-26-make-signoff-14`_
+   * - grt-trial-14b
+     - c6f76ae
+     - global route alone on cts-17 with 40 rounds of rip-up, 0.20 above M3; taken
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - \-
+     - `2026-12-26-make-signoff-14`_
+   * - grt-trial-14c
+     - c6f76ae
+     - global route alone on cts-17 with 10 rounds and 0.15 above M3
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - \-
+     - `2026-12-26-make-signoff-14`_
 
 .. list-table:: Verification runs
    :header-rows: 1
@@ -1014,6 +1074,34 @@ did not produce the figure.
      - b72b757
      - CI rehearsal from a clean clone with an empty HOME, the commit that records make-signoff-12: CI PASS in 1,209 s
      - \-
+   * - rtl-probe-5
+     - 0ccb8e0
+     - the rtl check on the synthesized database of the synthesis that keeps every RTL register, after the constant and copied register bits became assignments: PASS, 6 of 6 items, 10,617 flops
+     - `2026-12-26-make-signoff-14`_
+   * - structure-probe-5
+     - 0ccb8e0
+     - structure and size on the same database: every listed constant output found except request bit 15, now a kept flop; scan ports and the lockup latch not yet inserted
+     - `2026-12-26-make-signoff-14`_
+   * - bench-27
+     - d428709
+     - stray_burst and stray_train (c147682) on the mended capture: 29 of 29 runs pass; on de46958 stray_burst fails (CAP_COUNT +1 for two responses), and on 0ccb8e0 stray_train fails (one record in three cycles)
+     - `2026-12-26-make-signoff-14`_
+   * - func-14
+     - c6f76ae
+     - bench, mutants and coverage: all pass; coverage 98.7% and 98.4% by design.json's runs; mutant survivors 0, 3, 9, 19 and control 108
+     - `2026-12-26-make-signoff-14`_
+   * - bench-28
+     - 2b100a4
+     - stop_lone and barrier_timeout (055cacd, 1d1f26b) fail on hand-made copies of mutant survivors 3 and 0 and pass on the RTL; 31 of 31 runs pass
+     - `2026-12-26-make-signoff-14`_
+   * - ci-24
+     - 2b100a4
+     - CI rehearsal from a clean clone with an empty HOME, beside the global route of make-signoff-14: CI PASS in 1,196 s
+     - \-
+   * - model-2
+     - dae999a
+     - the three Murphi models pass: messages 1,744,603 states in 41 s, pipeline 2,380,295 in 167 s, barrier 677,668 in 108 s; each of the barrier model's three switches gives its error
+     - `2026-12-26-make-signoff-14`_
 
 .. _2026-12-22-synth: 2026-12-22-synth.rst
 .. _2026-12-22-place: 2026-12-22-place.rst
@@ -1044,3 +1132,4 @@ did not produce the figure.
 .. _2026-12-25-make-signoff-10: 2026-12-25-make-signoff-10.rst
 .. _2026-12-25-make-signoff-11: 2026-12-25-make-signoff-11.rst
 .. _2026-12-26-make-signoff-12: 2026-12-26-make-signoff-12.rst
+.. _2026-12-26-make-signoff-14: 2026-12-26-make-signoff-14.rst
