@@ -10,6 +10,7 @@ POWER_SCOPE    = tlbx_power_top/bench/dut
 POWER_MODELS   = $(wildcard sim/*.v sim/*.sv)
 POWER_TB       = $(BENCH_TB) tb/tlbx_power_top.sv
 POWER_BAD_IDLE = tests/cases/idle_power_sparse.saif
+POWER_BAD_SPEF = tests/cases/idle_power_missing_instance.spef
 
 # Tracing needs --trace-underscore, because the netlist's own nets and cells
 # are named _N_. V3Gate is switched off: with it, Verilator 5.046 stops with an
@@ -47,20 +48,21 @@ $(POWER_DIR)/idle.saif: $(POWER_DIR)/obj/power_tb scripts/record_activity.py
 
 # ---- Power ------------------------------------------------------------------
 
-# A parasitic line that names a pin missing from the netlist leaves its net
-# partly annotated, so the figures are not taken.
+# A parasitic line that names a cell, net or pin missing from the netlist
+# leaves its net partly annotated, so the figures are not taken.
 idle_power: $(POWER_DIR)/full.saif $(POWER_DIR)/idle.saif scripts/idle_power.tcl
 	$(POWER_STA) POWER_SPEF=$(POWER_SPEF) \
 	  POWER_FULL_SAIF=$(POWER_DIR)/full.saif POWER_IDLE_SAIF=$(POWER_DIR)/idle.saif \
 	  sta -no_splash -threads $(THREADS) -exit scripts/idle_power.tcl > $(POWER_DIR)/idle_power.log 2>&1; \
 	  status=$$?; grep -v "^Warning" $(POWER_DIR)/idle_power.log | tail -8; \
-	  unread=$$(grep -c "^Warning 1652:" $(POWER_DIR)/idle_power.log); \
-	  if [ "$$unread" -ne 0 ]; then echo "IDLE POWER FAIL: $$unread parasitic lines name pins that are not in the netlist"; exit 1; fi; \
+	  unread=$$(grep -cE "^Warning [0-9]+: .*\.spef line [0-9]+" $(POWER_DIR)/idle_power.log); \
+	  if [ "$$unread" -ne 0 ]; then echo "IDLE POWER FAIL: $$unread parasitic lines name objects that are not in the netlist"; exit 1; fi; \
 	  exit $$status
 
-# The script must reject an idle activity that leaves most pins unannotated,
-# and the full-load activity taken as idle
-idle_power_selftest: $(POWER_DIR)/full.saif scripts/idle_power.tcl $(POWER_BAD_IDLE)
+# The check must reject an idle activity that leaves most pins unannotated,
+# the full-load activity taken as idle, and parasitics that name a cell
+# missing from the netlist
+idle_power_selftest: $(POWER_DIR)/full.saif $(POWER_DIR)/idle.saif scripts/idle_power.tcl $(POWER_BAD_IDLE) $(POWER_BAD_SPEF)
 	@mkdir -p $(POWER_DIR)/selftest
 	! $(POWER_STA) POWER_REPORTS=$(POWER_DIR)/selftest POWER_SPEF= \
 	  POWER_FULL_SAIF=$(POWER_DIR)/full.saif POWER_IDLE_SAIF=$(POWER_BAD_IDLE) \
@@ -70,4 +72,6 @@ idle_power_selftest: $(POWER_DIR)/full.saif scripts/idle_power.tcl $(POWER_BAD_I
 	  POWER_FULL_SAIF=$(POWER_DIR)/full.saif POWER_IDLE_SAIF=$(POWER_DIR)/full.saif \
 	  sta -no_splash -threads $(THREADS) -exit scripts/idle_power.tcl > $(POWER_DIR)/selftest/ratio.log 2>&1
 	grep -q "idle share 100.0% of full load" $(POWER_DIR)/selftest/ratio.log
-	@echo "idle_power_selftest: the power script rejected both bad inputs"
+	! $(MAKE) --no-print-directory idle_power POWER_SPEF=$(POWER_BAD_SPEF) > $(POWER_DIR)/selftest/spef.log 2>&1
+	grep -qE "IDLE POWER FAIL: [1-9][0-9]* parasitic lines name objects" $(POWER_DIR)/selftest/spef.log
+	@echo "idle_power_selftest: the power check rejected all three bad inputs"
