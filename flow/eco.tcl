@@ -436,6 +436,46 @@ while 1 {
 }
 unset route_log
 
+# A short or spacing error between a new wire and one that was put back
+# stays, because the router does not move a wire that it was not given
+# (171 in make-signoff-14). Every net named in the report, both sides of each
+# error, loses its wires, gets its guides back and is routed again.
+while {[detailed_route_num_drvs] > 0 && $attempts < 5} {
+  incr attempts
+  set drc [open $build/6_3_eco_drc.rpt]
+  set entries [lsort -unique [regexp -all -inline {net:\S+} [read $drc]]]
+  close $drc
+  set cleared 0
+  foreach entry $entries {
+    set name [string map {\\ {}} [string range $entry 4 end]]
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getNonDefaultRule] ne "NULL"} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    if {[dict exists $saved_guides $name]} {
+      foreach box [dict get $saved_guides $name] {
+        lassign $box layer via_layer x0 y0 x1 y1
+        odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] 0
+      }
+      dict unset saved_guides $name
+    }
+    incr cleared
+  }
+  puts $report "attempt $attempts: [detailed_route_num_drvs] violations, $cleared of their nets routed again"
+  flush $report
+  if {$cleared == 0} {
+    break
+  }
+  detailed_route \
+    -output_drc $build/6_3_eco_drc.rpt \
+    -drc_report_iter_step 5 \
+    -droute_end_iter 64 \
+    -verbose 1
+}
+
 set violations [detailed_route_num_drvs]
 puts $report "router violations: $violations after $attempts attempts"
 if {$violations > 0} {
