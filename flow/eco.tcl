@@ -174,8 +174,10 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 # Slews and loads on extracted wires first, since the global-route estimate
-# reads them low.
-repair_design -slew_margin 5 -cap_margin 5
+# reads them low. The limits are taken without margin: at 5%, make-signoff-14
+# added 15 buffers beside the west OAT pair whose wires the router could not
+# clear of the wires around them (171 violations after five attempts).
+repair_design -slew_margin 0 -cap_margin 0
 repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_last_gasp
 repair_timing -hold -hold_margin 10
 

@@ -82,3 +82,69 @@ emptied one cycle late and took a record every three cycles.
 
 The gate now opens as soon as any source holds a record (22d9b46), and both
 runs pass with the other 29.
+
+The layout
+----------
+
+make-signoff-14 first ran ``make THREADS=8 gds`` in a clean clone of
+2dff466 and was stopped in its clock stage when the capture gate's fix
+came. It was run again from synthesis at c6f76ae. Placement read -0.8 ps at
+SS with ideal clocks and 50.04% utilization, and the clock stage +23.5 ps
+and +14.9 ps.
+
+Global route then ended with congestion:
+
+.. code-block:: text
+
+   M6              1481739        496903           33.54%             2 /  1 / 156
+   M7              1505328         90837            6.03%             1 /  3 / 131
+   Total          8568507       2242659           26.17%             4 /  4 / 288
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+The worst region in the congestion report lies in the spine at x = 207 um,
+y = 108 um, one track over on M6, and names the banks' read buses
+(``hist_rd_row``, ``u_history.bank_rdata``) and a clock gate's net. The
+overflow is spread one track deep over 288 gcells, not piled in one place,
+so the router's ten rounds of rip-up were judged too few rather than the
+capacity too small. Global routes alone on the clock-stage database
+(grt-trial-14a to 14c) confirmed it:
+
+.. list-table:: Global route alone on the clock-stage database of make-signoff-14
+   :header-rows: 1
+
+   * - Trial
+     - Rounds of rip-up
+     - Adjustment above M3
+     - Overflow
+     - Wire (um)
+   * - grt-trial-14a
+     - 10
+     - 0.20
+     - 288
+     - 1,496,865
+   * - grt-trial-14b
+     - 40
+     - 0.20
+     - 0
+     - 1,497,310
+   * - grt-trial-14c
+     - 10
+     - 0.15
+     - 0
+     - 1,465,276
+
+The flow now takes 40 rounds (16a1da5), which keeps the adjustments of the
+routed layouts before it, and the run went on from its global route. The
+route ended with no overflow. After repair its global-route estimate read
+setup -95.1 ps (TNS -0.498 ns) on the shootdown port's data registers, whose
+select runs from the port's arbiter at x = 95 um to the data multiplexer
+beside generator 1 at x = 286 um and back to the port at x = 45 um. On
+extracted wires after detailed route the same database read -8.2 ps, and
+the ECO stage repaired it.
+
+The ECO's detailed route then ended with 171 violations, shorts and spacing
+errors between the wires of its new buffers beside the west OAT pair and
+wires that had been put back, which the router does not move. The ECO now
+takes the wires off every net named in the router's violations, both sides
+of each, and routes them again, up to five attempts (7a427f2), and the run
+went on from its ECO stage.
