@@ -173,11 +173,11 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
-# Slews and loads on extracted wires first, since the global-route estimate
-# reads them low. The limits are taken without margin: at 5%, make-signoff-14
-# added 15 buffers beside the west OAT pair whose wires the router could not
-# clear of the wires around them (171 violations after five attempts).
-repair_design -slew_margin 0 -cap_margin 0
+# Slews and loads are repaired at global route with a 25% margin, and not
+# here. On make-signoff-14's routed database repair_design placed buffers
+# beside the west OAT pair whose wires the router could not clear of the
+# wires around them: 171 violations at a 5% margin and 36 at none, after five
+# attempts each. This stage repairs timing only.
 repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_last_gasp
 repair_timing -hold -hold_margin 10
 
