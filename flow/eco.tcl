@@ -173,13 +173,14 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
-# Slews and loads are repaired at global route with a 25% margin, and not
-# here. On make-signoff-14's routed database repair_design placed buffers
-# beside the west OAT pair whose wires the router could not clear of the
-# wires around them: 171 violations at a 5% margin and 36 at none, after five
-# attempts each. This stage repairs timing only.
-repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_last_gasp
-repair_timing -hold -hold_margin 10
+# Only cells of the same footprint are swapped, so that no wire moves. On
+# make-signoff-14's routed database every repair that added a buffer or moved
+# a pin left wires that the router could not clear of the wires around them,
+# after five attempts each: 171 violations with repair_design at a 5% margin,
+# 36 at none, and 37 with timing repair alone. Slews, loads and hold are
+# repaired at global route with their margins.
+repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_last_gasp \
+  -match_cell_footprint -skip_pin_swap -skip_buffering -skip_gate_cloning -skip_buffer_removal
 
 # ---- Changed cells ----------------------------------------------------------
 
