@@ -144,7 +144,67 @@ the ECO stage repaired it.
 
 The ECO's detailed route then ended with 171 violations, shorts and spacing
 errors between the wires of its new buffers beside the west OAT pair and
-wires that had been put back, which the router does not move. The ECO now
-takes the wires off every net named in the router's violations, both sides
-of each, and routes them again, up to five attempts (7a427f2), and the run
-went on from its ECO stage.
+wires that had been put back, which the router does not move. Three more
+ECOs were tried on the same routed database, each judged by its router
+violations. None converged.
+
+.. list-table:: ECOs on the routed database of make-signoff-14
+   :header-rows: 1
+
+   * - Run
+     - Repair
+     - Cells added, resized
+     - Nets routed again
+     - Router violations
+   * - eco-12a (7a427f2)
+     - repair_design at 5%, setup and hold
+     - 21, 21
+     - 46
+     - 171 after five attempts, each taking the wires off every net in
+       the report
+   * - eco-12b (bfdcf52)
+     - repair_design at 0%, setup and hold
+     - 13, 19
+     - 27
+     - 36 after three attempts, stopped
+   * - eco-12c (on a copy)
+     - setup and hold only
+     - 5, 18
+     - 40
+     - 37 after three attempts, stopped
+   * - eco-12d (f28cbc5, on a copy)
+     - setup by threshold swaps of the same footprint only
+     - 0, 18
+     - 29
+     - 30 after three attempts, stopped in the fourth
+
+A threshold swap keeps the cell's pins, yet the incremental global route
+takes the wires off the swapped cells' nets (29 in eco-12d), and routing
+them again left violations that the later attempts did not clear. Every
+attempt also met DRT-1231 on ``u_oat.busy[439]/SE``, a net that no repair
+touched, whose wires the ECO takes off and routes again. The cause of the
+remaining violations was not found. The flow keeps eco-12d's form (timing
+repair by swaps of the same footprint, and the nets of each violation
+routed again), which is not yet shown to route.
+
+Checks on the routed database
+-----------------------------
+
+With no ECO database, the sign-off command was run on the detailed-route
+database, ``6_2_route.odb``, with its configuration's files pointed there
+and the GDS left out (signoff-probe-14). It holds the scan chains, both
+clock trees, every repair and every wire, but no fill.
+
+.. code-block:: text
+
+   PASS  placement    4 of 4 items passed
+   PASS  structure    7 of 7 items passed
+   PASS  crossings    3 of 3 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  macros       11 of 11 items passed
+   PASS  rtl          6 of 6 items passed
+   PASS  parasitics   3 of 3 items passed
+
+The netlist after layout now matches the RTL, and every net is read with
+its parasitics, so both causes of make-signoff-12's failures are gone on
+this database.

@@ -715,6 +715,66 @@ did not produce the figure.
      - \-
      - \-
      - `2026-12-26-make-signoff-14`_
+   * - grt-18
+     - 16a1da5
+     - global route of make-signoff-14 with 40 rounds of rip-up, then repair: 7,373 hold buffers; the estimate reads -95.1 ps on the shootdown port's data registers
+     - -95.1
+     - -0.498
+     - +29.4
+     - 0
+     - \-
+     - \-
+     - `2026-12-26-make-signoff-14`_
+   * - route-16
+     - 16a1da5
+     - detailed route of make-signoff-14, 27 min 48 s, 18.7 GB peak; extracted in the ECO stage: setup -8.2 ps, hold +6.1 ps
+     - -8.2
+     - -0.008
+     - +6.1
+     - \-
+     - 0 router violations
+     - \-
+     - `2026-12-26-make-signoff-14`_
+   * - eco-12a
+     - 7a427f2
+     - ECO with repair_design at a 5% margin: 21 cells added, 21 resized; 171 router violations after five attempts, stopped
+     - \-
+     - \-
+     - \-
+     - \-
+     - 171 router violations
+     - \-
+     - `2026-12-26-make-signoff-14`_
+   * - eco-12b
+     - bfdcf52
+     - ECO with repair_design without margin: 13 added, 19 resized; 36 router violations after three attempts, stopped
+     - \-
+     - \-
+     - \-
+     - \-
+     - 36 router violations
+     - \-
+     - `2026-12-26-make-signoff-14`_
+   * - eco-12c
+     - bfdcf52 without repair_design
+     - ECO with timing repair alone (outside make, on a copy of route-16): 5 hold buffers, 18 resized; 37 router violations after three attempts, stopped
+     - \-
+     - \-
+     - \-
+     - \-
+     - 37 router violations
+     - \-
+     - `2026-12-26-make-signoff-14`_
+   * - eco-12d
+     - f28cbc5
+     - ECO with threshold swaps of the same footprint alone (eco.tcl of f28cbc5 run outside make on a copy of route-16): 18 resized, 29 nets routed again; 30 router violations after three attempts, stopped in the fourth
+     - \-
+     - \-
+     - \-
+     - \-
+     - 30 router violations
+     - \-
+     - `2026-12-26-make-signoff-14`_
 
 .. list-table:: Verification runs
    :header-rows: 1
@@ -946,6 +1006,10 @@ did not produce the figure.
      - ae566b3
      - the eight new bench runs on the RTL before the mends: barrier_kind, rate_kind, stop_withdraw, capture_lane, cap_high_word, expiry_bound, scrub_load and lite_cut each fail for their fault, and the 15 earlier runs pass
      - `2026-12-25-make-signoff-9`_
+   * - signoff-probe-14
+     - f28cbc5 on route-16
+     - sign-off command on make-signoff-14's detailed-route database (no ECO, no fill, no GDS), --only placement, structure, crossings, equiv, macros, rtl, parasitics: all 7 pass; rtl 6 of 6 items, parasitics 3 of 3
+     - `2026-12-26-make-signoff-14`_
    * - model-2
      - 1922508
      - both Murphi models pass with the paced scrubber's port rule, 1,744,603 and 2,380,295 states in 52 s and 209 s at 4 threads

@@ -6,16 +6,16 @@ TLBX is a block of server-processor validation silicon that sits beside the MMU 
 
 The picture shows the final database of make-signoff-12: the eight history bank pairs in two rows with their read pins towards the spine, the wider gap between the middle pairs of the south row where the clock enters, the OAT pairs at the west end, the capture pair at the south-east corner and the logic in the spine.
 
-**The design is not signed off.** This revision mends three faults of the check lanes and the timeout scan (review findings D1 to D3, listed under RTL freeze), and each has a bench run that fails on the RTL before it. With barriers among the returns and no bank conflict the block now takes 2,000 returns per kcycle and raises `xtrig_out` 7 cycles after a failing translation, and a legal return with `R - I = 2^14 - 1` that waits in its intake queue is judged, not reported as a timeout (bench-26). Its layout, make-signoff-12 (0055deb), is the layout of the committed views. Its sign-off run (signoff-12) passed 25 checks, among them slack in both modes at SS, TT and FF, clocks, electrical rules, DRC, LVS with no open net, routing with no violation, crossings, equivalence with the synthesized netlist, the gate-level bench, coverage, mutants, lock and rebuilt, and the outline goal with a die of 80,355 um2. Four checks stay open, each in signoff/pending (runs/2026-12-26-make-signoff-12.rst). The final netlist does not match the RTL by the `rtl` check (3,056 registers differ). Its cause is found: synthesis folds registers whose input is constant, or equal to another register, and since b630d91 registers with a reset read such bits. A synthesis that keeps every RTL register passes the check on its synthesized database, but its layout (make-signoff-13) overflowed global route over the north row of history banks, so it is not in this revision. The parasitics, power and IR checks fail because synthesis now names each output register's flop exactly like its port bit, which the extracted SPEF cannot tell apart from the port net.
+**The design is not signed off, and the RTL of this revision has no complete layout.** This revision mends the capture of stray B responses one cycle apart (bench runs stray_burst and stray_train, which fail on the RTL before it), makes the registers that held constants or copies of other registers hold only their varying bits, and synthesizes with every RTL register kept as a flop, so that the final netlist can match the RTL by the `rtl` check. On the synthesized database the check passes (rtl-probe-5). Its layout, make-signoff-14 (c6f76ae, with the flow of 9f86230 and f28cbc5 for its later stages), reached detailed route with no violation and no global-route overflow, at -8.2 ps of setup and +6.1 ps of hold on extracted wires. Every ECO tried on that database left 30 to 171 router violations after its routing attempts (runs/2026-12-26-make-signoff-14.rst), so there is no GDS, no view and no whole sign-off run of this revision. On its detailed-route database the sign-off command's rtl, equiv, parasitics, structure, crossings, placement and macros checks pass (signoff-probe-14): the netlist after layout matches the RTL, and every net is read with its parasitics. The committed views, and the layout figures in the table below, are those of make-signoff-12 (0055deb), whose RTL lacks this revision's capture mend and register changes. Its sign-off run (signoff-12) passed 25 checks. Its final netlist does not match its RTL (3,056 registers differ), and its parasitics, power and IR checks fail on flops named like their port bits, which this revision's synthesis no longer does.
 
 ## Targets and measured results
 
-Each figure names the run that made it and the commit of that run. The runs table and a record of each run are kept under runs/. make-signoff-12 ran the files of 0055deb, and its views were built and signed off after the documents and checks of the later commits were pulled in, which change no stage input.
+Each figure names the run that made it and the commit of that run. The runs table and a record of each run are kept under runs/. make-signoff-12 ran the files of 0055deb, an earlier RTL, and its views were built and signed off after the documents and checks of the later commits were pulled in, which change no stage input. make-signoff-14 ran this revision's RTL and stopped in its ECO stage.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Setup, both modes, SS, 5% OCV | WNS >= 0 | +45.3 ps (func SS), +488 ps (shift SS), with 286 output-port nets read with partial parasitics | make-signoff-12, 0055deb | met |
-| Hold, both modes, SS and FF | WNS >= 0 | +11.5 ps (func FF), +7.8 ps (shift FF), same caveat | make-signoff-12, 0055deb | met |
+| Setup, both modes, SS, 5% OCV | WNS >= 0 | +45.3 ps (func SS), +488 ps (shift SS), with 286 output-port nets read with partial parasitics; this revision's layout: -8.2 ps on extracted wires after detailed route, with no ECO | make-signoff-12, 0055deb; make-signoff-14, c6f76ae | met on the earlier RTL, open on this one |
+| Hold, both modes, SS and FF | WNS >= 0 | +11.5 ps (func FF), +7.8 ps (shift FF), same caveat; this revision's layout: +6.1 ps on extracted wires after detailed route | make-signoff-12, 0055deb; make-signoff-14, c6f76ae | met |
 | Clock skew | <= 80 ps | 75.9 ps core and 67.0 ps lite at SS, 51.1 ps core at FF, sign-off parasitics, divider left out; port skew 45.7 ps core and 35.6 ps lite passes | make-signoff-12, 0055deb | met |
 | Insertion delay | <= 350 ps core, <= 420 ps lite | 349.9 ps core, 388.7 ps lite at SS from the pin; 233.6 ps core at FF | make-signoff-12, 0055deb | met, core with 0.1 ps to spare |
 | Clock slew | <= 60 ps at TT | 33.9 ps | make-signoff-12, 0055deb | met |
@@ -23,8 +23,8 @@ Each figure names the run that made it and the commit of that run. The runs tabl
 | Static IR drop per rail | <= 3% | not measured: the IR run stops on the SPEF names of the output registers; 1.89% VDD and 1.81% VSS in make-signoff-11 | make-signoff-12, 0055deb | open |
 | Power on the workload | reported | not measured, for the same reason; 123.9 mW in make-signoff-11 | make-signoff-12, 0055deb | open |
 | DRC, LVS | clean | drc and lvs pass, 0 of 105,853 nets open (no ASAP7 device deck for LVS: connectivity traced) | make-signoff-12, 0055deb | met |
-| Routing rules | no violation | 0 violations, 0 opens, 0 shorts | make-signoff-12, 0055deb | met |
-| Final netlist against the RTL | match | 46 outputs, 3,056 registers and 2,211 macro inputs differ (`rtl` check); a synthesis that keeps every RTL register passes on its synthesized database (rtl-probe-4) | make-signoff-12, 0055deb | open |
+| Routing rules | no violation | 0 violations, 0 opens, 0 shorts; this revision's layout: 0 router violations after detailed route, and 30 to 171 after each ECO tried | make-signoff-12, 0055deb; make-signoff-14, c6f76ae | met on the earlier RTL, open on this one |
+| Final netlist against the RTL | match | 46 outputs, 3,056 registers and 2,211 macro inputs differ (`rtl` check) on the earlier RTL; this revision passes on its synthesized database (rtl-probe-5) and on the detailed-route database of make-signoff-14 (signoff-probe-14, 6 of 6 items) | make-signoff-12, 0055deb; signoff-probe-14, f28cbc5 | met on the routed database, open: no final netlist of this revision |
 | Outline | die <= 80,500 um2 | 80,355 um2 (346.46 x 231.93 um) | make-signoff-12, 0055deb | met |
 | Flops behind clock gates | >= 90% | 95.3% (10,018 of 10,510), no register behind two gates or behind a gate below its tap | make-signoff-12, 0055deb | met |
 | SLVT share of instances | <= 32% | 1.6% of logic cells | make-signoff-12, 0055deb | met |
@@ -32,12 +32,12 @@ Each figure names the run that made it and the commit of that run. The runs tabl
 | Checks per kcycle, uniform workload | >= 1,500 | 1,649 | signoff-12, 2426630 (test=workload) | met |
 | Checks per kcycle, no bank conflict | >= 2,000 | 2,000 without barriers (test=peak), 2,000 with barriers among the returns (test=barrier_rate) | signoff-12, 2426630; bench-26, 0a1da83 | met |
 | Trigger latency | <= 9 cycles | 7 with no barriers (test=stale) and 7 with barriers among the returns (test=barrier_latency), no bank conflict | signoff-12, 2426630; bench-26, 0a1da83 | met |
-| Starting utilization | 46% | 46.74% at the floorplan, the die held at the outline limit; 49.92% placed | make-signoff-12, 0055deb | met within the outline rule |
+| Starting utilization | 46% | 46.85% at the floorplan, the die held at the outline limit; 50.04% placed | make-signoff-14, c6f76ae | met within the outline rule |
 | Outline aspect | 3:2 | 346.46 x 231.93 um die (1.494), 343.01 x 228.69 um core (1.500) | make-signoff-12, 0055deb | met |
 | Scan | 12 chains within 5% | 10,499 scan flops in 12 chains of 874 to 875, one lockup latch; shift simulation of the final netlist passes (1,131 cycles, 3,073 bits) | make-signoff-12, 0055deb | met |
 | Coverage | 90% of lines and branches | 99.1% and 98.7% with every bench run, 98.7% and 98.4% by the design's own bench | signoff-12, 2426630 | met |
-| Size | 77,000 cells at 12 agents (planned) | 85,212 cells with 12 agents, 10.7% over the plan after the mends and the barrier counts | synthesis of make-signoff-12, 0055deb | reported |
-| Mutants | 26 of 30, 14 of 20 | 26 of 30 and 19 of 20 with every bench run; 25 of 30 by the twelve runs of design.json alone, which is what a release counts (survivors 0, 3, 9 and 19: a barrier count on a timed-out translation issued after its barrier, the member test of the arbiter's withdrawal on lane 1, a reset of the AXI4-Lite slave's W check that the next edge clears anyway, and scan_mode at the lite multiplexer; control survivor 107, the update engine's start) | signoff-12, 2426630 | met with every run, not by design.json alone |
+| Size | 77,000 cells at 12 agents (planned) | 85,535 cells with 12 agents, 11.1% over the plan after the mends and the barrier counts, with every RTL register kept (10,617 flops) | synthesis of make-signoff-14, c6f76ae | reported |
+| Mutants | 26 of 30, 14 of 20 | 26 of 30 and 19 of 20 with every bench run, 25 of 30 by the twelve runs of design.json alone, which is what a release counts (survivors 0, 3, 9 and 19: a barrier count on a timed-out translation issued after its barrier, the member test of the arbiter's withdrawal on lane 1, a reset of the AXI4-Lite slave's W check that the next edge clears anyway, and scan_mode at the lite multiplexer; control survivor 108, the update engine's turn, which no document specifies). The later runs barrier_timeout and stop_lone fail on hand-made copies of survivors 0 and 3 (bench-28) and have not yet been through the sign-off draw | func-14, c6f76ae; bench-28, 2b100a4 | met with every run, not by design.json alone |
 
 Figures that rest on the SRAM macros use their typical-only timing view and are estimates.
 
@@ -54,9 +54,11 @@ Every functional flop is a scan flop in one of 12 chains, stitched by location o
 Closed: the specification and interface documents, the review table, both Murphi models, the full-size RTL of every unit, pipelined until placement meets the period at SS, the self-checking bench with its three figures met, the mutant and coverage checks in CI, the approved cell list and its audit, the SDCs of both modes, synthesis, the floorplan, the power grid, placement with 12 stitched scan chains, the clock trees, global routing with no overflow, detailed routing with no router violation, the scan shift simulation, the four-state reset simulation, the idle power script, `make signoff` from a clean checkout through GDS and the whole sign-off run (make-signoff-2), in which DRC, LVS, IR drop, equivalence, crossings and structure pass, review finding B1 and the capture buffer's stop at 256 records in the RTL, the directed stall case of finding S1, design.json's flow SDC entry, and the core clock insertion and skew (334.6 ps and 54.4 ps at SS in make-signoff-8).
 
 Open:
-- The final netlist against the RTL (`rtl` check) fails in make-signoff-12, as in every layout since commit b630d91 (46 outputs, 3,056 registers, 2,211 macro inputs). Synthesis folds registers whose input is constant, or equal to another register, because their initial value is undefined, and since b630d91 registers with a reset read such bits, the lane bit of agent numbers and tags. The check starts the unpaired RTL copies from any value, so their readers differ. The synthesis of d7c3006 keeps every RTL register and passes the check on its synthesized database (rtl-probe-4), at 517 more flops, but its layout make-signoff-13 overflowed global route by 431 over the north row of history banks, on the banks' read buses, so this revision keeps the synthesis of 0055deb (runs/2026-12-26-make-signoff-12.rst).
-- The parasitics, power and IR checks fail in make-signoff-12. The synthesis of 0055deb names each output register's flop exactly like its port bit (286 flops), and the extracted SPEF's name map then lets the reader take the internal nodes of those port nets for pins of the flops (STA-1652), so 286 nets are read with partial parasitics and the power and IR runs stop. LVS finds no open net. The idle power check now fails on the same lines (11.8% of full load is not taken), and the slack figures carry the same caveat on those port nets.
+- This revision's RTL has no complete layout. make-signoff-14 (c6f76ae) placed, built its clock trees, routed globally with no overflow once the router took 40 rounds of rip-up, and routed in detail with no violation, at -8.2 ps of setup and +6.1 ps of hold on extracted wires. Every ECO tried on that database left router violations after its attempts: 171 with repair_design at a 5% margin, 36 with no margin, 37 with timing repair alone and 30 with threshold swaps alone (runs/2026-12-26-make-signoff-14.rst). The violations lie around the nets that the ECO routes again, beside the west OAT pair and in the spine, and the DRT-1231 retry on `u_oat.busy[439]/SE` comes in every attempt. Their cause was not found. The next step is an ECO whose threshold swaps route nothing again, since a swap keeps the pins, or a layout whose global-route repair leaves setup met.
+- The final netlist against the RTL (`rtl` check) fails in make-signoff-12, the last complete layout, as in every layout since commit b630d91 (46 outputs, 3,056 registers, 2,211 macro inputs). Synthesis folded registers whose input is constant, or equal to another register, because their initial value is undefined, and registers with a reset read such bits. This revision's registers hold only their varying bits, its synthesis keeps every RTL register (10,617 flops against 10,600 in make-signoff-12), and the check passes on its synthesized database (rtl-probe-5) and on make-signoff-14's detailed-route database (signoff-probe-14).
+- The parasitics, power and IR checks fail in make-signoff-12. Its synthesis named each output register's flop exactly like its port bit (286 flops), and the extracted SPEF's name map then let the reader take the internal nodes of those port nets for pins of the flops (STA-1652). This revision's synthesis keeps the unit name for such flops, and the idle power check now fails on any parasitic line that names a cell, net or pin missing from the netlist. The parasitics check passes on make-signoff-14's detailed-route database (signoff-probe-14). No SPEF of this revision has been extracted from a final database.
 - The core_clk insertion of make-signoff-12 is 349.9 ps at SS against the 350 ps limit, with 0.1 ps to spare, and its latest leaves were not traced.
+- The shootdown port's data registers are the worst setup endpoints of make-signoff-14 (-95.1 ps estimated at global route, -8.2 ps extracted). Their select runs from the port's arbiter to the data multiplexer beside the requesting generator and back to the port at the west edge in one cycle. The plan's register slices towards the west pins would cut it, and no slice has been added.
 - The ECO stage leaves patches on the outline of the clock trunks' widened segments, because the router writes those nets back after it has read them with the patches (runs/2026-12-25-make-signoff-10.rst). They add no shape.
 - The extraction rules hold one width per layer, so the trunk's triple width is not credited in the extracted clock figures (review finding C14). The core insertion, missed by five structures before the leaf groups were split at macros (578.0 ps, then about 410, 402.1, 384.7 and 352.0 ps), is met at 334.6 ps in make-signoff-8 on those figures.
 - Global route of trial t1 returned a failing exit code after writing its database and reports; the cause was not found. The global routes of make-signoff-7 and make-signoff-8 ended normally.
