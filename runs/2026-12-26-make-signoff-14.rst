@@ -208,3 +208,34 @@ clock trees, every repair and every wire, but no fill.
 The netlist after layout now matches the RTL, and every net is read with
 its parasitics, so both causes of make-signoff-12's failures are gone on
 this database.
+
+A second run on the same database took the timing, electrical, power and
+grid checks (signoff-probe-14b):
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed
+           fail slew/func/SS: 9 pins over; worst _119282_/A1 0.3622 ns (at most 0.32), _113349_/Y 0.3581 ns (at most 0.32)
+   FAIL  slack        41 of 42 items passed
+           fail setup/func/SS: -0.008217 ns (at least 0), g_generator[1].u_generator.inv_valid/QN to u_inv_port.port_vpn[4]$_DFF_P_/D; 1 of 24015 endpoints miss
+   PASS  corners, grid, power (124.31 mW), constrained, exceptions, clocks, sdc, routing
+   PASS  ir           drop/VDD 1.8227 % (at most 3), drop/VSS 1.8124 %
+
+The two failures are what the ECO stage exists to repair: one setup
+endpoint 8.2 ps short on the shootdown port and nine pins over the slew
+limit, and hold is met by 6.1 ps. The clocks check passes with a port skew
+of 34.1 ps on core_clk at SS (limit 62.5 ps) and a clock slew of 33.1 ps at
+TT. The IR check notes that it fed each supply over its 34 pin shapes on
+M9. DRC, LVS, the gate-level bench, the views and the project's own checks
+(clock insertion and skew, idle power, scan shift, four-state reset) were
+not run on this revision, since it has no final database or GDS.
+
+Next steps
+----------
+
+The ECO stage must repair one setup endpoint and nine slews on this
+database without leaving router violations. Threshold swaps keep every pin,
+so an ECO of swaps alone needs no routing, and the nets that lose their
+wires in the incremental global route are the ones to keep. The shootdown
+port's select path, which crosses the die twice in one cycle, needs the
+register slice towards the west pins that the plan gives the generators.

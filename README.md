@@ -6,7 +6,7 @@ TLBX is a block of server-processor validation silicon that sits beside the MMU 
 
 The picture shows the final database of make-signoff-12: the eight history bank pairs in two rows with their read pins towards the spine, the wider gap between the middle pairs of the south row where the clock enters, the OAT pairs at the west end, the capture pair at the south-east corner and the logic in the spine.
 
-**The design is not signed off, and the RTL of this revision has no complete layout.** This revision mends the capture of stray B responses one cycle apart (bench runs stray_burst and stray_train, which fail on the RTL before it), makes the registers that held constants or copies of other registers hold only their varying bits, and synthesizes with every RTL register kept as a flop, so that the final netlist can match the RTL by the `rtl` check. On the synthesized database the check passes (rtl-probe-5). Its layout, make-signoff-14 (c6f76ae, with the flow of 9f86230 and f28cbc5 for its later stages), reached detailed route with no violation and no global-route overflow, at -8.2 ps of setup and +6.1 ps of hold on extracted wires. Every ECO tried on that database left 30 to 171 router violations after its routing attempts (runs/2026-12-26-make-signoff-14.rst), so there is no GDS, no view and no whole sign-off run of this revision. On its detailed-route database the sign-off command's rtl, equiv, parasitics, structure, crossings, placement and macros checks pass (signoff-probe-14): the netlist after layout matches the RTL, and every net is read with its parasitics. The committed views, and the layout figures in the table below, are those of make-signoff-12 (0055deb), whose RTL lacks this revision's capture mend and register changes. Its sign-off run (signoff-12) passed 25 checks. Its final netlist does not match its RTL (3,056 registers differ), and its parasitics, power and IR checks fail on flops named like their port bits, which this revision's synthesis no longer does.
+**The design is not signed off, and the RTL of this revision has no complete layout.** This revision mends the capture of stray B responses one cycle apart (bench runs stray_burst and stray_train, which fail on the RTL before it), makes the registers that held constants or copies of other registers hold only their varying bits, and synthesizes with every RTL register kept as a flop, so that the final netlist can match the RTL by the `rtl` check. On the synthesized database the check passes (rtl-probe-5). Its layout, make-signoff-14 (c6f76ae, with the flow of 9f86230 and f28cbc5 for its later stages), reached detailed route with no violation and no global-route overflow, at -8.2 ps of setup and +6.1 ps of hold on extracted wires. Every ECO tried on that database left 30 to 171 router violations after its routing attempts (runs/2026-12-26-make-signoff-14.rst), so there is no GDS, no view and no whole sign-off run of this revision. On its detailed-route database the sign-off command's rtl, equiv, parasitics, structure, crossings, placement and macros checks pass (signoff-probe-14): the netlist after layout matches the RTL, and every net is read with its parasitics. There, power, IR drop, clocks and routing pass too, and slack (one endpoint 8.2 ps short) and electrical (nine pins over the slew limit) fail, which is the ECO's work (signoff-probe-14b). The committed views, and the layout figures in the table below, are those of make-signoff-12 (0055deb), whose RTL lacks this revision's capture mend and register changes. Its sign-off run (signoff-12) passed 25 checks. Its final netlist does not match its RTL (3,056 registers differ), and its parasitics, power and IR checks fail on flops named like their port bits, which this revision's synthesis no longer does.
 
 ## Targets and measured results
 
@@ -20,8 +20,8 @@ Each figure names the run that made it and the commit of that run. The runs tabl
 | Insertion delay | <= 350 ps core, <= 420 ps lite | 349.9 ps core, 388.7 ps lite at SS from the pin; 233.6 ps core at FF | make-signoff-12, 0055deb | met, core with 0.1 ps to spare |
 | Clock slew | <= 60 ps at TT | 33.9 ps | make-signoff-12, 0055deb | met |
 | Idle standard-cell power | <= 15% of full load | 11.8% (3.565 of 30.325 mW, TT) on the final netlist, not taken: 5,980 lines of the SS parasitics name pins missing from the netlist, and the idle power check now fails on that | make-signoff-12, 0055deb | open |
-| Static IR drop per rail | <= 3% | not measured: the IR run stops on the SPEF names of the output registers; 1.89% VDD and 1.81% VSS in make-signoff-11 | make-signoff-12, 0055deb | open |
-| Power on the workload | reported | not measured, for the same reason; 123.9 mW in make-signoff-11 | make-signoff-12, 0055deb | open |
+| Static IR drop per rail | <= 3% | 1.82% VDD and 1.81% VSS on make-signoff-14's detailed-route database, each supply fed over its 34 pin shapes on M9 | signoff-probe-14b, f28cbc5 | met on the routed database |
+| Power on the workload | reported | 124.31 mW on make-signoff-14's detailed-route database | signoff-probe-14b, f28cbc5 | reported |
 | DRC, LVS | clean | drc and lvs pass, 0 of 105,853 nets open (no ASAP7 device deck for LVS: connectivity traced) | make-signoff-12, 0055deb | met |
 | Routing rules | no violation | 0 violations, 0 opens, 0 shorts; this revision's layout: 0 router violations after detailed route, and 30 to 171 after each ECO tried | make-signoff-12, 0055deb; make-signoff-14, c6f76ae | met on the earlier RTL, open on this one |
 | Final netlist against the RTL | match | 46 outputs, 3,056 registers and 2,211 macro inputs differ (`rtl` check) on the earlier RTL; this revision passes on its synthesized database (rtl-probe-5) and on the detailed-route database of make-signoff-14 (signoff-probe-14, 6 of 6 items) | make-signoff-12, 0055deb; signoff-probe-14, f28cbc5 | met on the routed database, open: no final netlist of this revision |
