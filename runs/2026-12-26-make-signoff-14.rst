@@ -187,6 +187,12 @@ remaining violations was not found. The flow keeps eco-12d's form (timing
 repair by swaps of the same footprint, and the nets of each violation
 routed again), which is not yet shown to route.
 
+The picture below shows the detailed-route database of make-signoff-14,
+drawn by scripts/layout_picture.py from a DEF written from it.
+
+.. image:: img/2026-12-26-make-signoff-14-route.png
+   :width: 100%
+
 Checks on the routed database
 -----------------------------
 
