@@ -51,7 +51,7 @@ Every functional flop is a scan flop in one of 12 chains, stitched by location o
 
 ## What is closed and what is open
 
-Closed: the specification and interface documents, the review table, both Murphi models, the full-size RTL of every unit, pipelined until placement meets the period at SS, the self-checking bench with its three figures met, the mutant and coverage checks in CI, the approved cell list and its audit, the SDCs of both modes, synthesis, the floorplan, the power grid, placement with 12 stitched scan chains, the clock trees, global routing with no overflow, detailed routing with no router violation, the scan shift simulation, the four-state reset simulation, the idle power script, `make signoff` from a clean checkout through GDS and the whole sign-off run (make-signoff-2), in which DRC, LVS, IR drop, equivalence, crossings and structure pass, review finding B1 and the capture buffer's stop at 256 records in the RTL, the directed stall case of finding S1, design.json's flow SDC entry, and the core clock insertion and skew (334.6 ps and 54.4 ps at SS in make-signoff-8).
+Closed: the specification and interface documents, the review table, the three Murphi models, the full-size RTL of every unit, pipelined until placement meets the period at SS, the self-checking bench with its three figures met, the mutant and coverage checks in CI, the approved cell list and its audit, the SDCs of both modes, synthesis, the floorplan, the power grid, placement with 12 stitched scan chains, the clock trees, global routing with no overflow, detailed routing with no router violation, the scan shift simulation, the four-state reset simulation, the idle power script, `make signoff` from a clean checkout through GDS and the whole sign-off run (make-signoff-2), in which DRC, LVS, IR drop, equivalence, crossings and structure pass, review finding B1 and the capture buffer's stop at 256 records in the RTL, the directed stall case of finding S1, design.json's flow SDC entry, and the core clock insertion and skew (334.6 ps and 54.4 ps at SS in make-signoff-8).
 
 Open:
 - This revision's RTL has no complete layout. make-signoff-14 (c6f76ae) placed, built its clock trees, routed globally with no overflow once the router took 40 rounds of rip-up, and routed in detail with no violation, at -8.2 ps of setup and +6.1 ps of hold on extracted wires. Every ECO tried on that database left router violations after its attempts: 171 with repair_design at a 5% margin, 36 with no margin, 37 with timing repair alone and 30 with threshold swaps alone (runs/2026-12-26-make-signoff-14.rst). The violations lie around the nets that the ECO routes again, beside the west OAT pair and in the spine, and the DRT-1231 retry on `u_oat.busy[439]/SE` comes in every attempt. Their cause was not found. The next step is an ECO whose threshold swaps route nothing again, since a swap keeps the pins, or a layout whose global-route repair leaves setup met.
