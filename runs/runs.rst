@@ -1014,6 +1014,10 @@ did not produce the figure.
      - f28cbc5 on route-16
      - sign-off command on the same database, timing, electrical, power and grid groups: slack fails (setup -8.2 ps on 1 of 24,015 endpoints, u_inv_port.port_vpn[4]; hold +6.1 ps), electrical fails (9 pins over the slew limit, worst 362 ps against 320); corners, grid, power (124.31 mW), clocks (port skew 34.1 ps), sdc, constrained, exceptions, routing and IR (1.82% VDD, 1.81% VSS) pass
      - `2026-12-26-make-signoff-14`_
+   * - ci-25
+     - 68e2169
+     - CI rehearsal from a clean clone with an empty HOME, beside the sign-off probes of make-signoff-14: CI PASS in 1,282 s
+     - \-
    * - model-2
      - 1922508
      - both Murphi models pass with the paced scrubber's port rule, 1,744,603 and 2,380,295 states in 52 s and 209 s at 4 threads
