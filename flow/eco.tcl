@@ -388,6 +388,32 @@ foreach net [$block getNets] {
 }
 puts $report "patches on the wires of non-default rule nets: $patch_count on [dict size $patched] nets"
 
+# A net to be routed again loses its wires and gets back the guides that
+# were taken off it above.
+proc route_again {net} {
+  global saved_guides
+  set name [$net getName]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  if {[dict exists $saved_guides $name]} {
+    foreach box [dict get $saved_guides $name] {
+      lassign $box layer via_layer x0 y0 x1 y1
+      odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] 0
+    }
+    dict unset saved_guides $name
+  }
+}
+
+proc route_changed_nets {} {
+  global build
+  detailed_route \
+    -output_drc $build/6_3_eco_drc.rpt \
+    -drc_report_iter_step 5 \
+    -droute_end_iter 64 \
+    -verbose 1
+}
+
 # DRT-1231 (a pin without an access point) can stop the router on a net that
 # was not touched. That net loses its wires, gets its guides back and the
 # route runs again.
@@ -395,13 +421,7 @@ set attempts 0
 while 1 {
   incr attempts
   utl::teeStringBegin
-  set failed [catch {
-    detailed_route \
-      -output_drc $build/6_3_eco_drc.rpt \
-      -drc_report_iter_step 5 \
-      -droute_end_iter 64 \
-      -verbose 1
-  } message]
+  set failed [catch route_changed_nets message]
   set route_log [utl::teeStringEnd]
   if {!$failed} {
     break
@@ -425,16 +445,7 @@ while 1 {
       error "DRT-1231 on $pin, on net $name, which has a non-default rule"
     }
     puts $report "DRT-1231 on $pin, net $name routed again"
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    if {[dict exists $saved_guides $name]} {
-      foreach box [dict get $saved_guides $name] {
-        lassign $box layer via_layer x0 y0 x1 y1
-        odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] 0
-      }
-      dict unset saved_guides $name
-    }
+    route_again $net
   }
 }
 unset route_log
@@ -455,16 +466,7 @@ while {[detailed_route_num_drvs] > 0 && $attempts < 5} {
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getNonDefaultRule] ne "NULL"} {
       continue
     }
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    if {[dict exists $saved_guides $name]} {
-      foreach box [dict get $saved_guides $name] {
-        lassign $box layer via_layer x0 y0 x1 y1
-        odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] 0
-      }
-      dict unset saved_guides $name
-    }
+    route_again $net
     incr cleared
   }
   puts $report "attempt $attempts: [detailed_route_num_drvs] violations, $cleared of their nets routed again"
@@ -472,11 +474,7 @@ while {[detailed_route_num_drvs] > 0 && $attempts < 5} {
   if {$cleared == 0} {
     break
   }
-  detailed_route \
-    -output_drc $build/6_3_eco_drc.rpt \
-    -drc_report_iter_step 5 \
-    -droute_end_iter 64 \
-    -verbose 1
+  route_changed_nets
 }
 
 set violations [detailed_route_num_drvs]
