@@ -46,10 +46,11 @@ $(PNR_DIR)/groute.stamp: flow/groute.tcl flow/corners.tcl $(PNR_COMMON) $(PNR_SD
 $(PNR_DIR)/droute.stamp: flow/droute.tcl flow/corners.tcl $(PNR_COMMON) $(PNR_SDCS) $(PNR_DIR)/6_1_grt.odb content_always
 	$(content_stamp)
 
-$(PNR_DIR)/eco.stamp: flow/eco.tcl flow/extracted.tcl flow/corners.tcl $(PNR_COMMON) $(PNR_SDCS) $(PNR_DIR)/6_2_route.odb content_always
+$(PNR_DIR)/eco.stamp: flow/eco.tcl flow/eco_extract.tcl flow/extracted.tcl flow/corners.tcl $(PNR_COMMON) $(PNR_SDCS) $(PNR_DIR)/6_2_route.odb content_always
 	$(content_stamp)
 
-# The timing ECO on extracted wires runs between detailed route and finish.
+# The threshold-swap ECO on extracted wires runs between detailed route and
+# finish.
 $(PNR_DIR)/finish.stamp: flow/finish.tcl $(PNR_COMMON) $(PNR_DIR)/6_3_eco.odb content_always
 	$(content_stamp)
 
@@ -92,6 +93,7 @@ $(PNR_DIR)/6_2_route.odb: $(PNR_DIR)/droute.stamp
 	$(OPENROAD) -no_init -exit -log $(PNR_DIR)/6_2_route.log flow/droute.tcl > /dev/null
 
 $(PNR_DIR)/6_3_eco.odb: $(PNR_DIR)/eco.stamp
+	$(OPENROAD) -no_init -exit -log $(PNR_DIR)/6_3_eco_extract.log flow/eco_extract.tcl > /dev/null
 	$(OPENROAD) -no_init -exit -log $(PNR_DIR)/6_3_eco.log flow/eco.tcl > /dev/null
 
 $(PNR_DIR)/6_final.odb: $(PNR_DIR)/finish.stamp
