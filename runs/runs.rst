@@ -775,6 +775,36 @@ did not produce the figure.
      - 30 router violations
      - \-
      - `2026-12-26-make-signoff-14`_
+   * - eco-13
+     - bc5e755
+     - ECO of threshold swaps alone on parasitics extracted in a session of its own (outside make, on a copy of route-16): 7 cells swapped, none moved, no wire changed, 9 slew pins to 0
+     - +9.4
+     - 0
+     - +6.1
+     - \-
+     - no routing
+     - \-
+     - `2026-12-26-make-signoff-15`_
+   * - eco-14
+     - bc5e755
+     - ECO stage of make-signoff-15 under make, on route-16: the same 7 swaps; ECO, finish and GDS in 5 minutes
+     - +9.4
+     - 0
+     - +6.1
+     - \-
+     - no routing
+     - \-
+     - `2026-12-26-make-signoff-15`_
+   * - make-signoff-15
+     - d7b8626
+     - final database, GDS and views of make-signoff-14's layout after eco-14; sign-off figures
+     - +9.4
+     - 0
+     - +6.1
+     - \-
+     - drc pass, 0 routing violations
+     - 13,263
+     - `2026-12-26-make-signoff-15`_
 
 .. list-table:: Verification runs
    :header-rows: 1
@@ -1174,6 +1204,14 @@ did not produce the figure.
      - dae999a
      - the three Murphi models pass: messages 1,744,603 states in 41 s, pipeline 2,380,295 in 167 s, barrier 677,668 in 108 s; each of the barrier model's three switches gives its error
      - `2026-12-26-make-signoff-14`_
+   * - signoff-15
+     - d7b8626 with make-signoff-15's views
+     - whole sign-off run on make-signoff-15 with --record: SIGNOFF PASS, 29 pass, none pending; rtl 6 of 6, gatesim 24 of 24, setup +9.4 ps, hold +6.1 ps, no slew over, drc and lvs pass (0 of 106,130 nets open), routing 0 violations, IR 1.86% and 1.82%, power 124.3 mW, mutants 28 of 30 and 19 of 20, coverage 99.1% and 98.8%
+     - `2026-12-26-make-signoff-15`_
+   * - checks-15
+     - d7b8626 on make-signoff-15
+     - own checks: clock check core 349.2 ps and 71.9 ps, lite 376.8 ps and 52.9 ps at SS, 95.3% gated; idle power 12.2% with every pin annotated; scan shift, four-state reset, LEF read-back, utilization, stage audit and self-tests pass
+     - `2026-12-26-make-signoff-15`_
 
 .. _2026-12-22-synth: 2026-12-22-synth.rst
 .. _2026-12-22-place: 2026-12-22-place.rst
@@ -1205,3 +1243,4 @@ did not produce the figure.
 .. _2026-12-25-make-signoff-11: 2026-12-25-make-signoff-11.rst
 .. _2026-12-26-make-signoff-12: 2026-12-26-make-signoff-12.rst
 .. _2026-12-26-make-signoff-14: 2026-12-26-make-signoff-14.rst
+.. _2026-12-26-make-signoff-15: 2026-12-26-make-signoff-15.rst
