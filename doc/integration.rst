@@ -11,8 +11,8 @@ TLBX Integration Note
 
 TLBX is hardened flat as the level ``tlbx`` in ASAP7 and is placed four
 times on the validation die, once beside the MMU of each core cluster. The
-die measures 347.33 um by 231.66 um (80,462 um2) with a core of 340.85 um by
-227.34 um, and it holds 22 SRAM macros (make-signoff-2 on route-3). The
+die measures 346.46 um by 231.93 um (80,355 um2) with a core of 343.01 um by
+228.69 um, and it holds 22 SRAM macros (make-signoff-15). The
 block has one supply pair, VDD and VSS. Signals use M1 to M7 inside the
 block, and M8 and M9 carry the power grid only.
 
@@ -73,8 +73,8 @@ Ports                                                Clock         Input delay  
 The resets are asynchronous inputs, so they carry a maximum delay of
 1.25 ns from pin to synchronizer and no hold check. ``scan_mode`` is a
 static input. The specification places the port registers within 30 ps of
-the mean clock arrival. In make-signoff-8 the port skew is 29.9 ps on
-``core_clk`` and 34.5 ps on ``lite_clk`` at SS, within the sign-off limits
+the mean clock arrival. In make-signoff-15 the port skew is 34.1 ps on
+``core_clk`` and 24.6 ps on ``lite_clk`` at SS, within the sign-off limits
 of 62.5 ps and 125 ps.
 
 3. Clocks
@@ -109,16 +109,16 @@ multiplexers select it, the ``lite_clk`` tree takes the core root and the
 divider is bypassed. In functional mode ``scan_mode`` and ``scan_en`` must
 be held at 0.
 
-The clock insertion that the top sees is the block's own, and it is larger
-than the specification's targets. The table below gives the figures of
-make-signoff-2 on route-3.
+The clock insertion that the top sees is the block's own, from the clock
+pin to the latest register. The table below gives the figures of
+make-signoff-15 with the sign-off parasitics.
 
-==========  ====================  ========  ========
-Tree        Target at SS          SS        FF
-==========  ====================  ========  ========
-core_clk    350 ps                578.0 ps  374.9 ps
-lite_clk    420 ps                553.3 ps  289.0 ps
-==========  ====================  ========  ========
+==========  ====================  ========  ========  ===========
+Tree        Target at SS          SS        FF        Skew at SS
+==========  ====================  ========  ========  ===========
+core_clk    350 ps                349.2 ps  230.6 ps  71.9 ps
+lite_clk    420 ps                376.8 ps  215.0 ps  52.9 ps
+==========  ====================  ========  ========  ===========
 
 4. Resets
 =========
@@ -177,8 +177,8 @@ The MMU is not reset with the block.
 =====================
 
 Every functional flop is a scan flop in one of 12 chains, which were
-stitched by location on the placed database. The chains of make-signoff-2
-hold 9,579 scan flops, 798 to 799 each, so a load takes about 8 us at
+stitched by location on the placed database. The chains of make-signoff-15
+hold 10,606 scan flops, 883 to 884 each, so a load takes about 9 us at
 100 MHz. The flops left out are the three reset synchronizers
 (``u_clocks.u_core_sync`` and ``u_clocks.u_lite_core_sync``, two stages
 each, and ``u_clocks.u_lite_sync``, three stages), the three one-stage reset copies beside the port groups and the
@@ -202,8 +202,8 @@ Pin            Functional  Shift
 ``scan_out``   not used    chain outputs on ``scan_clk``
 =============  ==========  =======================================================
 
-The shift simulation of the final netlist of make-signoff-2 passed on all 12
-chains.
+The shift simulation of the final netlist of make-signoff-15 passed on all
+12 chains (1,140 cycles, 3,074 bits compared).
 
 6. Power Grid and IR Drop
 =========================
@@ -255,7 +255,7 @@ Over the bank rows a 50 um by 50 um bump cell draws about 3.9 mW, which is
 bumps. The drop in the die's grid and in the package above the bumps is
 outside the block's 3% and belongs to the die's own share, so the top must
 budget it separately. The static drop passed the sign-off IR check in
-make-signoff-2 on route-3.
+make-signoff-15, at 1.86% on VDD and 1.82% on VSS.
 
 7. Hand-off Views
 =================
@@ -477,49 +477,35 @@ views-dev-4     0             -0.2     ``xtrig_out`` max       +0.1     ``mmu_rs
 
 The SRAM macros have a typical timing view only. It stands in at SS and FF
 under a 10% derate, so every timing figure that rests on the macros is an
-estimate. That covers the sign-off slack and the functional hold miss on the
-SRAM write-data pins. The port arcs of the timing models start or end at
+estimate. That covers the sign-off slack and hold on the SRAM pins. The port arcs of the timing models start or end at
 port registers, which are flops, so no port arc passes through a macro. The
 macros' clock pins load the clock tree with their typical-view capacitance,
 however, so the models' clock insertion is an estimate too. The power
-figures (123.4 mW on the workload in make-signoff-8) and the idle power
+figures (124.3 mW on the workload in make-signoff-15) and the idle power
 share rest on the same view and are estimates. The IR drop uses the
 specification's macro power figures.
 
 8. Open Misses
 ==============
 
-The design is not signed off. The miss below is from make-signoff-8, the
-release run, and is listed with its cause in the sign-off pending list.
-Setup, hold, slew, capacitance, clock slew, port skew, clock insertion and
-skew, DRC, LVS, IR drop and idle power pass in that run.
-
-=====================  ==============================  ==================================================
-Item                   Limit                           Measured
-=====================  ==============================  ==================================================
-routing rules          no violation                    one M6 spacing, 0.064 um against 0.072 um
-=====================  ==============================  ==================================================
-
-The marker lies between the east inner trunk column and a net that the ECO
-stage routed beside it, at (286.3, 22.0) um. The flow's trunk rule now
-keeps the spacing that the layer's table asks, which has not yet been run
-to a routed database. The core tree reads 334.6 ps and 54.4 ps at SS, the
-lite tree 390.1 ps and 66.4 ps, and the core tree 225.4 ps and 38.1 ps at
-FF. A top that balances its own tree to the block should take the core
-clock tree path from the timing models, which hold this run's insertion.
+The block is signed off. In make-signoff-15 the sign-off command passed
+every check, and the project's own checks passed: clock insertion and
+skew, idle power (12.2% of full load), the scan shift simulation, the
+four-state reset simulation, the approved-list audit of every stage and the
+abstract's read-back. The core tree's insertion at SS is 0.8 ps inside its
+target, so a top that adds load on the clock pin's net must check it again.
 
 9. What Was Run
 ===============
 
-The views in views/ were built by make-signoff-8 from the files of commit
-abf7ceb, whose RTL is older than the mends of review findings B2 to B8. They
-do not yet follow the RTL of this revision, whose layout run make-signoff-9
-has not finished. The views of make-signoff-8 are: the abstract with its
-read-back (779 pins on their planned edges), the late and early models at SS
-and FF with their model check (no row outside the 2 ps tolerance), the audit
-(no instance outside the list, SLVT 1.2%) and the chain description. The
-sign-off command compares the committed abstract and models with the ones
-just built, and on that build it passed 5 of 5.
+The views in views/ were built by make-signoff-15 from the files of commit
+d7b8626, whose layout make-signoff-14 ran from synthesis to detailed route
+at c6f76ae with the same stage inputs. The views are: the abstract with its
+read-back (779 pins on their planned edges), the late and early models at
+SS and FF with their model check, the audit (no instance outside the list,
+SLVT 1.5%) and the chain description. The sign-off command compares the
+committed abstract and models with the ones just built, and on that build
+it passed 5 of 5.
 
 Top-level timing with the models, a top-level route over the abstract, an
 IR analysis with the die's own grid and package and a shift-mode model were

@@ -154,7 +154,7 @@ history and the check lanes are 2 to 5 times the first planning figures,
 and an agent is about half of its own. Agent ``a`` issues on request lane
 ``a[0]`` only. The barrier counts of section 8.6 added two stamp registers
 and their compares to each agent, which now takes about 1,240 cells, and
-the block synthesizes to 85,212 cells (make-signoff-12).
+the block synthesizes to 85,513 cells (make-signoff-15).
 
 5. Check Pipeline
 =================
