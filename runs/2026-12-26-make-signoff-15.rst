@@ -60,6 +60,17 @@ rather than being run again. The ECO, finish and GDS then ran under make.
    after, extracted             setup      9.4 ps  hold      6.1 ps  setup tns        0.0 ps  instances 116972
    pins over their slew limit at SS: 0
 
+Both guards of the stage were run once on a bad input, each from a copy of
+flow/eco.tcl on the trial's copy of the routed database (eco-guard-1 and
+eco-guard-2). The first copy moves one cell by one site and takes the wire
+off one net after the swaps, and the second makes no swap. Each stopped
+before writing a database:
+
+.. code-block:: text
+
+   eco-guard-1:  Error: eco_guard.tcl, 341 the ECO moved or resized 1 cells and changed 1 wires
+   eco-guard-2:  Error: eco_guard2.tcl, 337 the ECO left setup at -8.2 ps and 9 pins over their slew limit
+
 Seven cells changed flavour. The slew misses were long wires driven by
 cells of size x1: two history read rows of about 84 um from the bank row to
 lane 0, one OAT bank's write data of about 110 um, and one inverter with

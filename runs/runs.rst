@@ -1208,6 +1208,14 @@ did not produce the figure.
      - d7b8626 with make-signoff-15's views
      - whole sign-off run on make-signoff-15 with --record: SIGNOFF PASS, 29 pass, none pending; rtl 6 of 6, gatesim 24 of 24, setup +9.4 ps, hold +6.1 ps, no slew over, drc and lvs pass (0 of 106,130 nets open), routing 0 violations, IR 1.86% and 1.82%, power 124.3 mW, mutants 28 of 30 and 19 of 20, coverage 99.1% and 98.8%
      - `2026-12-26-make-signoff-15`_
+   * - eco-guard-1
+     - bc5e755, a copy of flow/eco.tcl
+     - the ECO with one cell moved by one site and one net's wire taken off after its swaps, on a copy of route-16: stopped with "moved or resized 1 cells and changed 1 wires", no database written
+     - `2026-12-26-make-signoff-15`_
+   * - eco-guard-2
+     - bc5e755, a copy of flow/eco.tcl
+     - the ECO with no swap allowed, on a copy of route-16: stopped with "left setup at -8.2 ps and 9 pins over their slew limit", no database written
+     - `2026-12-26-make-signoff-15`_
    * - checks-15
      - d7b8626 on make-signoff-15
      - own checks: clock check core 349.2 ps and 71.9 ps, lite 376.8 ps and 52.9 ps at SS, 95.3% gated; idle power 12.2% with every pin annotated; scan shift, four-state reset, LEF read-back, utilization, stage audit and self-tests pass

@@ -87,7 +87,7 @@ and `.ci/run` runs it, then the flow through placement with its checks. With the
 | `make synth` | ORFS synthesis with the project's Yosys script, which keeps every RTL register as a flop and names it after its register in the flat RTL |
 | `make floorplan pdn place` | the project's own stages, each saving a database under build/pnr; placement swaps in scan flops and stitches the chains |
 | `make cts groute route gds` | clock trees, global and detailed routing with fill, and the GDS streamed with the platform's KLayout technology |
-| `make eco` | extraction of the routed database in a session of its own (flow/eco_extract.tcl), then threshold swaps on those parasitics for setup and slew at SS, with hold held, and a check that no cell moved and no wire changed (flow/eco.tcl); part of the chain between detailed route and finish. The former ECO with buffering and incremental routing, flow/eco_reroute.tcl, is outside the build |
+| `make eco` | extraction of the routed database in a session of its own (flow/eco_extract.tcl), then threshold swaps on those parasitics for setup and slew at SS, with hold held, and a check that no cell moved and no wire changed (flow/eco.tcl); part of the chain between detailed route and finish. The former ECO with buffering and incremental routing, flow/eco_reroute.tcl, is outside the build. It ran as the ECO stage of make-signoff-12 at 0055deb and took it to GDS, and on make-signoff-14's routed database its forms of 7a427f2 and f28cbc5 left router violations. Its last form, of 7e77148, has not been run |
 | `make views` | the hand-off views of the final database: GDS, abstract LEF with its read-back, Liberty at SS and FF (one session a corner) with their check against flat timing, netlist, SPEF, both SDCs, the chain description and the audit of the final netlist (`VIEWS_RUN` names the run in the model check) |
 | `make views_copy` | copies the committed views (abstract, both timing models, audit, model check) from the build into views/ |
 | `make lef_readback`, `make lef_readback_selftest` | reads the abstract back under a stand-in top and holds every pin to its planned edge and layer, and shows it rejecting a pin moved to the wrong edge |
