@@ -604,6 +604,12 @@ at most three live versions leave one of the four values free. After a
 sequence the generator waits ``GEN_CFG.gap`` times 16 cycles. A B error skips
 steps 3 to 5 and withdraws the page (section 8.8).
 
+The update engine runs one read-modify-write at a time. When several
+generators wait for it, it starts them in turn, beginning with the
+generator numbered one above the one it started last (generator 0 follows
+generator 3, and after ``rst_n`` generator 0 comes first). A retire of step
+5 waits for its generator's turn in the same way.
+
 9.3 Parking
 -----------
 
