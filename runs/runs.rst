@@ -1220,6 +1220,10 @@ did not produce the figure.
      - d7b8626 on make-signoff-15
      - own checks: clock check core 349.2 ps and 71.9 ps, lite 376.8 ps and 52.9 ps at SS, 95.3% gated; idle power 12.2% with every pin annotated; scan shift, four-state reset, LEF read-back, utilization, stage audit and self-tests pass
      - `2026-12-26-make-signoff-15`_
+   * - ci-26
+     - 942af2b
+     - CI rehearsal from a clean clone with an empty HOME, after make-signoff-15 with no other run on the machine: CI PASS in 1,268 s
+     - \-
 
 .. _2026-12-22-synth: 2026-12-22-synth.rst
 .. _2026-12-22-place: 2026-12-22-place.rst

@@ -79,7 +79,7 @@ Tools needed: the installed `signoff` command (the project's sign-off), OpenROAD
 
     signoff run signoff/tlbx.toml --only lock,design,bench,mutants,coverage
 
-and `.ci/run` runs it, then the flow through placement with its checks. With the function checks running beside the flow, a run from a clean clone with an empty HOME took 14.7 minutes with no other run on the machine (ci-7, 13cf7fe), 15.4 minutes beside the release run (ci-8, de8999d), 16.5 minutes beside a global route (ci-10, 6f2cc9f), 24.3 minutes beside a sign-off routing check (ci-13, 4986c24), 25.2 minutes beside the placement and clock stages of make-signoff-9 (ci-15, ed202a5) 22.3 minutes beside its routing (ci-16, ec43580), 21.1 minutes beside make-signoff-10 and make-signoff-11 (ci-17, b5d30aa) and 19.8 minutes beside the sign-off of make-signoff-11 (ci-18, ab41960), against an aim of 20. Synthesis, placement with its setup repair, the power-grid analysis, the two placement gates and the mutants take most of it.
+and `.ci/run` runs it, then the flow through placement with its checks. With the function checks running beside the flow, a run from a clean clone with an empty HOME took 14.7 minutes with no other run on the machine (ci-7, 13cf7fe), 15.4 minutes beside the release run (ci-8, de8999d), 16.5 minutes beside a global route (ci-10, 6f2cc9f), 24.3 minutes beside a sign-off routing check (ci-13, 4986c24), 25.2 minutes beside the placement and clock stages of make-signoff-9 (ci-15, ed202a5) 22.3 minutes beside its routing (ci-16, ec43580), 21.1 minutes beside make-signoff-10 and make-signoff-11 (ci-17, b5d30aa) 19.8 minutes beside the sign-off of make-signoff-11 (ci-18, ab41960) and 21.1 minutes alone after make-signoff-15 (ci-26, 942af2b), against an aim of 20. Synthesis, placement with its setup repair, the power-grid analysis, the two placement gates and the mutants take most of it.
 
 | Target | What it does |
 |---|---|
