@@ -36,7 +36,7 @@ plusargs  = ["+test=stall", "+test=capture_order", "+test=capture_full",
              "+test=expiry_bound", "+test=scrub_load", "+test=lite_cut",
              "+test=slot_expiry", "+test=barrier_rate", "+test=barrier_latency",
              "+test=timeout_queue", "+test=stray_burst", "+test=stray_train",
-             "+test=stop_lone", "+test=barrier_timeout"]
+             "+test=stop_lone", "+test=barrier_timeout", "+test=update_turn"]
 
 # ---- Ports outside the locked prefixes -------------------------------------
 

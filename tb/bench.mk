@@ -8,7 +8,7 @@ BENCH_RUNS    ?= workload peak stale parked resets aging bypass barrier stray be
                  barrier_kind rate_kind stop_withdraw stop_lone capture_lane \
                  cap_high_word expiry_bound scrub_load lite_cut slot_expiry \
                  barrier_rate barrier_latency timeout_queue barrier_timeout \
-                 stray_burst stray_train
+                 stray_burst stray_train update_turn
 BENCH_PERIOD  ?= 1.25
 BENCH_JOBS    ?= $(THREADS)
 

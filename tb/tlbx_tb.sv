@@ -3167,6 +3167,126 @@ module tlbx_tb;
     final_checks();
   endtask
 
+  // ---- Turns of the update engine --------------------------------------------------
+
+  // Completions of test=update_turn are held well inside the shootdown
+  // timeout of 2^13 cycles. The gap lets all three retires of a round be
+  // written before the first of the next history updates is asked for.
+  localparam int          TURN_HOLD                  = 4000;
+  localparam logic [7:0]  TURN_GAP                   = 8'd2;
+  localparam int          TURN_LIMIT                 = 1000;
+  localparam int          TURN_LEAD                  = 4;
+
+  // Rounds as lead, early and late generator. The early one always comes
+  // last in turn, and in the first four rounds it has the lower number.
+  localparam int          TURN_ROUNDS[6][3]          = '{'{1, 0, 2}, '{2, 1, 3}, '{1, 0, 3},
+                                                         '{2, 0, 3}, '{3, 2, 0}, '{0, 2, 1}};
+
+  // The first waiting generator counted from the one above the last started
+  function automatic int next_in_turn(int last, logic [3:0] waiting);
+    for (int step = 1; step <= 4; step++)
+      if (waiting[(last + step) % 4])
+        return (last + step) % 4;
+    return -1;
+  endfunction
+
+  task automatic wait_all_held(string phase);
+    longint start;
+    bit     held;
+    start = cycle;
+    do begin
+      wait_cycles(1);
+      held = memory.quiet();
+      for (int g = 0; g < 4; g++)
+        held &= mmu.shootdown_waiting(g);
+    end while (!held && cycle - start < TURN_LIMIT);
+    require(held, $sformatf("%s: every generator waiting for its completion", phase));
+  endtask
+
+  // All four generators wait for their completions. The lead's completion
+  // comes first, and the early and the late one three and four cycles after
+  // it. A retire is offered three cycles after its completion (TLBX
+  // Specification, section 8.5), so the lead's finds the update engine idle
+  // and the other two arrive while its read-modify-write runs. The engine
+  // must take those two in turn from the one above the lead (section 9.2).
+  // Every sequence ends with its retire and then the same gap, so the next
+  // writes of the three generators reach AW in the order of their retires.
+  // The fourth generator is completed after the writes.
+  task automatic turn_round(int lead, int early, int late);
+    string            name;
+    int               ids[3];
+    int               expected[3];
+    longint           due[3];
+    memory_address_t  writes[$];
+    longint           start;
+    string            seen;
+    bit               wrong;
+    int               rest;
+
+    name = $sformatf("lead %0d, then %0d and %0d", lead, early, late);
+    rest = 6 - lead - early - late;
+    wait_all_held(name);
+
+    ids         = '{lead, early, late};
+    expected[0] = lead;
+    expected[1] = next_in_turn(lead, 4'(1 << early) | 4'(1 << late));
+    expected[2] = expected[1] == early ? late : early;
+
+    // Completions in the planned cycles
+    memory.addresses_taken.delete();
+    memory.log_addresses = 1;
+    foreach (ids[i]) begin
+      due[i] = cycle + TURN_LEAD + (i == 0 ? 0 : i + 2);
+      mmu.complete_from(ids[i], due[i]);
+    end
+    start = cycle;
+    while (memory.addresses_taken.size() < 3 && cycle - start < TURN_LIMIT)
+      wait_cycles(1);
+    memory.log_addresses = 0;
+    writes = memory.addresses_taken;
+    foreach (ids[i])
+      require(mmu.completion_taken[ids[i]] == due[i],
+              $sformatf("%s: completion of generator %0d taken at cycle %0d", name, ids[i], due[i]));
+    require(writes.size() >= 3, $sformatf("%s: three writes after the completions", name));
+
+    // Writes in turn
+    seen  = "";
+    wrong = 0;
+    foreach (writes[i]) begin
+      seen = {seen, $sformatf(" %0d (page %0d)", writes[i].id, writes[i].page)};
+      if (i < 3 && writes[i].id != expected[i])
+        wrong = 1;
+    end
+    if (wrong)
+      bench_error($sformatf("%s: writes from generators%s, expected %0d, %0d, %0d",
+                            name, seen, expected[0], expected[1], expected[2]));
+    else
+      $display("- %s: writes from generators%s", name, seen);
+
+    mmu.complete_from(rest, cycle + 1);
+  endtask
+
+  task automatic run_update_turn();
+    workload_t load;
+    load = default_workload();
+    load.gap = TURN_GAP;
+    bring_up(load);
+    mmu.completion_delay_min = TURN_HOLD;
+    mmu.completion_delay_max = TURN_HOLD;
+    set_run(0, 1);
+    foreach (TURN_ROUNDS[i])
+      turn_round(TURN_ROUNDS[i][0], TURN_ROUNDS[i][1], TURN_ROUNDS[i][2]);
+
+    // Everything held is let go
+    wait_all_held("end");
+    mmu.completion_delay_min = 2;
+    mmu.completion_delay_max = 12;
+    for (int g = 0; g < 4; g++)
+      mmu.complete_from(g, cycle + 1);
+    quiesce();
+    final_checks();
+  endtask
+
   // ---- Sequencer ---------------------------------------------------------------
 
   initial begin
@@ -3237,6 +3357,7 @@ module tlbx_tb;
       "barrier_timeout": run_barrier_timeout();
       "stray_burst":   run_stray_burst();
       "stray_train":   run_stray_train();
+      "update_turn":   run_update_turn();
       default:    bench_error({"unknown test ", test_name});
     endcase
     finish_run();

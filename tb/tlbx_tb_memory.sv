@@ -24,6 +24,12 @@ package tlbx_tb_memory_pkg;
     longint       handshake;
   } memory_response_t;
 
+  typedef struct {
+    int           id;
+    int           page;
+    longint       handshake;
+  } memory_address_t;
+
   class memory_model;
 
     // ---- Outputs -------------------------------------------------------------
@@ -69,6 +75,10 @@ package tlbx_tb_memory_pkg;
     // Stray B responses presented from set cycles, and their handshakes
     memory_response_t   stray_schedule[$];
     memory_response_t   strays_taken[$];
+
+    // Address handshakes in order, kept while logging is on
+    bit                 log_addresses = 0;
+    memory_address_t    addresses_taken[$];
 
     function new();
       foreach (table_known[page])
@@ -156,6 +166,11 @@ package tlbx_tb_memory_pkg;
                                 s.awlen, s.awsize, s.awburst));
         address_queue_addr.push_back(s.awaddr);
         address_queue_id.push_back(int'(s.awid));
+        if (log_addresses) begin
+          logic [39:0] offset;
+          offset = s.awaddr - pt_base;
+          addresses_taken.push_back('{id: int'(s.awid), page: int'(offset[13:3]), handshake: cycle});
+        end
       end
       if (s.wvalid && wready) begin
         if (s.wlast !== 1'b1)

@@ -287,6 +287,7 @@ package tlbx_tb_mmu_pkg;
     bit                 presenting_done  = 0;
     int                 done_serial      = 0;
     int                 done_page        = 0;
+    longint             completion_taken[4] = '{-1, -1, -1, -1};
 
     bit                 presenting[2];
     int                 presented_tag[2];
@@ -603,6 +604,7 @@ package tlbx_tb_mmu_pkg;
           end
         invalidate(done_page, done_serial, cycle);
         bound_completed(done_page);
+        completion_taken[done_id] = cycle;
         presenting_done = 0;
         done_valid      = 0;
       end
@@ -700,6 +702,20 @@ package tlbx_tb_mmu_pkg;
       if (policy == POLICY_BYPASS && open_episode(shootdown.page, shootdown.serial))
         shootdown.due = episodes[$].due;
       shootdowns.push_back(shootdown);
+    endfunction
+
+    function bit shootdown_waiting(int id);
+      foreach (shootdowns[i])
+        if (shootdowns[i].id == id)
+          return 1;
+      return 0;
+    endfunction
+
+    // The shootdown outstanding under the id completes from the given cycle
+    function void complete_from(int id, longint when);
+      foreach (shootdowns[i])
+        if (shootdowns[i].id == id)
+          shootdowns[i].due = when;
     endfunction
 
     function void invalidate(int page, int serial, longint when);
