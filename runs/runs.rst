@@ -1196,6 +1196,10 @@ did not produce the figure.
      - 2b100a4
      - stop_lone and barrier_timeout (055cacd, 1d1f26b) fail on hand-made copies of mutant survivors 3 and 0 and pass on the RTL; 31 of 31 runs pass
      - `2026-12-26-make-signoff-14`_
+   * - mutants-5
+     - 40044ef
+     - update_turn, written from the TLBX Specification, section 9.2, fails on a hand-made copy of survivor 108 (writes from generators 1, 0, 2 where 1, 2, 0 is due) and passes on the RTL; 32 of 32 runs pass; the sign-off command's bench and mutants checks alone: 28 of 30 as before, control 20 of 20 against 19 of 20 on 29c31eb, no other verdict changed
+     - \-
    * - ci-24
      - 2b100a4
      - CI rehearsal from a clean clone with an empty HOME, beside the global route of make-signoff-14: CI PASS in 1,196 s

@@ -6,7 +6,7 @@ TLBX is a block of server-processor validation silicon that sits beside the MMU 
 
 The picture shows the final database of make-signoff-15: the eight history bank pairs in two rows with their read pins towards the spine, the wider gap between the middle pairs of the south row where the clock enters, the OAT pairs at the west end, the capture pair at the south-east corner and the logic in the spine.
 
-**The design is signed off.** make-signoff-15 gave SIGNOFF PASS, with 29 checks passed and none pending, and the project's own checks pass on its final database (runs/2026-12-26-make-signoff-15.rst). This revision mends the capture of stray B responses one cycle apart (bench runs stray_burst and stray_train, which fail on the RTL before it), makes the registers that held constants or copies of other registers hold only their varying bits, and synthesizes with every RTL register kept as a flop, so that the final netlist matches the RTL by the `rtl` check. make-signoff-15 continued make-signoff-14, whose clean clone of c6f76ae had been built by make from synthesis to detailed route and whose stage inputs have not changed in content since. In that clone the ECO, finish and GDS ran at bc5e755, and the views, the sign-off command and the own checks at d7b8626. The ECO swaps seven cells to faster threshold flavours of the same footprint, which needs no new wire, and took setup from -8.2 ps to +9.4 ps and the nine pins over the slew limit to none. A whole `make signoff` of this commit in one invocation from a clean checkout has not been run.
+**The design is signed off.** make-signoff-15 gave SIGNOFF PASS, with 29 checks passed and none pending, and the project's own checks pass on its final database (runs/2026-12-26-make-signoff-15.rst). This revision mends the capture of stray B responses one cycle apart (bench runs stray_burst and stray_train, which fail on the RTL before it), makes the registers that held constants or copies of other registers hold only their varying bits, and synthesizes with every RTL register kept as a flop, so that the final netlist matches the RTL by the `rtl` check. make-signoff-15 continued make-signoff-14, whose clean clone of c6f76ae had been built by make from synthesis to detailed route and whose stage inputs have not changed in content since. In that clone the ECO, finish and GDS ran at bc5e755, and the views, the sign-off command and the own checks at d7b8626. The ECO swaps seven cells to faster threshold flavours of the same footprint, which needs no new wire, and took setup from -8.2 ps to +9.4 ps and the nine pins over the slew limit to none. The later commits add documents, the ECO's guard runs and one bench run (update_turn, in the sign-off configuration's extra runs), and change no stage input. A whole `make signoff` of this commit in one invocation from a clean checkout has not been run.
 
 ## Targets and measured results
 
@@ -37,7 +37,7 @@ Each figure names the run that made it and the commit of that run. The runs tabl
 | Scan | 12 chains within 5% | 10,606 scan flops in 12 chains of 883 to 884 flops, one lockup latch; shift simulation of the final netlist passes (1,140 cycles, 3,074 bits) | make-signoff-15, d7b8626 | met |
 | Coverage | 90% of lines and branches | 99.1% and 98.8% with every bench run | signoff-15, d7b8626 | met |
 | Size | 77,000 cells at 12 agents (planned) | 85,513 cells in synthesis with 12 agents, 11.1% over the plan after the mends and the barrier counts, with every RTL register kept (10,617 flops); 78,305 with buffers and ties aside | signoff-15, d7b8626 | reported |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30 and 19 of 20 by the bench runs of the sign-off configuration, the later runs barrier_timeout and stop_lone among them, which catch the former survivors 0 and 3 (survivors 9 and 19: a reset of the AXI4-Lite slave's W check that the next edge clears anyway, and scan_mode at the lite multiplexer; control survivor 108, the update engine's turn, which no document specifies) | signoff-15, d7b8626 | met |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30 and 19 of 20 by the bench runs of the sign-off configuration, the later runs barrier_timeout and stop_lone among them, which catch the former survivors 0 and 3 (survivors 9 and 19: a reset of the AXI4-Lite slave's W check that the next edge clears anyway, and scan_mode at the lite multiplexer; control survivor 108, the update engine's turn). The later run update_turn catches 108, now that the TLBX Specification, section 9.2, states the turn: 28 of 30 and 20 of 20 (mutants-5) | signoff-15, d7b8626; mutants-5, 40044ef | met |
 
 Figures that rest on the SRAM macros use their typical-only timing view and are estimates.
 
