@@ -1228,6 +1228,10 @@ did not produce the figure.
      - 942af2b
      - CI rehearsal from a clean clone with an empty HOME, after make-signoff-15 with no other run on the machine: CI PASS in 1,268 s
      - \-
+   * - ci-27
+     - 40044ef
+     - CI rehearsal from a clean clone with an empty HOME, with the bench run update_turn: CI PASS in 1,199 s
+     - \-
 
 .. _2026-12-22-synth: 2026-12-22-synth.rst
 .. _2026-12-22-place: 2026-12-22-place.rst
