@@ -145,21 +145,22 @@ proc pin_instance {pin} {
 # path's pins run from the endpoint back to the clock source: the cells
 # before the startpoint, the clock tree among them, are not taken.
 proc worst_path_cells {} {
-  set ends [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack -corner SS]
+  set end [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack -corner SS] 0]
   set cells [list]
-  foreach end [lrange $ends 0 0] {
-    set start [get_full_name [get_property $end startpoint]]
-    foreach pin [[$end path] pins] {
-      if {[get_full_name $pin] eq $start} {
-        break
-      }
-      if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} {
-        continue
-      }
-      set inst [pin_instance $pin]
-      if {$inst ne "NULL" && [lsearch -exact $cells $inst] < 0} {
-        lappend cells $inst
-      }
+  if {$end eq ""} {
+    return $cells
+  }
+  set start [get_full_name [get_property $end startpoint]]
+  foreach pin [[$end path] pins] {
+    if {[get_full_name $pin] eq $start} {
+      break
+    }
+    if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} {
+      continue
+    }
+    set inst [pin_instance $pin]
+    if {$inst ne "NULL" && [lsearch -exact $cells $inst] < 0} {
+      lappend cells $inst
     }
   }
   return $cells
@@ -167,7 +168,6 @@ proc worst_path_cells {} {
 
 # ---- Setup --------------------------------------------------------------------
 
-set swaps 0
 set round 0
 while {[worst_setup] < $setup_target && $round < $max_rounds} {
   incr round
@@ -196,7 +196,6 @@ while {[worst_setup] < $setup_target && $round < $max_rounds} {
   }
   set old [[$best getMaster] getName]
   swap $best $best_master
-  incr swaps
   puts $report [format "setup round %d: %s %s -> %s, worst setup %.1f -> %.1f ps, hold %.1f ps" \
     $round [$best getName] $old $best_master $start [worst_setup] [worst_hold]]
   flush $report
@@ -259,7 +258,6 @@ while {[llength [set over [slew_violators]]] > 0 && $slew_round < $max_rounds} {
       swap $inst $old
       continue
     }
-    incr swaps
     incr changed
     puts $report [format "slew round %d: %s over, driver %s %s -> %s" \
       $slew_round $pin_name [$inst getName] $old $master]
@@ -275,27 +273,27 @@ while {[llength [set over [slew_violators]]] > 0 && $slew_round < $max_rounds} {
 set snapshot_after [layout_snapshot]
 lassign $snapshot_before cells_before wires_before
 lassign $snapshot_after cells_after wires_after
-set moved 0
-dict for {name entry} $cells_before {
-  if {![dict exists $cells_after $name] || [dict get $cells_after $name] ne $entry} {
-    if {$moved < 20} {
-      puts $report "cell changed place or size: $name"
+# Entries of the snapshot before that are missing or differ after, the
+# first 20 of them named in the report.
+proc changed_entries {before after label} {
+  global report
+  set count 0
+  dict for {name entry} $before {
+    if {![dict exists $after $name] || [dict get $after $name] ne $entry} {
+      if {$count < 20} {
+        puts $report "$label: $name"
+      }
+      incr count
     }
-    incr moved
   }
+  return $count
 }
+
+set moved [changed_entries $cells_before $cells_after "cell changed place or size"]
 if {[dict size $cells_after] != [dict size $cells_before]} {
   incr moved
 }
-set rewired 0
-dict for {name entry} $wires_before {
-  if {![dict exists $wires_after $name] || [dict get $wires_after $name] ne $entry} {
-    if {$rewired < 20} {
-      puts $report "net changed wire: $name"
-    }
-    incr rewired
-  }
-}
+set rewired [changed_entries $wires_before $wires_after "net changed wire"]
 
 set changes [list]
 foreach inst [$block getInsts] {

@@ -6,7 +6,7 @@ TLBX is a block of server-processor validation silicon that sits beside the MMU 
 
 The picture shows the final database of make-signoff-15: the eight history bank pairs in two rows with their read pins towards the spine, the wider gap between the middle pairs of the south row where the clock enters, the OAT pairs at the west end, the capture pair at the south-east corner and the logic in the spine.
 
-**The design is signed off.** make-signoff-15 gave SIGNOFF PASS, with 29 checks passed and none pending, and the project's own checks pass on its final database (runs/2026-12-26-make-signoff-15.rst). This revision mends the capture of stray B responses one cycle apart (bench runs stray_burst and stray_train, which fail on the RTL before it), makes the registers that held constants or copies of other registers hold only their varying bits, and synthesizes with every RTL register kept as a flop, so that the final netlist matches the RTL by the `rtl` check. make-signoff-15 continued make-signoff-14, whose clean clone of c6f76ae had been built by make from synthesis to detailed route and whose stage inputs have not changed in content since. In that clone the ECO, finish and GDS ran at bc5e755, and the views, the sign-off command and the own checks at d7b8626. The ECO swaps seven cells to faster threshold flavours of the same footprint, which needs no new wire, and took setup from -8.2 ps to +9.4 ps and the nine pins over the slew limit to none. The later commits add documents, the ECO's guard runs and one bench run (update_turn, in the sign-off configuration's extra runs), and change no stage input. A whole `make signoff` of this commit in one invocation from a clean checkout has not been run.
+**The design is signed off.** make-signoff-15 gave SIGNOFF PASS, with 29 checks passed and none pending, and the project's own checks pass on its final database (runs/2026-12-26-make-signoff-15.rst). This revision mends the capture of stray B responses one cycle apart (bench runs stray_burst and stray_train, which fail on the RTL before it), makes the registers that held constants or copies of other registers hold only their varying bits, and synthesizes with every RTL register kept as a flop, so that the final netlist matches the RTL by the `rtl` check. make-signoff-15 continued make-signoff-14, whose clean clone of c6f76ae had been built by make from synthesis to detailed route and whose stage inputs have not changed in content since. In that clone the ECO, finish and GDS ran at bc5e755, and the views, the sign-off command and the own checks at d7b8626. The ECO swaps seven cells to faster threshold flavours of the same footprint, which needs no new wire, and took setup from -8.2 ps to +9.4 ps and the nine pins over the slew limit to none. The later commits add documents, the ECO's guard runs and one bench run (update_turn, in the sign-off configuration's extra runs). The only stage input they change is flow/eco.tcl, in a cleanup whose ECO stage, run again under make in the same clone (eco-15), wrote a database and reports equal byte for byte to eco-14's. A whole `make signoff` of this commit in one invocation from a clean checkout has not been run.
 
 ## Targets and measured results
 
