@@ -796,7 +796,7 @@ did not produce the figure.
      - \-
      - `2026-12-26-make-signoff-15`_
    * - eco-15
-     - the commit after 3f3cbba
+     - baade98
      - ECO stage of make-signoff-15 run again under make after a cleanup of flow/eco.tcl (an unused counter, a one-path loop and two equal comparison loops): 6_3_eco.odb, 6_3_eco.rpt and 6_3_eco_cells.rpt equal byte for byte to eco-14's; a guard copy of the new script still stops with "moved or resized 1 cells and changed 1 wires"
      - +9.4
      - 0
