@@ -1242,6 +1242,10 @@ did not produce the figure.
      - 40044ef
      - CI rehearsal from a clean clone with an empty HOME, with the bench run update_turn: CI PASS in 1,199 s
      - \-
+   * - ci-28
+     - e1e8725
+     - CI rehearsal from a clean clone with an empty HOME, after the ECO script cleanup: CI PASS in 1,262 s
+     - \-
 
 .. _2026-12-22-synth: 2026-12-22-synth.rst
 .. _2026-12-22-place: 2026-12-22-place.rst
